@@ -1,0 +1,25 @@
+// Simulation model of the kit's fakeram_256x64 with whole-word writes.
+module fakeram_256x64 (
+  input  logic           clk,
+  input  logic           ce_in,
+  input  logic           we_in,
+  input  logic [7:0]     addr_in,
+  input  logic [63:0]  wd_in,
+  output logic [63:0]  rd_out
+);
+
+  logic [63:0] memory [256];
+
+  // The kit's own model ORs a write into the old word; the macro replaces it.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
