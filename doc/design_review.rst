@@ -1,0 +1,124 @@
+==============================
+Krennerite-MTR Design Review
+==============================
+
+The plan was reviewed before design work, on the customer requirements and the plan alone. Every
+finding was shown with a worked case, and the Krennerite-MTR Specification carries each fix. Rows
+1 to 9 come from that review. Rows 10 to 14 come from a second review of the revised plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - 
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - 1
+     - One debit per bank every 4 cycles and all eight merge ops issued together. Both ports meet
+       a busy bank every fourth cycle, which gives 1.5 debits per cycle. Yielding to debits
+       instead stretches the sweep and starves TX.
+     - high
+     - Debits win the update slot. Each bank has a two-entry merge queue, and a merge op is
+       forced only when it is full.
+     - Model ``bank_pipeline``. ``test=workload``: 2.0 debits per cycle over a full sweep of
+       2,048 cycles.
+   * - 2
+     - Port 0 sends meters 0x000, 0x010, 0x020 and so on, one per cycle, all to bank 0 macro 0.
+       No bank conflict drops ``ready``, and the write buffer overflows in about ten cycles.
+     - high
+     - A debit reserves its write-buffer entry at issue, and ``ready`` drops when none is free.
+       Writes to one row merge. Spread traffic is defined.
+     - ``test=hot_macro``, checked against the model. Model ``bank_pipeline``.
+   * - 3
+     - With the divider on the balanced tree the TX clock path is about 715 ps without
+       common-path credit. Derates of 5% each way take 72 ps of the ±70 ps window.
+     - high
+     - Delay sections at the branch points. The divider takes core_clk at the partition pin,
+       beside the TX pins, and the shared path drops to about 350 ps. The divider flops are
+       listed outside the insertion window.
+     - Per-lane TX report at SS and FF for all four placements, and the partition's sign-off of
+       the TX ports. Both come with the first full layout.
+   * - 4
+     - Cap of 1,000 units of 256 tokens, full bucket, both ports debiting one meter with
+       1,500-byte packets. The 16-bit delta saturates after 698 cycles, and each peer ends
+       160,065 tokens high.
+     - high
+     - Cap in units of 8 tokens (at most 65,528). A debit that would carry the delta past
+       65,535 exceeds.
+     - ``test=max_cap``, every peer's mirror checked against the model.
+   * - 5
+     - All five dies leave reset together and each waits for a header before it sends. No
+       epoch ever starts.
+     - high
+     - After core reset a die listens for the longest epoch plus 348 cycles, then starts epoch
+       0 on its own timer. A later header is adopted.
+     - Model ``epoch_protocol``. ``test=power_on`` with the emulated peers on the same rule.
+   * - 6
+     - Sizing the RX FIFO to the start skew between dies (up to about 170 cycles) asks for about
+       85 flits, far beyond 24.
+     - medium
+     - A flit waits only for the follow delay plus row read and synchronizer latency. The bound
+       is 11 flits, and the FIFO holds 16.
+     - Model ``epoch_protocol``. ``test=start_skew`` at the largest skew.
+   * - 7
+     - A link in PRBS training reads as header ``k`` about once in 220 epochs. It starts sweep
+       ``k`` early and pulls the other dies forward.
+     - medium
+     - A frame enable, off during training, gates the framer and the start rule. A header needs
+       its marker and inverted copy.
+     - ``test=training_mix``: one link training, the others carrying frames, no sweep start
+       moves.
+   * - 8
+     - Clearing the link enable with write pointer 9 and read pointer 6 flips three Gray bits at
+       once. The reader can see up to 26 stale entries, and a stopped rx_fwd leaves the write
+       side out of reset.
+     - medium
+     - The FIFO is reset as a pair. The read side, its synchronizers, the framer and the
+       checkers wait for ``rx_ready``.
+     - ``test=link_reset`` mid-frame, with rx_fwd running and with it stopped.
+   * - 9
+     - The macros need 50 ps of hold on 1,184 inputs at the top and 276 in each partition. At
+       about five buffers an input that adds about 5,900 cells to the top.
+     - medium
+     - The macro clock pins are offset from their drivers. The sign is corrected in row 14.
+     - Hold-buffer count at each level after clock tree and repair, with the first full layout.
+   * - 10
+     - Two dies start sweeps of the same epoch about 1,200 cycles apart. Each header reaches the
+       other during a sweep and is ignored, so the dies never align, and the frames in one
+       direction overflow the RX FIFO in every epoch.
+     - high
+     - A header with a later epoch during a sweep sets ``resync``, and the sequencer returns to
+       LISTEN after the sweep.
+     - ``test=phase``
+   * - 11
+     - With one link down for about 512 epochs the merge result falls below -2^21. The 22-bit
+       token count wraps and reads as a full bucket.
+     - high
+     - The merge result saturates at -2^21.
+     - ``test=saturate``
+   * - 12
+     - A single lost frame under a steady load. Its consumption never reaches the other dies,
+       and the mirrors stay apart for as long as the load lasts.
+     - medium
+     - Open. There is no correction protocol yet, and a bucket reaching its cap is the only
+       recovery.
+     - None
+   * - 13
+     - Cap 12 (96 tokens), refill 8, every die full. Die A debits 32 tokens in one epoch. With
+       the cap applied to tokens alone, one epoch later A holds 80 and its peers 72.
+     - high
+     - The merge writes ``min(8*cap - delta, tokens - peer_sum + refill)``. All dies then hold
+       72.
+     - ``test=cap_order``
+   * - 14
+     - The plan clocked each macro about 45 ps later than its drivers. Its inputs then need 103
+       ps of path for hold, against 58 ps with equal clocks.
+     - medium
+     - The macros are clocked about 45 ps earlier than their drivers, which leaves 13 ps to
+       cover.
+     - Hold-buffer count once the clock tree is built. It is not built yet.
+
+None of the tests, model runs or layout runs in the table has been run yet. Their results will be
+kept in the run records, and each model counterexample becomes a bench test.

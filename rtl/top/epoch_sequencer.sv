@@ -1,0 +1,215 @@
+// Epoch timer, start rule and merge sweep pointer.
+module epoch_sequencer (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        init_done,
+  input  logic [15:0] epoch_length,   // EPOCH_LENGTH register as written
+  input  logic [3:0]  header_valid,   // from the boundary registers
+  input  logic [63:0] header_number,  // peer n at [16n+15:16n]
+  input  logic        merge_drained,
+  output logic        epoch_start,
+  output logic [15:0] epoch_number,
+  output logic        step_valid,
+  output logic [8:0]  step_index,
+  output logic        sweep_active,
+  output logic        listening,
+  output logic        started
+);
+
+  localparam logic [15:0] MINIMUM_LENGTH = 16'd2400;
+  localparam logic [16:0] LISTEN_MARGIN  = 17'd348;
+
+  typedef enum logic [1:0] {
+    LISTEN,
+    IDLE,
+    SWEEP
+  } state_t;
+
+  state_t      state;
+  logic [15:0] effective_length;
+  logic [16:0] timer_limit;
+  logic [16:0] listen_limit;
+  logic [16:0] timer;
+  logic [15:0] epoch_next;
+  logic        resync;
+  logic [10:0] sweep_cycle;
+  logic        steps_done;
+  logic [1:0]  pair_valid;
+  logic [31:0] pair_number;
+  logic        candidate_valid;
+  logic [15:0] candidate_number;
+  logic        candidate_newer;
+  logic        timer_expired;
+  logic        listen_expired;
+  logic        start_now;
+  logic [15:0] start_number;
+
+  // Epoch numbers wrap after 65,536 epochs, so "later" is taken modulo 2^16. The inequality
+  // is tested on the inputs to keep it beside the subtractor rather than behind it.
+  function automatic logic is_later(input logic [15:0] number, input logic [15:0] reference);
+    logic behind;
+    behind = 1'((number - reference) >> 15);
+    return (number != reference) && !behind;
+  endfunction
+
+  function automatic logic [15:0] later_of(input logic [15:0] first, input logic [15:0] second);
+    return is_later(second, first) ? second : first;
+  endfunction
+
+  // LENGTH LIMITS
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      effective_length <= MINIMUM_LENGTH;
+      timer_limit      <= 17'(MINIMUM_LENGTH) - 17'd1;
+      listen_limit     <= 17'(MINIMUM_LENGTH) + LISTEN_MARGIN - 17'd1;
+    end else begin
+      effective_length <= (epoch_length < MINIMUM_LENGTH) ? MINIMUM_LENGTH : epoch_length;
+      timer_limit      <= 17'(effective_length) - 17'd1;
+      listen_limit     <= 17'(effective_length) + LISTEN_MARGIN - 17'd1;
+    end
+  end
+
+  // HEADER PAIRS
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pair_valid <= '0;
+    end else begin
+      pair_valid[0] <= header_valid[0] || header_valid[1];
+      pair_valid[1] <= header_valid[2] || header_valid[3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (header_valid[2*p] && header_valid[2*p+1]) begin
+        pair_number[16*p +: 16] <= later_of(header_number[32*p +: 16], header_number[32*p+16 +: 16]);
+      end else if (header_valid[2*p+1]) begin
+        pair_number[16*p +: 16] <= header_number[32*p+16 +: 16];
+      end else begin
+        pair_number[16*p +: 16] <= header_number[32*p +: 16];
+      end
+    end
+  end
+
+  // HEADER CANDIDATE
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      candidate_valid <= 1'b0;
+    end else begin
+      candidate_valid <= |pair_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (&pair_valid) begin
+      candidate_number <= later_of(pair_number[15:0], pair_number[31:16]);
+    end else if (pair_valid[1]) begin
+      candidate_number <= pair_number[31:16];
+    end else begin
+      candidate_number <= pair_number[15:0];
+    end
+  end
+
+  // START RULE
+  assign candidate_newer = candidate_valid && (!started || is_later(candidate_number, epoch_number));
+  assign timer_expired   = timer >= timer_limit;
+  assign listen_expired  = timer >= listen_limit;
+
+  always_comb begin
+    start_now    = 1'b0;
+    start_number = epoch_next;
+    if (init_done) begin
+      case (state)
+        LISTEN: begin
+          if (candidate_newer) begin
+            start_now    = 1'b1;
+            start_number = candidate_number;
+          end else if (listen_expired) begin
+            start_now    = 1'b1;
+            start_number = started ? epoch_next : 16'd0;
+          end
+        end
+        IDLE: begin
+          if (candidate_newer) begin
+            start_now    = 1'b1;
+            start_number = candidate_number;
+          end else if (timer_expired) begin
+            start_now = 1'b1;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // STATE AND TIMER
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      state        <= LISTEN;
+      timer        <= '0;
+      resync       <= 1'b0;
+      started      <= 1'b0;
+      epoch_start  <= 1'b0;
+      epoch_number <= '0;
+    end else begin
+      epoch_start <= start_now;
+
+      if (timer != '1) begin
+        timer <= timer + 17'd1;
+      end
+
+      if (start_now) begin
+        state        <= SWEEP;
+        timer        <= '0;
+        resync       <= 1'b0;
+        started      <= 1'b1;
+        epoch_number <= start_number;
+      end else if (state == SWEEP) begin
+        if (candidate_valid && is_later(candidate_number, epoch_number)) begin
+          resync <= 1'b1;
+        end
+
+        if (steps_done && merge_drained) begin
+          if (resync) begin
+            state <= LISTEN;
+            timer <= '0;
+          end else begin
+            state <= IDLE;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    epoch_next <= epoch_number + 16'd1;
+  end
+
+  // SWEEP POINTER
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      sweep_cycle <= '0;
+      steps_done  <= 1'b1;
+      step_valid  <= 1'b0;
+      step_index  <= '0;
+    end else if (start_now) begin
+      sweep_cycle <= '0;
+      steps_done  <= 1'b0;
+      step_valid  <= 1'b1;
+      step_index  <= '0;
+    end else if (!steps_done) begin
+      sweep_cycle <= sweep_cycle + 11'd1;
+      steps_done  <= sweep_cycle == 11'd2047;
+      step_valid  <= (sweep_cycle[1:0] == 2'd3) && (sweep_cycle != 11'd2047);
+      step_index  <= sweep_cycle[10:2] + 9'd1;
+    end else begin
+      step_valid <= 1'b0;
+    end
+  end
+
+  // STATUS
+  assign sweep_active = state == SWEEP;
+  assign listening    = state == LISTEN;
+
+endmodule
