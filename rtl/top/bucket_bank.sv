@@ -67,8 +67,8 @@ module bucket_bank #(
   logic        issue_merge;
 
   merge_queue u_merge_queue (
-    .clk            (clk),
-    .reset_n        (reset_n),
+    .clk        (clk),
+    .reset_n    (reset_n),
     .push       (merge_op_valid),
     .push_step  (merge_op_step),
     .push_sum   (merge_op_sum),
@@ -103,7 +103,8 @@ module bucket_bank #(
   // A merge never follows an op on its meter in the next cycle, so it needs no bypass and its
   // wider arithmetic starts straight from the update data register.
   assign merge_hazard = issue_valid && {issue_row, issue_macro} == merge_head_step;
-  assign issue_merge  = !debit_valid && merge_head_valid && available[merge_head_step[0]] && !merge_hazard;
+  assign issue_merge  = !debit_valid && merge_head_valid && available[merge_head_step[0]]
+                     && !merge_hazard;
 
   // A command reads no unfinished merge result, so it waits a cycle behind a merge on its meter.
   assign command_hazard = issue_valid && issue_merge_op && {issue_row, issue_macro} == command_key;
@@ -195,20 +196,20 @@ module bucket_bank #(
   end
 
   sram_256x64 u_sram0 (
-    .clk            (clk),
+    .clk        (clk),
     .enable     (sram_enable[0]),
     .write      (sram_write[0]),
     .address    (sram_address[0]),
-    .write_data     (sram_write_data[0]),
+    .write_data (sram_write_data[0]),
     .read_data  (sram_read_data[0])
   );
 
   sram_256x64 u_sram1 (
-    .clk            (clk),
+    .clk        (clk),
     .enable     (sram_enable[1]),
     .write      (sram_write[1]),
     .address    (sram_address[1]),
-    .write_data     (sram_write_data[1]),
+    .write_data (sram_write_data[1]),
     .read_data  (sram_read_data[1])
   );
 
@@ -296,6 +297,7 @@ module bucket_bank #(
     end
   end
 
+  // UPDATE DATAPATH
   logic        result_valid;
   logic        result_debit;
   logic        result_merge;
@@ -418,7 +420,6 @@ module bucket_bank #(
   assign command_entry = entry;
 
   // RESULT STAGE
-
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       result_valid <= 1'b0;
@@ -449,8 +450,7 @@ module bucket_bank #(
     end
   end
 
-  // Merge finish: min(8*cap - delta, tokens - sum + refill), floored at -2^21.
-
+  // Merge finish: min(8*cap - delta, tokens - sum + refill), floored at -2^21
   assign merge_left   = result_tokens;
   assign merge_right  = {{7{result_bound[16]}}, result_bound};
   assign merge_below  = merge_left < merge_right;
