@@ -27,3 +27,22 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; scan_mode selects core_clk at the rx_fwd and tx_div roots"
+
+# PORTS
+# Core-side ports are registered on both sides of the boundary, so each side keeps 70% of the period.
+[[timing.port]]
+name = ["core_rst_n", "merge_*", "snapshot_*", "epoch_*", "config_*", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.282]
+output_ns = [0.0, 0.282]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10

@@ -1,0 +1,61 @@
+FLOW_HOME ?= /opt/orfs/flow
+CORES ?= 4
+
+PEER_DIR = build/mtr_peer
+TOP_DIR = build/mtr_top
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command line.
+# DFFHQx4 has no scan twin, so plain flops map to DFFHQN.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(CORES) DONT_USE_CELLS="$(DONT_USE)"
+PEER_ORFS = $(ORFS) DESIGN_CONFIG=flow/synth/mtr_peer.mk RESULTS_DIR=$(PEER_DIR) LOG_DIR=$(PEER_DIR)/logs \
+	REPORTS_DIR=$(PEER_DIR)/reports OBJECTS_DIR=$(PEER_DIR)/objects
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/synth/mtr_top.mk RESULTS_DIR=$(TOP_DIR) LOG_DIR=$(TOP_DIR)/logs \
+	REPORTS_DIR=$(TOP_DIR)/reports OBJECTS_DIR=$(TOP_DIR)/objects
+
+SYNTH_FILES = rtl/common/*.sv flow/synth/synth.tcl flow/synth/asap7.mk
+PEER_SOURCES = $(wildcard $(SYNTH_FILES) rtl/peer/*.sv flow/synth/mtr_peer.mk)
+TOP_SOURCES = $(wildcard $(SYNTH_FILES) rtl/top/*.sv rtl/peer/*.sv flow/synth/mtr_top.mk)
+
+.PHONY: all model bench synth-peer synth-top early-peer early-top ci
+all: synth-peer synth-top
+
+# MODEL AND BENCH
+model:
+	$(MAKE) -C model
+
+bench:
+	signoff run signoff/mtr_top.toml --only lock,design,bench -j $(CORES) --out build/signoff/bench
+
+# SYNTHESIS
+# Both levels stop at the netlist, which the placement flow reads. The top keeps
+# u_peer0..3 as instances of mtr_peer, whose views come from the partition flow.
+synth-peer: $(PEER_DIR)/1_synth.v
+synth-top: $(TOP_DIR)/1_synth.v
+
+$(PEER_DIR)/1_2_yosys.v $(PEER_DIR)/1_synth.v &: $(PEER_SOURCES)
+	$(PEER_ORFS) clean_synth
+	$(PEER_ORFS) $(PEER_DIR)/1_2_yosys.v
+	cp $(PEER_DIR)/1_2_yosys.v $(PEER_DIR)/1_synth.v
+
+$(TOP_DIR)/1_2_yosys.v $(TOP_DIR)/1_synth.v &: $(TOP_SOURCES)
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) $(TOP_DIR)/1_2_yosys.v
+	cp $(TOP_DIR)/1_2_yosys.v $(TOP_DIR)/1_synth.v
+
+include flow/pnr/pnr.mk
+
+# CONSTRAINTS BEFORE ROUTING
+early-peer: pnr-peer
+	signoff run signoff/mtr_peer.toml --early $(PEER_DIR)/3_dpl.odb -j $(CORES)
+
+early-top: synth-top pnr-peer
+	signoff run signoff/mtr_top.toml --early $(TOP_DIR)/1_synth.v -j $(CORES)
+
+# CONTINUOUS INTEGRATION
+ci:
+	$(MAKE) bench
+	$(MAKE) early-peer
+	$(MAKE) early-top
+	$(MAKE) check-floorplan CHECK_LEVELS=mtr_peer

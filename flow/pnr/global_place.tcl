@@ -1,0 +1,29 @@
+set start_db 3_scan.odb
+source [file join [file dirname [info script]] load.tcl]
+read_sdc $::env(PNR_SDC)
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# TIES AND PORT BUFFERS
+# Each tie cell of synthesis drives many pins; every load gets its own tie nearby.
+set tie_masters {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^TIE(LO|HI)x1_ASAP7_75t_} $master] && $master ni $tie_masters} {
+    lappend tie_masters $master
+  }
+}
+foreach master $tie_masters {
+  repair_tie_fanout [get_lib_pins */$master/[expr {[string match TIELO* $master] ? "L" : "H"}]]
+}
+buffer_ports
+
+# GLOBAL PLACEMENT
+set start [clock seconds]
+global_placement -timing_driven -density $place_density
+puts "global placement: [expr {[clock seconds] - $start}] s"
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db $level_dir/3_gpl.odb

@@ -1,0 +1,23 @@
+# FLOORPLAN
+set utilization 0.54
+set aspect_ratio 1.8
+set core_margin 1.08
+set peer_north_band 8.0
+set peer_sram_halo 2.0
+set top_macro_halo 1.08
+set top_band 4.32
+set partition_channel 10.0
+set bank_tile_gap 0.432
+set merge_band_share 0.6
+set tap_distance 25
+
+# PINS
+set peer_pin_layer M5
+set top_pin_layers {north M5 south M5 west M4 east M4}
+
+# ROUTING LAYERS
+set signal_layers {mtr_peer M2-M5 mtr_top M2-M7}
+set clock_layers {mtr_peer M4-M5 mtr_top M4-M7}
+
+# PLACEMENT
+set place_density 0.62
