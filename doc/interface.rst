@@ -421,7 +421,7 @@ Partition ports
 ===============
 
 ``mtr_peer`` has its core side on its north edge and its link pins on its south edge. It has a
-parameter ``FIFO_DEPTH`` = 16, which the top does not override.
+parameter ``FIFO_DEPTH`` = 14, which the top does not override.
 
 .. list-table:: mtr_peer ports
    :header-rows: 1

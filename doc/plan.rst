@@ -542,29 +542,33 @@ therefore waits for the following, at one flit per rx_fwd cycle (2 core cycles):
 
    * - Term
      - Core cycles
-   * - Header at the partition pin to ``epoch_start`` at the partition (capture, FIFO, framer,
-       ``epoch_header_valid``, start rule and both boundary registers)
-     - 12 (budget)
+   * - Header at the partition pin to ``epoch_header_valid`` at its pin (capture, FIFO, framer)
+     - 7 to 8
+   * - ``epoch_header_valid`` at the partition pin to ``epoch_start`` at the partition pins
+       (both boundary registers and the start rule)
+     - 5
    * - Row read, ``merge_read`` to its answer
      - 6
    * - RX FIFO synchronizer, 2 core_clk cycles plus 1 rx_fwd cycle
      - 4
    * - Total
-     - 22
+     - 23
 
-In 22 cycles 11 flits arrive, so the FIFO must hold 11 entries. The header-to-sweep figure is a
-budget and must be confirmed on the RTL.
+The two header terms are measured on the RTL. In 23 cycles 12 flits arrive, so the FIFO must
+hold 12 entries.
 
-* With 16 entries, 5 entries (10 cycles) are left for a longer header-to-sweep path and for the
-  flit that the framer holds while it assembles a row.
+* With 14 entries, 2 entries (4 cycles) are left for the flit that the framer holds while it
+  assembles a row and for rx_fwd phase.
 * With 8 entries a following die would lose the leading die's frame in every epoch, because 8
-  entries cover only 16 of the 22 cycles.
-* With 24 entries the margin grows to 13 entries, for 8 more words of 67 bits (about 540 flops)
-  in each partition and no gain in the protocol.
+  entries cover only 16 of the 23 cycles.
+* Each further pair of entries costs two words of 67 bits in the RX FIFO and two of 66 bits in
+  the TX FIFO, about 390 cells in each partition, and gains nothing in the protocol.
 
-We use 16 (``FIFO_DEPTH``). A header that arrives while the die is still in its previous sweep
-means the dies are out of phase. Its frame waits past the bound, overflows and is dropped, and the
-start rule then resynchronizes the die.
+We use 14 (``FIFO_DEPTH``), the depth at which the first synthesis gives the partition its planned
+21,000 cells (21,000 at 14, 21,777 at 16). A depth that is not a power of two uses a Gray code
+with an offset. A header that arrives while the die is still in its previous sweep means the dies
+are out of phase. Its frame waits past the bound, overflows and is dropped, and the start rule
+then resynchronizes the die.
 
 Clock insertion stack
 ---------------------

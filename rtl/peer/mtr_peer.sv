@@ -1,6 +1,6 @@
 // Peer channel partition: link to one peer die and its delta buffer.
 module mtr_peer #(
-  parameter int FIFO_DEPTH = 16
+  parameter int FIFO_DEPTH = 14
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
