@@ -21,6 +21,22 @@ TOP_SOURCES = $(wildcard $(SYNTH_FILES) rtl/top/*.sv rtl/peer/*.sv flow/synth/mt
 .PHONY: all model bench synth-peer synth-top early-peer early-top ci
 all: synth-peer synth-top
 
+# CONTENT STAMPS
+# A fresh checkout gives every file a new date while build/ may be kept, so a
+# stage depends on a digest of its inputs, rewritten only when the content changes.
+STAMP_DIR = build/stamps
+content = $(STAMP_DIR)/$(1).sha$(eval $(call content_rule,$(1),$(2)))
+
+define content_rule
+$(STAMP_DIR)/$(1).sha: FORCE
+	@mkdir -p $(STAMP_DIR)
+	@digest=$$$$(sha1sum $(sort $(2)) | sha1sum); \
+	if [ ! -f $$@ ] || [ "$$$$(cat $$@)" != "$$$$digest" ]; then echo "$$$$digest" > $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
 # MODEL AND BENCH
 model:
 	$(MAKE) -C model
@@ -34,12 +50,12 @@ bench:
 synth-peer: $(PEER_DIR)/1_synth.v
 synth-top: $(TOP_DIR)/1_synth.v
 
-$(PEER_DIR)/1_2_yosys.v $(PEER_DIR)/1_synth.v &: $(PEER_SOURCES)
+$(PEER_DIR)/1_2_yosys.v $(PEER_DIR)/1_synth.v &: $(call content,synth-peer,$(PEER_SOURCES))
 	$(PEER_ORFS) clean_synth
 	$(PEER_ORFS) $(PEER_DIR)/1_2_yosys.v
 	cp $(PEER_DIR)/1_2_yosys.v $(PEER_DIR)/1_synth.v
 
-$(TOP_DIR)/1_2_yosys.v $(TOP_DIR)/1_synth.v &: $(TOP_SOURCES)
+$(TOP_DIR)/1_2_yosys.v $(TOP_DIR)/1_synth.v &: $(call content,synth-top,$(TOP_SOURCES))
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) $(TOP_DIR)/1_2_yosys.v
 	cp $(TOP_DIR)/1_2_yosys.v $(TOP_DIR)/1_synth.v
