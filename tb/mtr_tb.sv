@@ -385,7 +385,8 @@ module mtr_tb;
     TRAFFIC_SPREAD,
     TRAFFIC_RANDOM,
     TRAFFIC_STREAM,
-    TRAFFIC_HOT
+    TRAFFIC_HOT,
+    TRAFFIC_BANK
   } traffic_t;
 
   traffic_t traffic [2];
@@ -397,6 +398,8 @@ module mtr_tb;
   int hot_meter;
   int avoid_bank [2];                               // spread traffic leaves this bank alone, or -1
   int hot_length;
+  int busy_bank;                                    // both ports load this bank, one macro each
+  int spread_reads;                                 // meters over every bank and step read at the end
   longint accepted_total;
   longint accepted_port [2];
   longint accepted_ring [4096];
@@ -462,6 +465,9 @@ module mtr_tb;
       TRAFFIC_HOT: begin
         meter = hot_meter;
         length = hot_length;
+      end
+      TRAFFIC_BANK: begin
+        meter = (random_below(stream, 256) << 4) | (port << 3) | busy_bank;
       end
       default: begin
         meter = -1;
@@ -664,6 +670,7 @@ module mtr_tb;
   bit peer_quiet [4];                               // starts no further sweep
   bit peer_ticking [4];
   bit rx_stopped [4];
+  int rx_hold_cycles [4];                           // core cycles to stretch the next high phase of rx_fwd
   start_rule peer_rule [4];
   die_mirror peer_mirror [4];
   frame_record peer_frame [4][int];
@@ -684,6 +691,8 @@ module mtr_tb;
   int peer_appetite [METERS];
   int peer_missed [4];                              // frames a peer could not apply in time
   header_event_t heard_by_dut [$];                  // frame headers sent to the DUT
+  longint last_header_ps [4];
+  int last_header_epoch [4];                        // -1 while the last header sent was a training one
 
   localparam int FAULT_NONE     = 0;
   localparam int FAULT_CRC      = 1;
@@ -859,6 +868,8 @@ module mtr_tb;
           flit = header_flit(fake_header_epoch[n], peer_die[n]);
           valid_rise = 1'b1;
           valid_fall = 1'b1;
+          last_header_ps[n] = now;
+          last_header_epoch[n] = -1;
         end
         for (int lane = 0; lane < LANES; lane++) begin
           sent_lane[n][lane].receive((lane < 32) ? flit[lane] : valid_rise);
@@ -890,6 +901,8 @@ module mtr_tb;
             valid_fall = (tx_index[n] != tx_current[n].drop_valid_at);
             if (tx_index[n] == 0) begin
               heard_by_dut.push_back('{at_ps: now, epoch: tx_current[n].epoch});
+              last_header_ps[n] = now;
+              last_header_epoch[n] = tx_current[n].epoch;
             end
             tx_index[n]++;
             if (tx_index[n] == FRAME_FLITS) begin
@@ -940,6 +953,11 @@ module mtr_tb;
             if (!rx_stopped[n]) begin
               rx_data[n] = flit[63:32];
               rx_valid[n] = valid_fall;
+            end
+            if (rx_hold_cycles[n] > 0) begin
+              #(cycles_ps(rx_hold_cycles[n]) * 1ps);
+              start_ps += cycles_ps(rx_hold_cycles[n]);
+              rx_hold_cycles[n] = 0;
             end
           end
           2: begin
@@ -1702,6 +1720,37 @@ module mtr_tb;
     end
   endtask
 
+  task automatic check_last_headers();
+    logic [31:0] value;
+    bit swept;
+    bit known;
+    for (int n = 0; n < 4; n++) begin
+      if (!frame_enabled(n) || peer_mode[n] != LINK_FRAMES || last_header_epoch[n] < 0
+          || last_header_ps[n] < link_settled_ps[n] + cycles_ps(100)
+          || last_header_ps[n] < link_disturbed_ps[n] + cycles_ps(300)) begin
+        note($sformatf("link %0d: LAST_HEADER not checked", n));
+        continue;
+      end
+      // A framer stalled on a frame far ahead of the local epoch misses later headers, so the
+      // epoch must match exactly only when the DUT itself swept the last epoch sent.
+      reg_read(peer_reg(n, LAST_HEADER), value);
+      swept = 1'b0;
+      for (int s = sweep_base; s < sweeps.size(); s++) begin
+        if (sweeps[s].epoch == last_header_epoch[n]) begin
+          swept = 1'b1;
+        end
+      end
+      known = peer_frame[n].exists(int'(value[15:0]));
+      if (known) begin
+        known = peer_frame[n][int'(value[15:0])].sent;
+      end
+      if (value[23:16] !== 8'(peer_die[n]) || (swept && value[15:0] !== 16'(last_header_epoch[n])) || !known) begin
+        fail($sformatf("link %0d LAST_HEADER 0x%08h, last header sent was epoch 0x%04h die %0d", n, value,
+                       last_header_epoch[n], peer_die[n]));
+      end
+    end
+  endtask
+
   task automatic finish_checks(int reads, bit compare_peers);
     sweep_record record;
     meter_t value;
@@ -1742,6 +1791,13 @@ module mtr_tb;
       fail($sformatf("the last sweep %0d sent no complete frame", record.epoch));
     end
 
+    // between sweeps
+    reg_read(REG_EPOCH_STATUS, word);
+    if (word[16] !== 1'b0 || word[18] !== 1'b1 || word[19] !== 1'b1 || word[15:0] !== 16'(record.epoch)) begin
+      fail($sformatf("EPOCH_STATUS 0x%08h after sweep %0d has ended", word, record.epoch));
+    end
+    check_last_headers();
+
     // meters by AHB
     foreach (favoured_meters[i]) begin
       if (read_list.size() < reads) begin
@@ -1753,6 +1809,10 @@ module mtr_tb;
     end
     while (read_list.size() < reads + 4 + extra_reads.size()) begin
       read_list.push_back(random_below(0, METERS));
+    end
+    watchdog_ns += 250 * read_list.size() + 250 * spread_reads;
+    for (int i = 0; i < spread_reads; i++) begin
+      read_list.push_back(8 * ((i * ROWS / spread_reads + random_below(0, ROWS / spread_reads)) % ROWS) + i % 8);
     end
     foreach (read_list[i]) begin
       meter_read(read_list[i], value);
@@ -2013,6 +2073,29 @@ module mtr_tb;
     reg_expect(REG_METER_INDEX, 32'hFFF, 32'h555, "METER_INDEX after core reset");
   endtask
 
+  // Every core-side register answers ERROR for as long as core_rst_n is held, and ID stays readable.
+  task automatic check_held_core_reset();
+    logic [31:0] value;
+    bit error;
+    logic [15:0] targets [$];
+    targets = '{REG_DIE_ID, REG_EPOCH_STATUS, REG_METER_INDEX, REG_METER_COMMAND, REG_PARITY_STATUS,
+                peer_reg(0, LINK_STATUS), peer_reg(3, LAST_HEADER)};
+    foreach (targets[i]) begin
+      ahb_acquire();
+      ahb_transfer(targets[i] == REG_METER_COMMAND, targets[i], 32'h1, value, error);
+      ahb_release();
+      if (!error) begin
+        fail($sformatf("access to 0x%04h with core_rst_n held low got OKAY", targets[i]));
+      end
+      ahb_acquire();
+      ahb_transfer(1'b0, REG_ID, '0, value, error);
+      ahb_release();
+      if (error || value != ID_VALUE) begin
+        fail("ID read with core_rst_n held low failed");
+      end
+    end
+  endtask
+
   // Meters are set before the links come up, so no sweep can fall between the writes.
   task automatic restart_after_core_reset(bit links);
     choose_meters(1);
@@ -2030,7 +2113,7 @@ module mtr_tb;
     configure_dut(1);
     traffic[0] = TRAFFIC_RANDOM;
     traffic[1] = TRAFFIC_RANDOM;
-    kick_peer(0, 16'h0230, 200);
+    kick_peer(3, 16'hA230, 201);
     wait_sweeps(1, 3000);
 
     // fab reset alone
@@ -2049,6 +2132,7 @@ module mtr_tb;
     wait_cycles(400);
     enter_core_reset();
     wait_cycles(40);
+    check_held_core_reset();
     leave_core_reset();
     ahb_acquire();
     ahb_transfer(1'b0, REG_DIE_ID, '0, value, error);
@@ -2125,10 +2209,19 @@ module mtr_tb;
 
     watchdog_ns = 45000;
     power_up();
+    // every link trains while the meters are set, and each TX lane is checked in both halves
+    for (int n = 0; n < 4; n++) begin
+      set_link(n, 2'b01);
+    end
     configure_meters(1, 1);
     configure_dut(0);
+    for (int n = 0; n < 4; n++) begin
+      if (watch_prbs_bits[n] < 200) begin
+        fail($sformatf("link %0d TX pattern checked over %0d bits per lane only", n, watch_prbs_bits[n]));
+      end
+    end
     for (int n = 0; n < 3; n++) begin
-      set_link(n, 2'b11);
+      set_link(n, 2'b11, 1'b1);
     end
     peer_mode[3] = LINK_PRBS;
     peer_joined[3] = 1'b0;
@@ -2245,7 +2338,7 @@ module mtr_tb;
     configure_dut(1);
     traffic[0] = TRAFFIC_RANDOM;
     traffic[1] = TRAFFIC_RANDOM;
-    kick_peer(0, 16'h0400, 200);
+    kick_peer(3, 16'hE400, 203);
     wait_sweeps(1, 3000);
 
     // bad CRC, missing frame, valid bit dropped
@@ -2351,6 +2444,14 @@ module mtr_tb;
     end
     avoid_bank[1] = -1;
 
+    // Both ports load bank 0 through one sweep, so its merge ops queue two deep while peer sums are nonzero.
+    traffic[0] = TRAFFIC_BANK;
+    traffic[1] = TRAFFIC_BANK;
+    busy_bank = 0;
+    wait_cycles(1600);
+    traffic[0] = TRAFFIC_SPREAD;
+    traffic[1] = TRAFFIC_SPREAD;
+
     // maximum-length debits on the hot meter from both ports
     stop_traffic();
     hot_meter = hot;
@@ -2388,6 +2489,12 @@ module mtr_tb;
                      EPOCH_MINIMUM + LISTEN_EXTRA));
     end
     check_alignment(200);
+
+    // two long rx_fwd high phases inside one frame, an odd number of flits apart
+    wait_peer_frame(2, 301);
+    rx_hold_cycles[2] = 6;
+    wait_peer_frame(2, 600);
+    rx_hold_cycles[2] = 6;
     wait_sweeps(1, 3000);
     check_alignment(200);
     finish_checks(12, 1'b1);
@@ -2403,7 +2510,10 @@ module mtr_tb;
     configure_dut(1);
     traffic[0] = TRAFFIC_RANDOM;
     traffic[1] = TRAFFIC_SPREAD;
-    kick_peer(0, 16'h0600, 200);
+
+    // The first header after reset comes from link 3 and lies in the upper half of the epoch range,
+    // which a framer that wrongly believes a sweep has started would treat as late.
+    kick_peer(3, 16'hC600, 200);
     wait_sweeps(2, 6000);
     check_alignment(400);
     for (int s = sweep_base + 1; s < sweeps.size(); s++) begin
@@ -2426,6 +2536,8 @@ module mtr_tb;
     duty_percent = 70;
     hot_meter = 0;
     hot_length = 0;
+    busy_bank = 0;
+    spread_reads = 256;
     accepted_total = 0;
     ready_low_until = 0;
     core_in_reset = 1'b1;
@@ -2464,6 +2576,9 @@ module mtr_tb;
       peer_quiet[n] = 1'b0;
       peer_ticking[n] = 1'b0;
       rx_stopped[n] = 1'b0;
+      rx_hold_cycles[n] = 0;
+      last_header_ps[n] = 0;
+      last_header_epoch[n] = -1;
       tx_current[n] = null;
       tx_index[n] = 0;
       prbs_flits[n] = 0;
@@ -2528,7 +2643,8 @@ module mtr_tb;
     // bench state
     model = new();
     peer_die = '{0, 1, 3, 4};
-    peer_period_fs = '{1880100, 1883900, 1882000, 1883000};
+    // No peer runs at exactly twice the core period, so every link's write phase drifts past the sweep reads.
+    peer_period_fs = '{1880100, 1883900, 1879700, 1883000};
     for (int n = 0; n < 4; n++) begin
       peer_rule[n] = new(EPOCH_MINIMUM);
       peer_mirror[n] = new();
