@@ -63,23 +63,25 @@ module bucket_bank #(
   logic        merge_head_valid;
   logic [8:0]  merge_head_step;
   logic [17:0] merge_head_sum;
-  logic        merge_full;
+  logic        merge_force;
   logic        issue_merge;
 
   merge_queue u_merge_queue (
-    .clk        (clk),
-    .reset_n    (reset_n),
-    .push       (merge_op_valid),
-    .push_step  (merge_op_step),
-    .push_sum   (merge_op_sum),
-    .pop        (issue_merge),
-    .head_valid (merge_head_valid),
-    .head_step  (merge_head_step),
-    .head_sum   (merge_head_sum),
-    .full       (merge_full)
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .push        (merge_op_valid),
+    .push_step   (merge_op_step),
+    .push_sum    (merge_op_sum),
+    .pop         (issue_merge),
+    .head_valid  (merge_head_valid),
+    .head_step   (merge_head_step),
+    .head_sum    (merge_head_sum),
+    .force_issue (merge_force)
   );
 
-  assign debit_block = merge_full || command_force;
+  // Ports and commands wait while a merge op is forced, even when its write buffer holds it, so the
+  // free slots drain the buffer. This keeps the step report within 11 edges of the queue load.
+  assign debit_block = merge_force || command_force;
 
   // ISSUE SELECT
   logic        issue_valid;
@@ -108,7 +110,7 @@ module bucket_bank #(
 
   // A command reads no unfinished merge result, so it waits a cycle behind a merge on its meter.
   assign command_hazard = issue_valid && issue_merge_op && {issue_row, issue_macro} == command_key;
-  assign issue_command  = !debit_valid && !issue_merge && command_request
+  assign issue_command  = !debit_valid && !issue_merge && !merge_force && command_request
                        && available[command_key[0]] && !command_hazard;
   assign command_taken  = issue_command;
 

@@ -9,10 +9,14 @@ module merge_queue (
   output logic        head_valid,
   output logic [8:0]  head_step,
   output logic [17:0] head_sum,
-  output logic        full
+  output logic        force_issue
 );
 
+  localparam int FORCE_WAIT = 4;
+
   logic [1:0]  count;
+  logic        full;
+  logic [2:0]  push_age;
   logic [8:0]  tail_step;
   logic [17:0] tail_sum;
   logic        write_head;
@@ -20,6 +24,22 @@ module merge_queue (
 
   assign head_valid = count != 2'd0;
   assign full       = count == 2'd2;
+
+  // FORCE
+  // The head is forced after four cycles as well as on a full queue, because the last step of a
+  // sweep has no successor to fill the queue. A lone entry is always the newest push, so the age
+  // of the last push is the head's wait.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      push_age <= '0;
+    end else if (push) begin
+      push_age <= '0;
+    end else if (push_age != 3'(FORCE_WAIT)) begin
+      push_age <= push_age + 3'd1;
+    end
+  end
+
+  assign force_issue = full || (head_valid && push_age == 3'(FORCE_WAIT));
 
   // WRITE POSITION
   assign write_head = push && ((count == 2'd0) || (count == 2'd1 && pop));
