@@ -21,7 +21,7 @@ finding was shown with a worked case, and the Krennerite-MTR Specification carri
        instead stretches the sweep and starves TX.
      - high
      - Debits win the update slot. Each bank has a two-entry merge queue, and a merge op is
-       forced only when it is full.
+       forced when the queue is full or its head has waited four cycles.
      - Model ``bank_pipeline``. ``test=workload``: 2.0 debits per cycle over a full sweep of
        2,048 cycles.
    * - 2
@@ -30,7 +30,8 @@ finding was shown with a worked case, and the Krennerite-MTR Specification carri
      - high
      - A debit reserves its write-buffer entry at issue, and ``ready`` drops when none is free.
        Writes to one row merge. Spread traffic is defined.
-     - ``test=hot_macro``, checked against the model. Model ``bank_pipeline``.
+     - ``test=review`` (one macro streamed from one port, the other port spread). Model
+       ``bank_pipeline``.
    * - 3
      - With the divider on the balanced tree the TX clock path is about 715 ps without
        common-path credit. Derates of 5% each way take 72 ps of the ±70 ps window.
@@ -47,28 +48,29 @@ finding was shown with a worked case, and the Krennerite-MTR Specification carri
      - high
      - Cap in units of 8 tokens (at most 65,528). A debit that would carry the delta past
        65,535 exceeds.
-     - ``test=max_cap``, every peer's mirror checked against the model.
+     - ``test=review`` (largest cap, maximum-length debits on one meter), every peer's mirror
+       checked against the model.
    * - 5
      - All five dies leave reset together and each waits for a header before it sends. No
        epoch ever starts.
      - high
      - After core reset a die listens for the longest epoch plus 348 cycles, then starts epoch
        0 on its own timer. A later header is adopted.
-     - Model ``epoch_protocol``. ``test=power_on`` with the emulated peers on the same rule.
+     - Model ``epoch_protocol``. ``test=poweron`` with the emulated peers on the same rule.
    * - 6
      - Sizing the RX FIFO to the start skew between dies (up to about 170 cycles) asks for about
        85 flits, far beyond 24.
      - medium
      - A flit waits only for the follow delay plus row read and synchronizer latency. The bound
-       is 11 flits, and the FIFO holds 16.
-     - Model ``epoch_protocol``. ``test=start_skew`` at the largest skew.
+       is 12 flits, and the FIFO holds 14.
+     - Model ``epoch_protocol``. ``test=skew`` at the largest skew.
    * - 7
      - A link in PRBS training reads as header ``k`` about once in 220 epochs. It starts sweep
        ``k`` early and pulls the other dies forward.
      - medium
      - A frame enable, off during training, gates the framer and the start rule. A header needs
        its marker and inverted copy.
-     - ``test=training_mix``: one link training, the others carrying frames, no sweep start
+     - ``test=training``: one link training, the others carrying frames, no sweep start
        moves.
    * - 8
      - Clearing the link enable with write pointer 9 and read pointer 6 flips three Gray bits at
@@ -77,7 +79,8 @@ finding was shown with a worked case, and the Krennerite-MTR Specification carri
      - medium
      - The FIFO is reset as a pair. The read side, its synchronizers, the framer and the
        checkers wait for ``rx_ready``.
-     - ``test=link_reset`` mid-frame, with rx_fwd running and with it stopped.
+     - ``test=frames``: link enable cleared mid-frame, with rx_fwd running and with it
+       stopped.
    * - 9
      - The macros need 50 ps of hold on 1,184 inputs at the top and 276 in each partition. At
        about five buffers an input that adds about 5,900 cells to the top.
@@ -90,14 +93,14 @@ finding was shown with a worked case, and the Krennerite-MTR Specification carri
        direction overflow the RX FIFO in every epoch.
      - high
      - A header with a later epoch during a sweep sets ``resync``, and the sequencer returns to
-       LISTEN after the sweep.
-     - ``test=phase``
+       LISTEN after the sweep, keeping the listen time-out.
+     - ``test=training`` (one peer 1,200 cycles out of phase aligns within a few epochs).
    * - 11
      - With one link down for about 512 epochs the merge result falls below -2^21. The 22-bit
        token count wraps and reads as a full bucket.
      - high
      - The merge result saturates at -2^21.
-     - ``test=saturate``
+     - ``test=review`` (tokens set near -2^21 by a meter write, large peer deltas).
    * - 12
      - A single lost frame under a steady load. Its consumption never reaches the other dies,
        and the mirrors stay apart for as long as the load lasts.
@@ -111,7 +114,7 @@ finding was shown with a worked case, and the Krennerite-MTR Specification carri
      - high
      - The merge writes ``min(8*cap - delta, tokens - peer_sum + refill)``. All dies then hold
        72.
-     - ``test=cap_order``
+     - ``test=review`` (all dies equal after the second sweep).
    * - 14
      - The plan clocked each macro about 45 ps later than its drivers. Its inputs then need 103
        ps of path for hold, against 58 ps with equal clocks.
@@ -120,5 +123,5 @@ finding was shown with a worked case, and the Krennerite-MTR Specification carri
        cover.
      - Hold-buffer count once the clock tree is built. It is not built yet.
 
-None of the tests, model runs or layout runs in the table has been run yet. Their results will be
-kept in the run records, and each model counterexample becomes a bench test.
+The bench runs and both models named above pass; their results are in the run records. The
+layout runs of rows 3, 9 and 14 need the clock tree, which is not built yet.

@@ -677,7 +677,8 @@ Where requests meet
        same cycle that order is free. Each verdict is computed on the entry left by the debit
        before it in that order.
    * - Debit and merge op on one meter
-     - Debits win the update slot until the merge queue is full. A debit applied before the merge
+     - Debits win the update slot until the merge queue is full or its head has waited four
+       cycles. A debit applied before the merge
        op counts in that snapshot's delta, and one applied after it counts in the next.
    * - Meter command against debits or a merge op on one meter
      - Applied in the bank's update order. A read returns the entry at that point. A write keeps

@@ -184,8 +184,11 @@ Merge queue
 -----------
 
 Debits win the update slot of a bank. Each bank keeps a two-entry merge queue and issues a merge op
-in the first cycle without a debit. When the queue is full the merge op is forced and the port
-waits. The sweep therefore always keeps to 2,048 cycles. A bank reports the old delta of a merge op
+in the first cycle without a debit. When the queue is full, or its head has waited four cycles,
+the merge op is forced and the ports wait. The sweep therefore always keeps to 2,048 cycles. The
+age rule is needed for the last op of a sweep, which no later op pushes out: with both ports
+keeping one bank busy it would otherwise wait as long as the traffic lasts. The worst case from
+the queue to the snapshot register is 11 cycles. A bank reports the old delta of a merge op
 on the snapshot bus when the op leaves the update stage, in step order. Every bank has reported a
 step within 12 cycles of its merge op.
 
