@@ -305,6 +305,13 @@ a correct inverted copy. If ``frame_enable`` is set it reports the header on
 * ``epoch_number`` later than ``j`` when the header arrives, once a sweep has started since core
   reset (a late frame).
 
+The frame is also dropped when the framer is waiting for the local sweep to read a row and the
+read side sees the RX FIFO full (the synchronized write pointer shows ``FIFO_DEPTH`` words), after
+which the framer discards words and hunts for the next header while the FIFO drains at one word
+per cycle. A frame whose sweep never comes, such as one far ahead of the local epoch after a core
+reset or a resync, would otherwise hold the FIFO full for good, and the framer would never read
+the overflow mark or any later header, so the die could not resynchronize with that peer.
+
 A complete frame with a bad CRC is counted in ``FRAMES_CRC_BAD``. A good one is counted in
 ``FRAMES_GOOD`` and recorded as done with its epoch ``j``.
 

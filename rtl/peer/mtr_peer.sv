@@ -72,6 +72,7 @@ module mtr_peer #(
   logic         rx_word_valid;
   logic [66:0]  rx_word;
   logic         rx_word_taken;
+  logic         rx_fifo_full;
   logic         rx_frame_active;
 
   logic         header_valid;
@@ -193,7 +194,8 @@ module mtr_peer #(
     .reset_n    (rx_ready),
     .take       (rx_word_taken),
     .word_valid (rx_word_valid),
-    .word       (rx_word)
+    .word       (rx_word),
+    .full_seen  (rx_fifo_full)
   );
 
   rx_framer u_rx_framer (
@@ -203,6 +205,7 @@ module mtr_peer #(
     .word_valid    (rx_word_valid),
     .word          (rx_word),
     .word_taken    (rx_word_taken),
+    .fifo_full     (rx_fifo_full),
     .epoch_start   (epoch_start_q),
     .epoch_number  (epoch_number_q),
     .sweep_started (sweep_started),

@@ -9,7 +9,8 @@ module rx_fifo #(
   input  logic        reset_n,
   input  logic        take,
   output logic        word_valid,
-  output logic [66:0] word         // {overflow_mark, valid_fall, valid_rise, data}
+  output logic [66:0] word,        // {overflow_mark, valid_fall, valid_rise, data}
+  output logic        full_seen    // synchronized write pointer shows DEPTH words
 );
 
   // Pointers count modulo 2*DEPTH. For a depth that is not a power of two the Gray code is taken
@@ -104,7 +105,8 @@ module rx_fifo #(
     .data_out (write_gray_sync)
   );
 
-  assign load = (read_value != write_value_seen) && (!word_valid || take);
+  assign load      = (read_value != write_value_seen) && (!word_valid || take);
+  assign full_seen = (level(write_value_seen, read_value) == pointer_t'(DEPTH));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

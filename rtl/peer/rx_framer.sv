@@ -7,6 +7,7 @@ module rx_framer (
   input  logic         word_valid,
   input  logic [66:0]  word,           // {overflow_mark, valid_fall, valid_rise, flit}
   output logic         word_taken,
+  input  logic         fifo_full,
 
   input  logic         epoch_start,
   input  logic [15:0]  epoch_number,
@@ -62,6 +63,8 @@ module rx_framer (
   logic        header_seen;
   logic        late;
   logic        epoch_drop;
+  logic        row_permitted;
+  logic        full_drop;
 
   assign overflow_mark = word[66];
   assign both_valid    = word[65] && word[64];
@@ -80,7 +83,12 @@ module rx_framer (
   end
 
   // Row r of frame j waits until the local sweep j has read row r.
-  assign row_write = row_pending && epoch_match && (rows_read > {1'b0, row_index});
+  assign row_permitted = epoch_match && (rows_read > {1'b0, row_index});
+  assign row_write     = row_pending && row_permitted;
+
+  // Drop the frame when the FIFO fills while a row waits for its sweep. A frame whose sweep never
+  // comes would otherwise hold the FIFO full for good, with the overflow mark in a word never read.
+  assign full_drop = row_pending && !row_permitted && fifo_full;
 
   // FRAME STATE
   always_ff @(posedge clk) begin
@@ -108,7 +116,7 @@ module rx_framer (
         row_pending <= 1'b0;
       end
 
-      if (epoch_drop) begin
+      if (epoch_drop || full_drop) begin
         state       <= HUNT;
         gap_seen    <= word_taken && !both_valid;
         row_pending <= 1'b0;
