@@ -335,8 +335,9 @@ epoch ``k-1`` has completed since the previous ``epoch_start``. ``merge_good`` a
 Protocol models
 ---------------
 
-Both rules are model-checked in Rumur (``make model``, outside CI). The models have not been run
-yet. Their findings and the decisions taken in writing them will be recorded in this section.
+Both rules are model-checked in Rumur (``make model``, outside CI). Each runs on one core in
+under two minutes and finds no error (895,815 and 1,404,421 states). The model notes in the
+``model`` folder give what each model leaves out, its time scale and the traces.
 
 * ``epoch_protocol`` covers the messages between three dies with two-row delta buffers. It treats
   a message that a state does not expect as an error, and checks that each frame is applied once
@@ -345,6 +346,22 @@ yet. Their findings and the decisions taken in writing them will be recorded in 
 * ``bank_pipeline`` is a cycle-by-cycle model of one bank with two ports, a merge op, two macros
   and the write buffer, with only the stalls and bypasses given here. It checks that no update is
   lost or applied out of order and that spread traffic never stalls.
+
+What the models found, and what the design took from them:
+
+* A merge op forced only on a full queue starves when it is the last op of a sweep and both ports
+  keep its bank busy. The head is now also forced after four cycles (Merge queue). The bench's
+  ``test=review`` loads one bank from both ports through a sweep and failed before the fix.
+* The read path's search must also compare the result register, and a write must never merge into
+  an entry that drains on the same edge. The bank had both; directed unit tests cover them.
+* With a resync that waits in LISTEN without a time-out, a framer stalled on a frame whose sweep
+  never comes blocks the link and the die never starts again. The design keeps the listen
+  time-out after a resync, and drops a stalled frame when the RX FIFO fills (Frame acceptance).
+  The model with these rules finds no deadlock; a peer's frames can then be missing for a few
+  sweeps after a die's reset.
+* The 348-cycle margin must hold the header delay to a following die, its start delay and the
+  frame delay on to a third die. A follower that is one link latency late in every epoch cuts
+  off the third die's frames.
 
 Clocks and modes
 ================

@@ -9,16 +9,16 @@ const
   LISTEN_TIME: 4;             -- epoch length plus the skew margin
   LINK_DELAY: 1;              -- largest extra link latency
   CHANNEL_DEPTH: 6;           -- messages on the wire of one link
-  FIFO_CAP: 4;                -- messages in one RX FIFO
-  FIFO_BOUND: 3;              -- flits, a header and one row
+  FIFO_DEPTH: 4;              -- flits in one RX FIFO, the bound and one spare
+  FIFO_BOUND: 3;              -- flits, one row and the CRC
   STALL_LIMIT: 8;             -- longest time without starting a sweep
+  MISS_LIMIT: 4;              -- sweeps in a row that may miss a peer frame
   FAULTS: 1;                  -- lost or corrupted messages and die resets
   CONTROL_CHANGES: 1;         -- link or frame enable writes
 
-  -- Setting this false makes a die that saw a later header during its sweep
-  -- wait in LISTEN for another header, as the start rule reads literally.
-  -- The frame of the header it saw then blocks its own RX FIFO.
-  RESYNC_KEEPS_HEADER: true;
+  -- Setting this false stops the listen time-out in a LISTEN entered after a
+  -- resync, which is how the start rule was first read.
+  RESYNC_LISTEN_TIMEOUT: true;
 
 type
   die_t: 0..DIES-1;
@@ -51,10 +51,11 @@ type
     latency: 0..LINK_DELAY;
     wire_count: 0..CHANNEL_DEPTH;
     wire: array [0..CHANNEL_DEPTH-1] of message_t;
-    fifo_count: 0..FIFO_CAP;
-    fifo: array [0..FIFO_CAP-1] of message_t;
+    fifo_count: 0..FIFO_DEPTH;
+    fifo: array [0..FIFO_DEPTH-1] of message_t;
     overflow: boolean;
     framer: framer_t;
+    gap_seen: boolean;        -- last word taken in HUNT had a valid bit low
     frame_epoch: epoch_t;
     next_row: 0..ROWS;        -- ROWS means the CRC is next
     bad: boolean;
@@ -70,7 +71,6 @@ type
     timer: 0..LISTEN_TIME;
     step: 0..ROWS;
     resync: boolean;
-    resync_epoch: epoch_t;
     pending: boolean;
     pending_epoch: epoch_t;
     generation: 0..1;
@@ -80,6 +80,7 @@ type
     good_epoch: array [die_t] of epoch_t;
     good_generation: array [die_t] of 0..1;
     stall: 0..STALL_LIMIT;
+    missed: 0..MISS_LIMIT;    -- sweeps in a row without every enabled peer
   end;
 
 -- STATE
@@ -92,19 +93,19 @@ var
   changes_left: 0..CONTROL_CHANGES;
   delay: array [die_t] of 0..1;                         -- reset release skew
 
--- HELPERS
+-- COMMON PROCEDURES
 
 function flits(m: message_t): 0..2;
 begin
   return m.kind = ROW ? 2 : 1;
 end;
 
-function fifo_flits(s: die_t; d: die_t): 0..2*FIFO_CAP;
+function fifo_flits(s: die_t; d: die_t): 0..2*FIFO_DEPTH;
 var
-  total: 0..2*FIFO_CAP;
+  total: 0..2*FIFO_DEPTH;
 begin
   total := 0;
-  for i := 0 to FIFO_CAP - 1 do
+  for i := 0 to FIFO_DEPTH - 1 do
     if i < link[s][d].fifo_count then
       total := total + flits(link[s][d].fifo[i]);
     end;
@@ -151,7 +152,7 @@ end;
 
 procedure pop_fifo(s: die_t; d: die_t);
 begin
-  for i := 0 to FIFO_CAP - 2 do
+  for i := 0 to FIFO_DEPTH - 2 do
     if i + 1 < link[s][d].fifo_count then
       link[s][d].fifo[i] := link[s][d].fifo[i + 1];
     end;
@@ -170,12 +171,41 @@ end;
 
 procedure reset_receiver(s: die_t; d: die_t);
 begin
-  for i := 0 to FIFO_CAP - 1 do
+  for i := 0 to FIFO_DEPTH - 1 do
     clear_message(link[s][d].fifo[i]);
   end;
   link[s][d].fifo_count := 0;
   link[s][d].overflow := false;
   hunt(s, d);
+  link[s][d].gap_seen := false;
+end;
+
+procedure clear_misses();
+begin
+  for d: die_t do
+    die[d].missed := 0;
+  end;
+end;
+
+function good_path(): boolean;
+begin
+  return faults_left = FAULTS & changes_left = CONTROL_CHANGES;
+end;
+
+-- One tick of extra link latency takes the whole margin between the sweep and
+-- the epoch. A peer is held to the follow check only when neither its frames
+-- nor the headers it follows are delayed.
+function follow_checked(s: die_t; d: die_t): boolean;
+begin
+  if control[d][s] != FRAMES | control[s][d] != FRAMES | link[s][d].latency > 0 then
+    return false;
+  end;
+  for t: die_t do
+    if t != s & link[t][s].latency > 0 then
+      return false;
+    end;
+  end;
+  return true;
 end;
 
 procedure clear_slot(var slot: slot_t);
@@ -191,13 +221,9 @@ begin
   if die[d].pending then
     if e > die[d].pending_epoch then
       die[d].resync := true;
-      die[d].resync_epoch := e;
     end;
   elsif die[d].mode = SWEEP then
     if e > die[d].epoch then
-      if !die[d].resync | e > die[d].resync_epoch then
-        die[d].resync_epoch := e;
-      end;
       die[d].resync := true;
     end;
   elsif !die[d].started | e > die[d].epoch then
@@ -207,6 +233,8 @@ begin
 end;
 
 procedure start_sweep(d: die_t; k: epoch_t);
+var
+  complete: boolean;
 begin
   die[d].mode := SWEEP;
   die[d].started := true;
@@ -217,6 +245,7 @@ begin
   die[d].pending := false;
   undefine die[d].pending_epoch;
   die[d].stall := 0;
+  complete := true;
   for s: die_t do
     if s != d then
       die[d].apply[s] := die[d].good[s] & k > 0;
@@ -230,16 +259,28 @@ begin
       die[d].good[s] := false;
       undefine die[d].good_epoch[s];
       undefine die[d].good_generation[s];
+      if follow_checked(s, d) & !die[d].apply[s] then
+        complete := false;
+      end;
 
       -- a frame older than the new sweep is lost
       if link[s][d].framer = TAKING then
         if link[s][d].frame_epoch < k then
           hunt(s, d);
+          link[s][d].gap_seen := false;
         end;
       end;
 
       link[d][s].sending := control[d][s] = FRAMES;
     end;
+  end;
+
+  -- follow check
+  if complete then
+    die[d].missed := 0;
+  else
+    assert die[d].missed < MISS_LIMIT "die misses the frames of an enabled peer";
+    die[d].missed := die[d].missed + 1;
   end;
 end;
 
@@ -272,12 +313,10 @@ begin
   end;
   m := link[s][d].fifo[0];
 
-  if m.mark & link[s][d].framer = TAKING then
-    hunt(s, d);
-  end;
-
+  -- A header counts only right after a word with a valid bit low, which the
+  -- sender puts before every header.
   if link[s][d].framer = HUNT then
-    if m.kind = HEADER & !m.corrupt then
+    if m.kind = HEADER & !m.corrupt & link[s][d].gap_seen then
       header_seen(d, m.epoch);
       if !(die[d].started & m.epoch < die[d].epoch) then
         link[s][d].framer := TAKING;
@@ -286,12 +325,15 @@ begin
         link[s][d].bad := false;
       end;
     end;
+    link[s][d].gap_seen := m.kind = GAP;
     pop_fifo(s, d);
     return true;
   end;
 
-  if m.kind = GAP then
+  -- The word that ends a frame is used up, even when it is a header.
+  if m.kind = GAP | m.mark then
     hunt(s, d);
+    link[s][d].gap_seen := m.kind = GAP;
     pop_fifo(s, d);
     return true;
   end;
@@ -331,8 +373,36 @@ begin
     die[d].good_generation[s] := m.generation;
   end;
   hunt(s, d);
+  link[s][d].gap_seen := false;
   pop_fifo(s, d);
   return true;
+end;
+
+procedure run_framer(s: die_t; d: die_t);
+begin
+  while framer_step(s, d) do
+  end;
+end;
+
+-- The FIFO is counted in flits. A row that does not fit is dropped whole.
+procedure receive(s: die_t; d: die_t; m: message_t);
+var
+  total: 0..3*FIFO_DEPTH;
+begin
+  total := fifo_flits(s, d) + flits(m);
+  if good_path() then
+    assert total <= FIFO_BOUND "RX FIFO above its bound on a good link";
+  end;
+  if total > FIFO_DEPTH then
+    link[s][d].overflow := true;
+  else
+    link[s][d].fifo[link[s][d].fifo_count] := m;
+    undefine link[s][d].fifo[link[s][d].fifo_count].age;
+    link[s][d].fifo[link[s][d].fifo_count].mark := link[s][d].overflow;
+    link[s][d].overflow := false;
+    link[s][d].fifo_count := link[s][d].fifo_count + 1;
+  end;
+  run_framer(s, d);
 end;
 
 procedure run_framers();
@@ -373,11 +443,6 @@ begin
         return true;
       end;
     end;
-    if die[d].resync then
-      if die[d].resync_epoch = 0 then
-        return true;
-      end;
-    end;
     for s: die_t do
       if s != d then
         if die[d].good[s] then
@@ -404,7 +469,7 @@ begin
             end;
           end;
         end;
-        for i := 0 to FIFO_CAP - 1 do
+        for i := 0 to FIFO_DEPTH - 1 do
           if i < link[s][d].fifo_count & link[s][d].fifo[i].kind != GAP then
             if link[s][d].fifo[i].epoch = 0 then
               return true;
@@ -424,9 +489,6 @@ begin
     if die[d].pending then
       die[d].pending_epoch := die[d].pending_epoch - 1;
     end;
-    if die[d].resync then
-      die[d].resync_epoch := die[d].resync_epoch - 1;
-    end;
     for s: die_t do
       if s != d then
         if die[d].good[s] then
@@ -445,7 +507,7 @@ begin
             link[s][d].wire[i].epoch := link[s][d].wire[i].epoch - 1;
           end;
         end;
-        for i := 0 to FIFO_CAP - 1 do
+        for i := 0 to FIFO_DEPTH - 1 do
           if i < link[s][d].fifo_count & link[s][d].fifo[i].kind != GAP then
             link[s][d].fifo[i].epoch := link[s][d].fifo[i].epoch - 1;
           end;
@@ -466,10 +528,10 @@ begin
   die[d].timer := 0;
   undefine die[d].step;
   die[d].resync := false;
-  undefine die[d].resync_epoch;
   die[d].pending := false;
   undefine die[d].pending_epoch;
   die[d].stall := 0;
+  die[d].missed := 0;
   for s: die_t do
     die[d].apply[s] := false;
     undefine die[d].apply_generation[s];
@@ -528,15 +590,7 @@ begin
       if s != d then
         while link[s][d].wire_count > 0 & link[s][d].wire[0].age = link[s][d].latency do
           if control[d][s] = FRAMES & delay[d] = 0 then
-            if link[s][d].fifo_count = FIFO_CAP then
-              link[s][d].overflow := true;
-            else
-              link[s][d].fifo[link[s][d].fifo_count] := link[s][d].wire[0];
-              undefine link[s][d].fifo[link[s][d].fifo_count].age;
-              link[s][d].fifo[link[s][d].fifo_count].mark := link[s][d].overflow;
-              link[s][d].overflow := false;
-              link[s][d].fifo_count := link[s][d].fifo_count + 1;
-            end;
+            receive(s, d, link[s][d].wire[0]);
           end;
           pop_wire(s, d);
         end;
@@ -548,19 +602,6 @@ begin
       end;
     end;
   end;
-
-  -- FIFO bound on good links
-  if faults_left = FAULTS & changes_left = CONTROL_CHANGES then
-    for s: die_t do
-      for d: die_t do
-        if s != d then
-          assert fifo_flits(s, d) <= FIFO_BOUND "RX FIFO above its bound";
-        end;
-      end;
-    end;
-  end;
-
-  run_framers();
 
   -- epoch sequencers
   for d: die_t do
@@ -597,6 +638,7 @@ begin
 
             if link[d][s].sending then
               if die[d].step = 0 then
+                send(d, s, GAP, 0, 0);
                 send(d, s, HEADER, die[d].epoch, 0);
               end;
               send(d, s, ROW, die[d].epoch, die[d].step);
@@ -613,14 +655,13 @@ begin
           undefine die[d].step;
           if die[d].resync then
             die[d].mode := LISTEN;
-            die[d].timed := false;
-            undefine die[d].timer;
             die[d].resync := false;
-            if RESYNC_KEEPS_HEADER then
-              die[d].pending := true;
-              die[d].pending_epoch := die[d].resync_epoch;
+            die[d].timed := RESYNC_LISTEN_TIMEOUT;
+            if RESYNC_LISTEN_TIMEOUT then
+              die[d].timer := 0;
+            else
+              undefine die[d].timer;
             end;
-            undefine die[d].resync_epoch;
           else
             die[d].mode := IDLE;
           end;
@@ -644,6 +685,7 @@ ruleset s: die_t; d: die_t; i: 0..CHANNEL_DEPTH-1 do
   ==>
   begin
     faults_left := faults_left - 1;
+    clear_misses();
     link[s][d].wire[i].kind := GAP;
     undefine link[s][d].wire[i].epoch;
     undefine link[s][d].wire[i].row;
@@ -655,6 +697,7 @@ ruleset s: die_t; d: die_t; i: 0..CHANNEL_DEPTH-1 do
   ==>
   begin
     faults_left := faults_left - 1;
+    clear_misses();
     link[s][d].wire[i].corrupt := true;
   end;
 end;
@@ -667,6 +710,7 @@ ruleset d: die_t do
   ==>
   begin
     faults_left := faults_left - 1;
+    clear_misses();
     reset_die(d);
     die[d].generation := 1 - die[d].generation;
     for s: die_t do
@@ -693,6 +737,7 @@ ruleset d: die_t; s: die_t; value: control_t do
   ==>
   begin
     changes_left := changes_left - 1;
+    clear_misses();
     control[d][s] := value;
     if value != FRAMES then
       reset_receiver(s, d);
