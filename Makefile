@@ -18,7 +18,7 @@ SYNTH_FILES = rtl/common/*.sv flow/synth/synth.tcl flow/synth/asap7.mk
 PEER_SOURCES = $(wildcard $(SYNTH_FILES) rtl/peer/*.sv flow/synth/mtr_peer.mk)
 TOP_SOURCES = $(wildcard $(SYNTH_FILES) rtl/top/*.sv rtl/peer/*.sv flow/synth/mtr_top.mk)
 
-.PHONY: all model bench synth-peer synth-top early-peer early-top ci
+.PHONY: all model bench function synth-peer synth-top early-peer early-top ci
 all: synth-peer synth-top
 
 # CONTENT STAMPS
@@ -43,6 +43,9 @@ model:
 
 bench:
 	signoff run signoff/mtr_top.toml --only lock,design,bench -j $(CORES) --out build/signoff/bench
+
+function:
+	signoff run signoff/mtr_top.toml --only lock,design,bench,mutants -j $(CORES) --out build/signoff/function
 
 # SYNTHESIS
 # Both levels stop at the netlist, which the placement flow reads. The top keeps
@@ -71,7 +74,7 @@ early-top: synth-top pnr-peer
 
 # CONTINUOUS INTEGRATION
 ci:
-	$(MAKE) bench
+	$(MAKE) function
 	$(MAKE) early-peer
 	$(MAKE) early-top
 	$(MAKE) check-floorplan CHECK_LEVELS=mtr_peer

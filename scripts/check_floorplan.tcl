@@ -4,6 +4,8 @@ set perturbation [expr {[info exists ::env(CHECK_PERTURB)] ? $::env(CHECK_PERTUR
 source [file join [file dirname [file normalize [info script]]] .. flow pnr settings.tcl]
 
 # TARGETS
+# Placement adds ties, port buffers and repair buffers to the netlist that sized the core,
+# so the placed design may lie up to two points off the utilization target.
 set target_utilization 0.54
 set utilization_tolerance 0.02
 set top_routing_layer [dict get {mtr_peer M5 mtr_top M7} $level]
@@ -406,11 +408,11 @@ if {$utilization != $target_utilization} {
 if {$level eq "mtr_top" && $partition_channel > $widest_channel} {
   lappend problems "channel setting $partition_channel um"
 }
-if {$level eq "mtr_top" && ($aspect_ratio < [lindex $die_aspect 0] || $aspect_ratio > [lindex $die_aspect 1])} {
-  lappend problems "aspect ratio setting $aspect_ratio"
+if {$level eq "mtr_top" && ($top_aspect_ratio < [lindex $die_aspect 0] || $top_aspect_ratio > [lindex $die_aspect 1])} {
+  lappend problems "aspect ratio setting $top_aspect_ratio"
 }
 verdict flow_settings [expr {$problems eq ""}] \
-  [expr {$problems eq "" ? "utilization $utilization, channel $partition_channel um, aspect $aspect_ratio" : [join $problems "; "]}]
+  [expr {$problems eq "" ? "utilization $utilization, channel $partition_channel um, aspect $top_aspect_ratio" : [join $problems "; "]}]
 
 # SCAN FLOPS
 # The scan enable reaches its loads through the buffer tree of electrical repair.

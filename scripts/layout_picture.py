@@ -54,16 +54,19 @@ for inst in block.getInsts():
 for blockage in block.getBlockages():
     add("blockages", blockage.getBBox())
 
-# SUPPLY STRAPS ABOVE THE RAILS
+# SUPPLY STRAPS ON THE TOP LAYER OF THE GRID
+straps = []
 for net in block.getNets():
-    if not net.getSigType() in ("POWER", "GROUND"):
+    if net.getSigType() not in ("POWER", "GROUND"):
         continue
     for swire in net.getSWires():
         for shape in swire.getWires():
-            layer = shape.getTechLayer()
-            if shape.isVia() or layer is None or layer.getRoutingLevel() < 5:
-                continue
-            add("power", shape)
+            if not shape.isVia() and shape.getTechLayer() is not None:
+                straps.append((shape.getTechLayer().getRoutingLevel(), shape))
+top_level = max((level for level, _ in straps), default=0)
+for level, shape in straps:
+    if level == top_level:
+        add("power", shape)
 
 for bterm in block.getBTerms():
     if bterm.getSigType() in ("POWER", "GROUND"):

@@ -2,15 +2,16 @@ set start_db 3_gpl.odb
 source [file join [file dirname [info script]] load.tcl]
 read_sdc $::env(PNR_SDC)
 source $platform/setRC.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set_dont_use $dont_use_cells
 
 # ELECTRICAL REPAIR
-# The functional SDC holds scan_en by case analysis and repair_design skips constant nets,
-# so the scan enable gets its buffer tree with the case analysis lifted for this step.
+# The functional SDC holds the scan controls by case analysis and repair_design skips
+# constant nets, so their buffer trees are built with the case analysis lifted.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+set scan_controls [get_ports {scan_en scan_mode}]
+unset_case_analysis $scan_controls
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 $scan_controls
 
 # DETAILED PLACEMENT
 set start [clock seconds]
@@ -24,6 +25,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area

@@ -2,7 +2,7 @@ set start_db 3_scan.odb
 source [file join [file dirname [info script]] load.tcl]
 read_sdc $::env(PNR_SDC)
 source $platform/setRC.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set_dont_use $dont_use_cells
 
 # TIES AND PORT BUFFERS
 # Each tie cell of synthesis drives many pins; every load gets its own tie nearby.
@@ -19,8 +19,11 @@ foreach master $tie_masters {
 buffer_ports
 
 # GLOBAL PLACEMENT
+# The timing-driven passes resize only virtually. Kept changes made at the first pass,
+# while the top's cells still pile up between the partitions, drove the placer apart
+# (overflow stuck near 0.68 for 5,000 iterations), and repair follows placement anyway.
 set start [clock seconds]
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 puts "global placement: [expr {[clock seconds] - $start}] s"
 estimate_parasitics -placement
 report_worst_slack -max

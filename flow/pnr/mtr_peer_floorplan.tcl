@@ -8,10 +8,10 @@ set tap_master TAPCELL_ASAP7_75t_[flop_vt $block]
 set tap_cell_area [master_area [[ord::get_db] findMaster $tap_master]]
 set area [netlist_area $block]
 set fill [expr {[dict get $area cells] + [dict get $area srams]}]
-set rough_width [expr {sqrt($fill / $utilization / $aspect_ratio)}]
-set tap_area [expr {$rough_width * $aspect_ratio / $row_height * ($rough_width / (2 * $tap_distance) + 2) * $tap_cell_area}]
+set rough_width [expr {sqrt($fill / $utilization / $peer_aspect_ratio)}]
+set tap_area [expr {$rough_width * $peer_aspect_ratio / $row_height * ($rough_width / (2 * $tap_distance) + 2) * $tap_cell_area}]
 set core_area [expr {($fill + $tap_area) / $utilization}]
-set core_width [snap [expr {sqrt($core_area / $aspect_ratio)}] $site_width]
+set core_width [snap [expr {sqrt($core_area / $peer_aspect_ratio)}] $site_width]
 set core_height [snap [expr {$core_area / $core_width}] $row_height]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
   }
   set width [ord::dbu_to_microns [$master getWidth]]
   set height [ord::dbu_to_microns [$master getHeight]]
-  set y [snap [expr {$core_top - $peer_north_band - $height}] $row_height]
+  set y [snap [expr {$core_top - $peer_north_band - $height}] $macro_grid]
   if {$index == 0} {
     place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY
   } else {

@@ -38,16 +38,16 @@ set tap_cell_area [master_area [$db findMaster $tap_master]]
 set area [netlist_area $block]
 set fill [expr {[dict get $area cells] + [dict get $area srams]}]
 set partition_area [dict get $area partitions]
-set core_width [expr {sqrt(($fill / $utilization + $partition_area) * $aspect_ratio)}]
+set core_width [expr {sqrt(($fill / $utilization + $partition_area) * $top_aspect_ratio)}]
 set partition_rows [expr {($peer_height + $top_macro_halo) / $row_height}]
 set strip_rows [expr {($sram_height + 2 * $top_macro_halo) / $row_height}]
 foreach pass {1 2} {
-  set rows [expr {$core_width / $aspect_ratio / $row_height}]
+  set rows [expr {$core_width / $top_aspect_ratio / $row_height}]
   set segments [expr {5 * $partition_rows + 9 * $strip_rows + ($rows - $partition_rows - $strip_rows)}]
   set row_length [expr {($rows - $partition_rows - $strip_rows) * $core_width}]
   set tap_area [expr {(2 * $segments + $row_length / (2 * $tap_distance)) * $tap_cell_area}]
   set core_area [expr {($fill + $tap_area) / $utilization + $partition_area}]
-  set core_width [expr {sqrt($core_area * $aspect_ratio)}]
+  set core_width [expr {sqrt($core_area * $top_aspect_ratio)}]
 }
 
 # The four partitions and their channels set the least width. Their origins sit on a
@@ -59,7 +59,7 @@ if {$core_width < $partition_row + 2 * $top_macro_halo} {
   set core_width [expr {$partition_row + 2 * $top_macro_halo}]
 }
 set core_width [snap $core_width $partition_grid]
-set core_height [snap [expr {$core_area / $core_width}] [expr {8 * $row_height}]]
+set core_height [snap [expr {$core_area / $core_width}] $macro_grid]
 set least_height [expr {$peer_height + $sram_height + 4 * $top_macro_halo + 2 * $top_band}]
 if {$core_height < $least_height} {
   error [format "core height %.2f um leaves no bands around the bank strip (needs %.2f um)" $core_height $least_height]
@@ -112,8 +112,7 @@ foreach inst [$block getInsts] {
 set register_width [expr {max($top_band, $register_area / $utilization / $sram_height)}]
 set strip_height [expr {$sram_height + 2 * $top_macro_halo}]
 set spare_height [expr {$core_height - $peer_height - $top_macro_halo - $strip_height}]
-set sram_grid 2.16
-set bank_y [snap [expr {$core_bottom + $peer_height + $top_macro_halo + $merge_band_share * $spare_height + $top_macro_halo}] $sram_grid]
+set bank_y [snap [expr {$core_bottom + $peer_height + $top_macro_halo + $merge_band_share * $spare_height + $top_macro_halo}] $macro_grid]
 set tile_pitch [expr {($core_width - $register_width) / 8}]
 set column_width [expr {$tile_pitch - $bank_tile_gap - 2 * $sram_width}]
 puts [format "bank tiles: pitch %.2f um, logic column %.2f um, register area %.1f um2 (%.2f um wide), strip at y %.2f um" \
