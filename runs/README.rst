@@ -1,0 +1,82 @@
+Runs
+====
+
+One row a run that decided something. Timing at the slow corner with 5% OCV; "ideal" means ideal
+clocks and placement-estimated parasitics. A dash is a figure that the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - synth_first
+     - mtr_peer
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5,910 (FIFO_DEPTH 16)
+     - 21,777 (16), 21,000 (14)
+   * - synth_first
+     - mtr_top
+     - synthesis
+     - +101 (no wires)
+     - -
+     - -
+     - -
+     - -
+     - 18,500 with macros
+     - 55,392
+   * - place_first
+     - mtr_peer
+     - detailed placement
+     - -91 (ideal)
+     - -13.4
+     - +11
+     - 0 (trial route)
+     - -
+     - 3,654 cells, 2,809 SRAM
+     - 22,535 placed
+   * - place_first
+     - mtr_top
+     - detailed placement
+     - -260 (ideal)
+     - -50.4
+     - +11
+     - 0 (trial route)
+     - -
+     - 8,955 cells, 11,236 SRAM
+     - -
+   * - bench_first
+     - mtr_top
+     - RTL bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - mutants_first, function_second
+     - mtr_top
+     - RTL bench, mutants, coverage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+Records: bench_first.rst, mutants_first.rst, synth_first.rst, place_first.rst,
+function_second.rst.
