@@ -437,6 +437,7 @@ module mtr_tb;
     int length;
     int bank;
     int macro;
+    int row;
     int stream;
     longint sample_edge;
 
@@ -467,7 +468,13 @@ module mtr_tb;
         length = hot_length;
       end
       TRAFFIC_BANK: begin
-        meter = (random_below(stream, 256) << 4) | (port << 3) | busy_bank;
+        row = random_below(stream, 256);
+
+        // last rows of the sweep
+        if (random_below(stream, 4) == 0) begin
+          row = 252 + random_below(stream, 4);
+        end
+        meter = (row << 4) | (port << 3) | busy_bank;
       end
       default: begin
         meter = -1;
@@ -2389,7 +2396,7 @@ module mtr_tb;
     longint accepted_other;
     real other_rate;
 
-    watchdog_ns = 40000;
+    watchdog_ns = 70000;
     power_up();
     favoured_rows.delete();
     favoured_meters.delete();
@@ -2423,8 +2430,17 @@ module mtr_tb;
       favoured_meters.push_back(capped[i]);
       favoured_rows.push_back(capped[i] >> 4);
     end
+
+    // meters of the last step of a sweep
+    for (int bank = 0; bank < 8; bank++) begin
+      meter_write(12'hFF8 | bank, 60000, REFILL_HIGH, CAP_HIGH, 1'b1);
+      extra_reads.push_back(12'hFF8 | bank);
+    end
     configure_dut(1);
-    kick_peer(0, 16'h0500, 200);
+
+    // The first header comes from link 3 with an epoch in the upper half. No sweep has started yet,
+    // so its frame is not late and must be applied in the second sweep.
+    kick_peer(3, 16'hE500, 201);
     wait_sweeps(1, 3000);
 
     // one macro streamed from port 0 while port 1 stays spread over the other banks
@@ -2444,11 +2460,18 @@ module mtr_tb;
     end
     avoid_bank[1] = -1;
 
-    // Both ports load bank 0 through one sweep, so its merge ops queue two deep while peer sums are nonzero.
+    traffic[0] = TRAFFIC_SPREAD;
+    traffic[1] = TRAFFIC_SPREAD;
+
+    // Both ports load one bank from one DUT header to the next, so its merge ops queue two deep
+    // while peer sums are nonzero, and the last op of the sweep is issued only by its age.
+    wait_sweeps(1, 3000);
     traffic[0] = TRAFFIC_BANK;
     traffic[1] = TRAFFIC_BANK;
-    busy_bank = 0;
-    wait_cycles(1600);
+    for (int bank = 0; bank < 8; bank++) begin
+      busy_bank = bank;
+      wait_sweeps(1, 3000);
+    end
     traffic[0] = TRAFFIC_SPREAD;
     traffic[1] = TRAFFIC_SPREAD;
 
