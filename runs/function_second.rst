@@ -56,3 +56,10 @@ Survivors of this run, each answered by a further test or an analysis:
 
 Coverage leaves out the parity-error paths, the 16-bit saturation of the lane error counters,
 one AHB case default and a few bank branches (coverage/uncovered.txt of the run).
+
+After this run the review run loads each of the eight banks in turn through a sweep end. With it
+the bank 6 age-force mutant fails the bench (a snapshot delta that fits no order of the meter's
+events, core cycle 23,384). The ``sweep_started`` mutant of u_peer3 still survives: it shows only
+when a header of an epoch in the upper half arrives on link 3 before the first sweep and on one
+phase of the core clock, and the bench tries that case twice, both times on the other phase.
+This is listed as an open weakness of the bench.

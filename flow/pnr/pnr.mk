@@ -61,7 +61,6 @@ $(PNR_PEER_DIR)/mtr_peer_%.lib: $(PNR_PEER_DIR)/3_dpl.odb flow/pnr/abstract.tcl 
 	$(call pnr_session,mtr_peer,abstract,abstract_$*,PNR_VIEW=liberty PNR_CORNER=$*)
 
 # FLOORPLAN AND SCAN CHECK
-# CHECK_LEVELS picks the placed levels; each perturbation must make the check fail.
 CHECK_LEVELS ?= mtr_peer mtr_top
 CHECK_PERTURBATIONS = utilization orientation pins keepout layers scan settings
 
@@ -74,13 +73,15 @@ check-floorplan:
 	  grep -E '^(PASS|FAIL|----|FLOORPLAN|perturbed|Error|\[ERROR)' build/$$level/logs/check_floorplan.log; \
 	done; exit $$status
 
+# A perturbation counts as caught only when the check runs through and reports a failure.
 check-floorplan-faults:
-	@for level in $(CHECK_LEVELS); do for fault in $(CHECK_PERTURBATIONS); do \
-	  if CHECK_LEVEL=$$level CHECK_DB=build/$$level/3_dpl.odb CHECK_PERTURB=$$fault \
-	    openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl > /dev/null 2>&1; then \
-	    echo "$$level $$fault: check passed a damaged floorplan"; status=1; \
-	  else echo "$$level $$fault: caught"; fi; \
-	done; done; exit $${status:-0}
+	@status=0; for level in $(CHECK_LEVELS); do for fault in $(CHECK_PERTURBATIONS); do \
+	  log=build/$$level/logs/check_floorplan_$$fault.log; \
+	  CHECK_LEVEL=$$level CHECK_DB=build/$$level/3_dpl.odb CHECK_PERTURB=$$fault \
+	    openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl > $$log 2>&1; \
+	  if grep -q '^FLOORPLAN CHECK FAIL' $$log; then echo "$$level $$fault: caught"; \
+	  else echo "$$level $$fault: not caught, see $$log"; status=1; fi; \
+	done; done; exit $$status
 
 # LAYOUT PICTURES
 layout-pictures: $(foreach level,$(CHECK_LEVELS),build/$(level)/3_dpl.png)
