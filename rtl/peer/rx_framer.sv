@@ -51,9 +51,10 @@ module rx_framer (
   logic        epoch_match;
 
   logic [31:0] crc_state;
-  logic [31:0] crc_next;
-  logic [63:0] crc_input;
-  logic        crc_input_valid;
+  logic [31:0] crc_state_term;
+  logic [31:0] crc_data_term;
+  logic [31:0] crc_data;         // data term of the flit taken last cycle
+  logic        crc_data_valid;
   logic [63:0] crc_received;
   logic        crc_good;
 
@@ -186,31 +187,34 @@ module rx_framer (
   end
 
   // CRC
+  // The data term is taken straight from the FIFO word into crc_data, so only the state term
+  // stays in the crc_state loop.
   crc32_flit u_crc (
-    .crc_in  (crc_state),
-    .flit    (crc_input),
-    .crc_out (crc_next)
+    .crc_in     (crc_state),
+    .flit       (flit),
+    .state_term (crc_state_term),
+    .data_term  (crc_data_term)
   );
 
   assign crc_good = (~crc_state == crc_received[31:0]) && (crc_received[63:32] == ~crc_received[31:0]);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      crc_state       <= 32'hFFFF_FFFF;
-      crc_input_valid <= 1'b0;
+      crc_state      <= 32'hFFFF_FFFF;
+      crc_data_valid <= 1'b0;
     end else begin
-      crc_input_valid <= word_taken && both_valid && (state == HUNT || (state == RECEIVE && !flit_count[10]));
+      crc_data_valid <= word_taken && both_valid && (state == HUNT || (state == RECEIVE && !flit_count[10]));
       if (state == HUNT) begin
         crc_state <= 32'hFFFF_FFFF;
-      end else if (crc_input_valid) begin
-        crc_state <= crc_next;
+      end else if (crc_data_valid) begin
+        crc_state <= crc_state_term ^ crc_data;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (word_taken) begin
-      crc_input <= flit;
+      crc_data <= crc_data_term;
     end
     if (state == RECEIVE && word_taken && flit_count[10]) begin
       crc_received <= flit;

@@ -39,10 +39,12 @@ module tx_framer (
 
   logic [31:0]  header_low;
   logic [63:0]  header;
+  logic [63:0]  crc_flit;
   logic [31:0]  crc_state;
-  logic [31:0]  crc_next;
-  logic [63:0]  crc_input;
-  logic         crc_input_valid;
+  logic [31:0]  crc_state_term;
+  logic [31:0]  crc_data_term;
+  logic [31:0]  crc_data;       // data term of the flit sent last cycle
+  logic         crc_data_valid;
 
   logic         prbs_step;
   logic [32:0]  prbs_rise;
@@ -113,32 +115,37 @@ module tx_framer (
   end
 
   // CRC
+  always_comb begin
+    case (item)
+      HEADER:  crc_flit = header;
+      LOW:     crc_flit = row[63:0];
+      default: crc_flit = row[127:64];
+    endcase
+  end
+
   crc32_flit u_crc (
-    .crc_in  (crc_state),
-    .flit    (crc_input),
-    .crc_out (crc_next)
+    .crc_in     (crc_state),
+    .flit       (crc_flit),
+    .state_term (crc_state_term),
+    .data_term  (crc_data_term)
   );
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      crc_state       <= 32'hFFFF_FFFF;
-      crc_input_valid <= 1'b0;
+      crc_state      <= 32'hFFFF_FFFF;
+      crc_data_valid <= 1'b0;
     end else begin
-      crc_input_valid <= (item == HEADER) || (item == LOW) || (item == HIGH);
+      crc_data_valid <= (item == HEADER) || (item == LOW) || (item == HIGH);
       if (item == GAP) begin
         crc_state <= 32'hFFFF_FFFF;
-      end else if (crc_input_valid) begin
-        crc_state <= crc_next;
+      end else if (crc_data_valid) begin
+        crc_state <= crc_state_term ^ crc_data;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    case (item)
-      HEADER:  crc_input <= header;
-      LOW:     crc_input <= row[63:0];
-      default: crc_input <= row[127:64];
-    endcase
+    crc_data <= crc_data_term;
   end
 
   // TRAINING PATTERN
