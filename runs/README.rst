@@ -57,6 +57,26 @@ clocks and placement-estimated parasitics. A dash is a figure that the stage doe
      - -
      - 8,955 cells, 11,236 SRAM
      - -
+   * - place_peer_second
+     - mtr_peer
+     - detailed placement
+     - +188 (ideal)
+     - -2.46 (tx_fwd only)
+     - +11
+     - -
+     - -
+     - 3,613 cells, 2,809 SRAM
+     - 21,454 placed
+   * - place_top_attempt (not taken)
+     - mtr_top
+     - detailed placement
+     - -326 (ideal)
+     - -70.5
+     - -
+     - -
+     - -
+     - 69,175 with macros
+     - 56,416 at synthesis
    * - bench_first
      - mtr_top
      - RTL bench
@@ -79,4 +99,4 @@ clocks and placement-estimated parasitics. A dash is a figure that the stage doe
      - -
 
 Records: bench_first.rst, mutants_first.rst, synth_first.rst, place_first.rst,
-function_second.rst.
+function_second.rst, place_peer_second.rst, place_top_attempt.rst.

@@ -14,14 +14,14 @@ PRBS-31 lane checkers.
 
 ![mtr_peer after detailed placement](runs/mtr_peer_placed.png)
 
-*mtr_peer after detailed placement (run in runs/place_first.rst).*
+*mtr_peer after detailed placement (run in runs/place_peer_second.rst).*
 
 **The design is not signed off.** The flow ends at detailed placement at both levels; clock
 trees, routing, GDS and the full `signoff run` are the next stage of work.
 
 ## Targets and measured results
 
-Figures come from commit 47d0a18 and the runs named; "est." marks figures from ideal clocks or
+Figures come from commit 25038aa and the runs named; "est." marks figures from ideal clocks or
 an unrouted layout.
 
 | Item | Target | Measured | Run | State |
@@ -31,18 +31,19 @@ an unrouted layout.
 | Shortest epoch | 2,400 cycles | 2,398 (follows a 0.1% fast peer) | bench `test=workload` | met |
 | Flits per forwarded-clock cycle | 1.0 | 1.0 | bench `test=workload` | met |
 | Debit to verdict | at most 7 cycles | 6 | bench, every run | met |
-| Partition cells | about 21,000 | 21,000 at synthesis (FIFO_DEPTH 14) | runs/synth_first.rst | met |
+| Partition cells | about 21,000 | 20,713 at synthesis, 21,454 placed (FIFO_DEPTH 14) | runs/place_peer_second.rst | met |
 | Top's own cells | about 16,000 | 55,392 at synthesis | runs/synth_first.rst | open, see below |
 | SLVT share | at most 35% | 29.9% (partition), 26% (top) at synthesis | runs/synth_first.rst | open until routed |
-| Utilization | 54% | 54.2% partition; top see runs/place_first.rst | runs/place_first.rst | open |
+| Utilization | 54% | 54.9% at both levels after placement (est.) | runs/place_first.rst, runs/place_peer_second.rst | open until freeze |
 | Channels between partitions | at most 12 um | 10 um (floorplan) | runs/place_first.rst | open until routed |
-| Setup at placement, SS with OCV | WNS at least -47 ps | see runs/place_first.rst | runs/place_first.rst | open |
+| Setup at placement, SS with OCV, core_clk | WNS at least -47 ps | partition +188 ps; top -260 ps (est.) | runs/place_peer_second.rst, runs/place_first.rst | partition met, top open |
 | Debit in / verdict out | 420 / 470 ps | constrained, `signoff --early` passes | runs/place_first.rst | open |
 | AHB-Lite in / out | 900 / 1,000 ps | constrained, `signoff --early` passes | runs/place_first.rst | open |
 | core_clk insertion, skew | 480 to 580 ps, 100 ps | no clock tree yet | none | open |
 | RX lane budget, TX window | ±110 ps, 90 ps, 350 ps; ±70 ps | no clock tree yet | none | open |
 | Static IR drop | 3% per rail (2% top, 1% partition) | not run | none | open |
-| Mutants caught | 85% all, 70% control | see runs/mutants_first.rst | signoff `--only mutants` | open |
+| Mutants caught | 85% all, 70% control | 90% (27 of 30), 95% (19 of 20) | runs/function_second.rst | met |
+| Coverage (from RTL freeze) | 90% lines and branches | 97.9% lines, 96.9% branches | runs/function_second.rst | met |
 
 Every miss and every check that cannot run yet is listed with its figure in `signoff/pending`.
 
@@ -51,6 +52,22 @@ The top's own logic is 3.5 times its estimate, and over the size bar of the sign
 about 3,100 cells and sixteen per-macro write buffers of about 780. The plan's estimate left the
 write buffers out. No function was cut; a write buffer shared by the two macros of a bank would
 save about 4,000 cells and is a change of the plan that needs its own review.
+
+## What is closed and what is open
+
+Closed: the RTL of every unit at full size, the reference model and the self-checking bench
+with its throughput figures, mutants and coverage above their bars, both Rumur models, the
+constraints of both levels and modes (`signoff --early` passes on both), and both levels placed
+on designed floorplans that pass the floorplan check. The partition meets its placed timing
+target at the slow corner.
+
+Open: the top's placed timing (-260 ps, the bank arbitration crosses the whole bank strip in one
+cycle; one restructure was tried and placed worse, see runs/place_top_attempt.rst), the top's
+cell count, scan stitching, clock trees, routing, GDS, the hand-off views from a routed
+partition, the full `signoff run` at both levels and the project's own post-layout scripts.
+RTL freeze is not declared yet. Known weaknesses of the design and the bench: a single lost frame
+under steady load leaves the mirrors apart until a bucket reaches its cap (review table, row 12);
+one surviving mutant (an early header on one clock phase of link 3) is not caught.
 
 ## Layout of the repository
 
