@@ -63,3 +63,9 @@ events, core cycle 23,384). The ``sweep_started`` mutant of u_peer3 still surviv
 when a header of an epoch in the upper half arrives on link 3 before the first sweep and on one
 phase of the core clock, and the bench tries that case twice, both times on the other phase.
 This is listed as an open weakness of the bench.
+
+A last run at commit 823c47a (``--only lock,design,bench,mutants -j 12``, bench 416 s, mutants
+671 s) passes both bars with a new draw after the CRC change: 27 of 30 and 19 of 20 caught. Two
+new survivors have no test yet and are listed: ``tx_framer`` of u_peer3 with one bit of its item
+select stuck at 0 in the CRC data-valid compare, and ``tx_fifo`` of u_peer1 with its flush stuck
+off.
