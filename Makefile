@@ -66,15 +66,16 @@ $(TOP_DIR)/1_2_yosys.v $(TOP_DIR)/1_synth.v &: $(call content,synth-top,$(TOP_SO
 include flow/pnr/pnr.mk
 
 # CONSTRAINTS BEFORE ROUTING
-early-peer: pnr-peer
+early-peer: place-peer
 	signoff run signoff/mtr_peer.toml --early $(PEER_DIR)/3_dpl.odb -j $(CORES)
 
-early-top: synth-top pnr-peer
+early-top: synth-top $(PNR_VIEWS)
 	signoff run signoff/mtr_top.toml --early $(TOP_DIR)/1_synth.v -j $(CORES)
 
 # CONTINUOUS INTEGRATION
 ci:
 	$(MAKE) function
 	$(MAKE) early-peer
-	$(MAKE) early-top
+	$(MAKE) early-top PNR_VIEW_SOURCE=3_dpl
+	$(MAKE) $(PEER_DIR)/4_2_stitch.odb
 	$(MAKE) check-floorplan CHECK_LEVELS=mtr_peer

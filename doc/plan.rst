@@ -413,8 +413,12 @@ There are two modes, ``func`` and ``shift``. In ``shift``, ``scan_mode`` selects
 root muxes of core_clk and fab_clk in the top. Inside each partition the tx_div and rx_fwd root
 muxes select core_clk, which then carries scan_clk. Scan chains stay within one clock domain, or
 cross it through a lockup latch. ``scan_in[4N+3:4N]`` and ``scan_out[4N+3:4N]`` belong to
-partition ``N``. Chains 16 to 18 are the top's core_clk chains and chain 19 its fab_clk chain. The
-chains are stitched after placement.
+partition ``N``: chain ``4N`` holds the rx_fwd flops, ``4N+1`` the tx_div flops and ``4N+2`` and
+``4N+3`` the core_clk flops. Chains 16 to 18 are the top's core_clk chains and chain 19 its
+fab_clk chain. The chains are stitched once the clock tree is built. Each runs from the latest
+clock arrival to the earliest, so that no hop sees its capture clock later than its launch clock
+and the shift path needs no hold buffers. Rising-edge flops come before falling-edge flops, and
+no chain ends on the first stage of a synchronizer.
 
 The clock domain crossings are these:
 
@@ -425,6 +429,33 @@ The clock domain crossings are these:
 * ``rx_ready`` (rx_fwd reset release to core_clk), through a 2-stage synchronizer.
 
 The link controls are quasi-static. core_clk to tx_div is synchronous and timed.
+
+Transmit pin exceptions
+-----------------------
+
+The TX pins carry the only multicycle and false paths inside one clock family, and this is the
+reason they are true. Lane ``i`` leaves through a mux whose select is tx_div itself. While tx_div
+is high the mux passes ``rise_half[i]``, which was loaded on the falling edge before, and while it
+is low it passes ``fall_half[i]``, loaded on the rising edge before. Each half register is
+therefore loaded on the edge that deselects it and holds its value for the whole half period in
+which it is selected, so the pin can change only when the select changes. tx_fwd leaves through
+the same mux cell with constant inputs and changes on the same tx_div edge. Data and forwarded
+clock are launched by one edge, and the window of ±70 ps compares their arrivals at the pins on
+that edge:
+
+* ``set_multicycle_path -setup 0`` and ``-hold -1`` from tx_div through the root mux output to
+  the TX pins put both checks on the launching edge, in place of the next and previous edges that
+  the timer would use by default;
+* the paths from a tx_div rising edge to a tx_fwd falling edge, and the reverse, are false,
+  because a pin change launched on one edge is never compared with the forwarded edge half a unit
+  interval away;
+* the paths from the half registers through the mux data inputs keep their default timing, which
+  checks that each half is stable before its select arrives.
+
+At the top the partition's timing view gives the lanes and tx_fwd as arcs from core_clk, so the
+same relation is written as a multicycle of 0 and -1 counted from core_clk. The testbench checks
+every transmitted flit against the model on both edges of tx_fwd in the ``frames`` and
+``workload`` runs, which fails if a half register is loaded on the wrong edge.
 
 Resets
 ======

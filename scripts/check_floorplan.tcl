@@ -116,6 +116,16 @@ switch $perturbation {
       }
     }
   }
+  chain {
+    foreach inst [$block getInsts] {
+      if {[string match SDF* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] ne "NULL"
+          && [string match scan_chain* [[[$inst findITerm SI] getNet] getName]] == 0} {
+        [$inst findITerm SI] disconnect
+        [$inst findITerm SI] connect [[$inst findITerm QN] getNet]
+        break
+      }
+    }
+  }
   settings {
     set partition_channel 14.0
     set signal_layers [dict replace $signal_layers $level M2-M9]
@@ -449,7 +459,101 @@ foreach inst [$block getInsts] {
 }
 verdict scan_swap [expr {$scan_count > 0 && $scan_net ne "NULL" && $problems eq ""}] \
   [expr {$problems eq "" ? "$scan_count scan flops on scan_en, without a scan twin: [expr {[dict size $kept] ? $kept : "none"}]" : "[llength $problems] wrong, first [lindex $problems 0]"}]
-puts "---- scan_chains        not checked: the chains are stitched after placement"
+
+# SCAN CHAINS
+# Each chain is traced from its scan input through SI and QN to its scan output. Every
+# scan flop must lie on exactly one chain, and each chain must keep to one clock root.
+proc driver_through_buffers {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0 && [[lindex [$net getBTerms] 0] getIoType] eq "INPUT"} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB|ICG)} $master]} {
+      set net [[$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]] getNet]
+    } else {
+      return [$inst getName]
+    }
+  }
+  return ""
+}
+
+proc chain_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend loads [list flop $inst]
+    } elseif {[regexp {^BUF} $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      foreach bterm [$output getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          lappend loads [list port [$bterm getName]]
+        }
+      }
+      lappend loads {*}[chain_loads $output]
+    }
+  }
+  return $loads
+}
+
+set chained [dict create]
+set problems {}
+set chain_count 0
+set stitched [expr {[$block findNet scan_chain_[lindex [dict get {mtr_peer {0} mtr_top {16}} $level] 0]_in] ne "NULL"}]
+if {$stitched} {
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
+    set net [$block findNet scan_chain_${index}_in]
+    if {$net eq "NULL"} continue
+    incr chain_count
+    set roots {}
+    set length 0
+    set end ""
+    while {$end eq ""} {
+      set loads [chain_loads $net]
+      if {[llength $loads] != 1} {
+        lappend problems "chain $index forks or stops after $length flops ([llength $loads] loads)"
+        break
+      }
+      lassign [lindex $loads 0] kind item
+      if {$kind eq "port"} {
+        set end $item
+        break
+      }
+      if {[dict exists $chained [$item getName]]} {
+        lappend problems "[$item getName] lies on two chains"
+        break
+      }
+      dict set chained [$item getName] $index
+      incr length
+      set root [driver_through_buffers [[$item findITerm CLK] getNet]]
+      regsub {/clock_out_driver$} $root {} root
+      if {$root ni $roots} { lappend roots $root }
+      set net [[$item findITerm QN] getNet]
+    }
+    if {$end ne "" && $end ne "scan_out\[$index\]"} {
+      lappend problems "chain $index ends at $end"
+    }
+    if {[llength $roots] > 1} {
+      lappend problems "chain $index mixes clock roots $roots"
+    }
+    puts [format "     chain %2d: %5d flops, clock root %s, out %s" $index $length [join $roots ,] $end]
+  }
+  if {[dict size $chained] != $scan_count} {
+    lappend problems "[expr {$scan_count - [dict size $chained]}] scan flops on no chain"
+  }
+  verdict scan_chains [expr {$chain_count > 0 && $problems eq ""}] \
+    [expr {$problems eq "" ? "$chain_count chains hold all $scan_count scan flops, each on one clock root" : "[llength $problems] wrong, first [lindex $problems 0]"}]
+} else {
+  verdict scan_chains 0 "no stitched chains in $database"
+}
 
 # RESULT
 if {$failures > 0} {

@@ -6,18 +6,52 @@ set corner [expr {[info exists ::env(PNR_CORNER)] ? $::env(PNR_CORNER) : "SS"}]
 source $flow_dir/settings.tcl
 
 # TIMING VIEWS
+# Stages up to placement time the slow corner alone. From the clock tree on, a stage sets
+# corners to {SS FF} before this file, so that repair sees setup and hold together. The
+# SRAMs have one typical view, which then serves every corner.
+if {![info exists corners]} {
+  set corners [list $corner]
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+proc read_corner_liberty {file} {
+  global corners level_dir
+  if {[llength $corners] == 1} {
+    read_liberty [string map [list @ [lindex $corners 0]] $file]
+    return
+  }
+  foreach view_corner $corners {
+    set corner_file [string map [list @ $view_corner] $file]
+    if {[string first @ $file] < 0} {
+      # One view for every corner: each corner reads a copy under its own library name,
+      # because the timer keeps a library name to the first corner that reads it.
+      file mkdir $level_dir/objects
+      set copy $level_dir/objects/[file rootname [file tail $file]]_$view_corner.lib
+      set in [open $file]
+      set text [read $in]
+      close $in
+      regsub {library\s*\(\s*(\w+)\s*\)} $text "library(\\1_$view_corner)" text
+      set out [open $copy w]
+      puts -nonewline $out $text
+      close $out
+      set corner_file $copy
+    }
+    read_liberty -corner $view_corner $corner_file
+  }
+}
 set library_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
 foreach vt {RVT LVT SLVT} {
   foreach {family date} $library_dates {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_$date.lib.gz
+    read_corner_liberty $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_@_nldm_$date.lib.gz
   }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  read_corner_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_@_nldm_220123.lib
 }
 foreach sram {fakeram_256x128 fakeram_256x64} {
-  read_liberty $platform/lib/NLDM/$sram.lib
+  read_corner_liberty $platform/lib/NLDM/$sram.lib
 }
 if {$level eq "mtr_top"} {
-  read_liberty $::env(PNR_PEER_DIR)/mtr_peer_$corner.lib
+  read_corner_liberty $::env(PNR_PEER_DIR)/mtr_peer_@.lib
 }
 
 # DESIGN

@@ -1,6 +1,6 @@
 # FLOORPLAN TO PLACEMENT
 
-PNR_THREADS ?= 4
+PNR_THREADS = 4
 PNR_OPENROAD = openroad -no_init -exit -threads $(PNR_THREADS)
 PNR_PEER_DIR = build/mtr_peer
 PNR_TOP_DIR = build/mtr_top
@@ -25,49 +25,118 @@ $(PNR_ENV_$(1)) $(4) $(PNR_OPENROAD) flow/pnr/$(2).tcl > build/$(1)/logs/$(3).lo
 echo "$(1) $(3): $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: pnr-peer pnr-top check-floorplan check-floorplan-faults layout-pictures
+.PHONY: place-peer place-top pnr-peer pnr-top
 
-pnr-peer: $(PNR_PEER_DIR)/3_dpl.odb $(PNR_VIEWS)
-pnr-top: $(PNR_TOP_DIR)/3_dpl.odb
+place-peer: $(PNR_PEER_DIR)/3_dpl.odb
+place-top: $(PNR_TOP_DIR)/3_dpl.odb
+pnr-peer: $(PNR_PEER_DIR)/6_final.gds $(PNR_VIEWS)
+pnr-top: $(PNR_TOP_DIR)/6_final.gds
 
-# FLOORPLAN AND POWER GRID
-$(PNR_PEER_DIR)/2_floorplan.odb: $(PNR_PEER_NETLIST) flow/pnr/mtr_peer_floorplan.tcl $(PNR_COMMON)
+# STAGES
+# A stage depends on the digest of its scripts, so that a fresh checkout with new file
+# dates reruns only the stages whose scripts changed. Every stage database is kept for
+# the stages and checks that start from it.
+.PRECIOUS: build/%/2_floorplan.odb build/%/2_pdn.odb build/%/3_scan.odb build/%/3_gpl.odb \
+	build/%/3_dpl.odb build/%/4_1_tree.odb build/%/4_2_stitch.odb build/%/4_cts.odb build/%/5_1_route.odb \
+	build/%/5_grt.odb build/%/5_route.odb \
+	build/%/6_final.odb
+
+PNR_SDC_mtr_peer = $(PNR_PEER_SDC)
+PNR_SDC_mtr_top = $(PNR_TOP_SDC)
+stage_inputs = $(call content,pnr-$(1)-$(2),flow/pnr/$(3).tcl $(PNR_COMMON) $(4))
+
+$(PNR_PEER_DIR)/2_floorplan.odb: $(PNR_PEER_NETLIST) $(call stage_inputs,mtr_peer,floorplan,mtr_peer_floorplan)
 	$(call pnr_session,mtr_peer,mtr_peer_floorplan,2_floorplan)
 
-$(PNR_TOP_DIR)/2_floorplan.odb: $(PNR_TOP_NETLIST) $(PNR_VIEWS) flow/pnr/mtr_top_floorplan.tcl $(PNR_COMMON)
+$(PNR_TOP_DIR)/2_floorplan.odb: $(PNR_TOP_NETLIST) $(PNR_VIEWS) $(call stage_inputs,mtr_top,floorplan,mtr_top_floorplan)
 	$(call pnr_session,mtr_top,mtr_top_floorplan,2_floorplan)
 
-build/%/2_pdn.odb: build/%/2_floorplan.odb flow/pnr/%_pdn.tcl $(PNR_COMMON)
-	$(call pnr_session,$*,$*_pdn,2_pdn)
+define level_stages
+build/$(1)/2_pdn.odb: build/$(1)/2_floorplan.odb $(call stage_inputs,$(1),pdn,$(1)_pdn)
+	$$(call pnr_session,$(1),$(1)_pdn,2_pdn)
 
-# SCAN SWAP AND PLACEMENT
-# Every stage database is kept for the stages and checks that start from it.
-.PRECIOUS: build/%/2_floorplan.odb build/%/2_pdn.odb build/%/3_scan.odb build/%/3_gpl.odb build/%/3_dpl.odb
+build/$(1)/3_scan.odb: build/$(1)/2_pdn.odb $(call stage_inputs,$(1),scan,scan_swap)
+	$$(call pnr_session,$(1),scan_swap,3_scan)
 
-build/%/3_scan.odb: build/%/2_pdn.odb flow/pnr/scan_swap.tcl $(PNR_COMMON)
-	$(call pnr_session,$*,scan_swap,3_scan)
+build/$(1)/3_gpl.odb: build/$(1)/3_scan.odb $(call stage_inputs,$(1),gpl,global_place,$(PNR_SDC_$(1)))
+	$$(call pnr_session,$(1),global_place,3_gpl)
 
-build/%/3_gpl.odb: build/%/3_scan.odb flow/pnr/global_place.tcl $(PNR_COMMON)
-	$(call pnr_session,$*,global_place,3_gpl)
+build/$(1)/3_dpl.odb: build/$(1)/3_gpl.odb $(call stage_inputs,$(1),dpl,detail_place,$(PNR_SDC_$(1)))
+	$$(call pnr_session,$(1),detail_place,3_dpl)
 
-build/%/3_dpl.odb: build/%/3_gpl.odb flow/pnr/detail_place.tcl $(PNR_COMMON)
-	$(call pnr_session,$*,detail_place,3_dpl)
+build/$(1)/4_1_tree.odb: build/$(1)/3_dpl.odb $(call stage_inputs,$(1),tree,clock_tree,$(PNR_SDC_$(1)))
+	$$(call pnr_session,$(1),clock_tree,4_1_tree)
+
+build/$(1)/4_2_stitch.odb: build/$(1)/4_1_tree.odb $(call stage_inputs,$(1),stitch,scan_stitch,$(PNR_SDC_$(1)))
+	$$(call pnr_session,$(1),scan_stitch,4_2_stitch)
+
+build/$(1)/4_cts.odb: build/$(1)/4_2_stitch.odb $(call stage_inputs,$(1),cts,repair,flow/pnr/repair_scope.tcl $(PNR_SDC_$(1)))
+	$$(call pnr_session,$(1),repair,4_2_hold,PNR_REPAIR_STAGE=cts PNR_CORNER=FF)
+	$$(call pnr_session,$(1),repair,4_cts,PNR_REPAIR_STAGE=cts PNR_CORNER=SS)
+
+build/$(1)/5_1_route.odb: build/$(1)/4_cts.odb $(call stage_inputs,$(1),grt,global_route,flow/pnr/repair_scope.tcl $(PNR_SDC_$(1)))
+	@mkdir -p build/$(1)/reports
+	$$(call pnr_session,$(1),global_route,5_1_route)
+
+build/$(1)/5_grt.odb: build/$(1)/5_1_route.odb $(call stage_inputs,$(1),grt-repair,repair,flow/pnr/repair_scope.tcl $(PNR_SDC_$(1)))
+	$$(call pnr_session,$(1),repair,5_2_hold,PNR_REPAIR_STAGE=grt PNR_CORNER=FF)
+	$$(call pnr_session,$(1),repair,5_grt,PNR_REPAIR_STAGE=grt PNR_CORNER=SS)
+
+# The router's result follows its thread count, so every stage has a fixed one.
+build/$(1)/5_route.odb: PNR_THREADS = 8
+build/$(1)/5_route.odb: build/$(1)/5_grt.odb $(call stage_inputs,$(1),route,detail_route)
+	$$(call pnr_session,$(1),detail_route,5_route)
+
+build/$(1)/6_final.odb: build/$(1)/5_route.odb $(call stage_inputs,$(1),final,finish,$(PNR_SDC_$(1)))
+	$$(call pnr_session,$(1),finish,6_final)
+endef
+$(eval $(call level_stages,mtr_peer))
+$(eval $(call level_stages,mtr_top))
+
+# GDS
+# The kit's cell layouts are merged under the routed DEF. The fakeram macros have an
+# abstract only, and stay empty cells in the stream.
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+GDS_CELLS = $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LEF_CELLS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram_256x64.lef
+GDS_PARTS_mtr_peer = $(GDS_CELLS)
+GDS_PARTS_mtr_top = $(GDS_CELLS) $(abspath $(PNR_PEER_DIR)/6_final.gds)
+LEF_PARTS_mtr_peer = $(LEF_CELLS)
+LEF_PARTS_mtr_top = $(LEF_CELLS) $(abspath $(PNR_PEER_DIR)/mtr_peer.lef)
+
+build/%/6_final.gds: build/%/6_final.odb
+	@mkdir -p build/$*/objects
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+	  --output build/$*/objects/klayout.lyt --lef-files $(LEF_PARTS_$*) --reference-dir $(abspath build/$*) \
+	  > build/$*/logs/6_gds.log 2>&1
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$* -rd in_def=build/$*/6_final.def \
+	  -rd in_files="$(GDS_PARTS_$*)" -rd seal_file="" -rd out_file=$@.part \
+	  -rd tech_file=build/$*/objects/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> build/$*/logs/6_gds.log 2>&1 \
+	  || { tail -n 20 build/$*/logs/6_gds.log; exit 1; }
+	mv $@.part $@
 
 # PARTITION VIEWS FOR THE TOP
-$(PNR_PEER_DIR)/mtr_peer.lef: $(PNR_PEER_DIR)/3_dpl.odb flow/pnr/abstract.tcl
-	$(call pnr_session,mtr_peer,abstract,abstract_lef,PNR_VIEW=lef)
+# Views come from the final database. CI's early check of the top takes them from the
+# placed partition instead (PNR_VIEW_SOURCE=3_dpl), since it never routes.
+PNR_VIEW_SOURCE ?= 6_final
+ABSTRACT_INPUTS := $(call content,pnr-mtr_peer-abstract,flow/pnr/abstract.tcl $(PNR_COMMON) $(PNR_PEER_SDC))
 
-$(PNR_PEER_DIR)/mtr_peer_%.lib: $(PNR_PEER_DIR)/3_dpl.odb flow/pnr/abstract.tcl $(PNR_PEER_SDC)
-	$(call pnr_session,mtr_peer,abstract,abstract_$*,PNR_VIEW=liberty PNR_CORNER=$*)
+$(PNR_PEER_DIR)/mtr_peer.lef: $(PNR_PEER_DIR)/$(PNR_VIEW_SOURCE).odb $(ABSTRACT_INPUTS)
+	$(call pnr_session,mtr_peer,abstract,abstract_lef,PNR_VIEW=lef PNR_VIEW_SOURCE=$(PNR_VIEW_SOURCE))
+
+$(PNR_PEER_DIR)/mtr_peer_%.lib: $(PNR_PEER_DIR)/$(PNR_VIEW_SOURCE).odb $(ABSTRACT_INPUTS)
+	$(call pnr_session,mtr_peer,abstract,abstract_$*,PNR_VIEW=liberty PNR_CORNER=$* PNR_VIEW_SOURCE=$(PNR_VIEW_SOURCE))
 
 # FLOORPLAN AND SCAN CHECK
 CHECK_LEVELS ?= mtr_peer mtr_top
-CHECK_PERTURBATIONS = utilization orientation pins keepout layers scan settings
+CHECK_PERTURBATIONS = utilization orientation pins keepout layers scan chain settings
 
 check-floorplan:
 	@status=0; for level in $(CHECK_LEVELS); do \
 	  mkdir -p build/$$level/logs; \
-	  CHECK_LEVEL=$$level CHECK_DB=build/$$level/3_dpl.odb CHECK_PERTURB=$(PERTURB) \
+	  CHECK_LEVEL=$$level CHECK_DB=build/$$level/4_2_stitch.odb CHECK_PERTURB=$(PERTURB) \
 	    openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl > build/$$level/logs/check_floorplan.log 2>&1 \
 	    || status=1; \
 	  grep -E '^(PASS|FAIL|----|FLOORPLAN|perturbed|Error|\[ERROR)' build/$$level/logs/check_floorplan.log; \
@@ -77,7 +146,7 @@ check-floorplan:
 check-floorplan-faults:
 	@status=0; for level in $(CHECK_LEVELS); do for fault in $(CHECK_PERTURBATIONS); do \
 	  log=build/$$level/logs/check_floorplan_$$fault.log; \
-	  CHECK_LEVEL=$$level CHECK_DB=build/$$level/3_dpl.odb CHECK_PERTURB=$$fault \
+	  CHECK_LEVEL=$$level CHECK_DB=build/$$level/4_2_stitch.odb CHECK_PERTURB=$$fault \
 	    openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl > $$log 2>&1; \
 	  if grep -q '^FLOORPLAN CHECK FAIL' $$log; then echo "$$level $$fault: caught"; \
 	  else echo "$$level $$fault: not caught, see $$log"; status=1; fi; \

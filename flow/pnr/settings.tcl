@@ -24,3 +24,6 @@ set clock_layers {mtr_peer M4-M5 mtr_top M4-M7}
 # PLACEMENT
 set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# ROUTING
+set route_adjustment 0.25

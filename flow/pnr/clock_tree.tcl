@@ -1,0 +1,382 @@
+set start_db 3_dpl.odb
+source [file join [file dirname [info script]] load.tcl]
+read_sdc $::env(PNR_SDC)
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+
+# TARGETS
+# Mean core_clk latency of each level's own registers at the slow corner, from the level's
+# clock pin. The top's trunk to the partition pins adds to the partition's share.
+set clock_latency_targets {mtr_peer 380 mtr_top 530}
+set sram_clock_lead 45
+set sram_buffer_delay 25.0            ;# BUFx4 at SS, one macro clock pin
+set clock_wire_delay 0.1              ;# ps per um of M4 and M5 clock wire
+set trunk_step 60.0
+set trunk_band_offset 4.0
+
+# Clock wires are routed on M4 and M5, whose resistance is far below the platform's
+# default clock estimate.
+set_wire_rc -clock -layer M5
+
+set db [ord::get_db]
+set clock_vt [flop_vt $block]
+proc clock_master {size} {
+  global db clock_vt
+  $db findMaster ${size}_ASAP7_75t_$clock_vt
+}
+
+proc net_of {pin_name} {
+  set iterm [[ord::get_db_block] findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    error "no pin $pin_name"
+  }
+  $iterm getNet
+}
+
+# Moves the loads of a net that match a pattern behind a new buffer at their centre.
+proc split_branch {net pattern buffer_size name} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {[string match $pattern [[$iterm getInst] getName]]} {
+        lappend loads $iterm
+      }
+    }
+  }
+  if {[llength $loads] == 0} {
+    error "no load of [$net getName] matches $pattern"
+  }
+  set buffer [odb::dbInst_create $block [clock_master $buffer_size] ${name}_buffer]
+  set branch [odb::dbNet_create $block $name]
+  $branch setSigType CLOCK
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+  $buffer setPlacementStatus PLACED
+  puts [format "branch %-24s %4d loads behind %s" $name [llength $loads] [[$buffer getMaster] getName]]
+  return $buffer
+}
+
+# MACRO CLOCKS OFF THE TREE
+# The tree builder would put the SRAMs on a macro tree of their own. They are taken off
+# and joined to the register tree after it is built.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm clk]
+  lappend sram_clocks [list $inst [$clock_pin getNet]]
+  $clock_pin disconnect
+}
+
+# BRANCHES BUILT BY HAND
+# The divider takes core_clk from the pin ahead of the delay section, so that the shared
+# clock path of the transmit pins stays short. The receive capture flops get a short
+# branch of their own beside the pins. One buffer drives the select pins of the 34
+# transmit muxes, data and forwarded clock alike.
+set core_net [[$block findBTerm core_clk] getNet]
+if {$level eq "mtr_top"} {
+  set core_net [net_of u_clock_reset/u_core_mux/clock_out_driver/Y]
+}
+set divider_buffer ""
+if {$level eq "mtr_peer"} {
+  set divider_buffer [split_branch $core_net u_tx_serializer/divider_reg BUFx4 core_clk_divider]
+  foreach iterm [$core_net getITerms] {
+    if {[string match u_tx_serializer/u_tx_root/* [[$iterm getInst] getName]]} {
+      $iterm disconnect
+      $iterm connect [[$divider_buffer findITerm Y] getNet]
+    }
+  }
+
+  set rx_net [net_of u_rx_root/clock_out_driver/Y]
+  split_branch $rx_net u_rx_capture/* BUFx12f rx_fwd_capture
+  set tx_net [net_of u_tx_serializer/u_tx_root/clock_out_driver/Y]
+  split_branch $tx_net u_tx_serializer/g_lane*u_lane_mux/* BUFx16f tx_select
+  foreach iterm [$tx_net getITerms] {
+    if {[string match u_tx_serializer/u_fwd_mux/* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect [net_of tx_select_buffer/Y]
+    }
+  }
+}
+
+# Partition clock pins leave the tree; the trunk below feeds them ahead of the delay section.
+set partition_pins {}
+foreach iterm [$core_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] eq "mtr_peer"} {
+    lappend partition_pins $iterm
+  }
+}
+foreach iterm $partition_pins {
+  $iterm disconnect
+}
+
+# TREE
+# The hand-built branches are cut off while the tree is built, so that it neither
+# buffers them nor balances the rest against them.
+set hidden {}
+foreach name {core_clk_divider_buffer rx_fwd_capture_buffer tx_select_buffer} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  set input [$inst findITerm A]
+  lappend hidden [list $input [$input getNet]]
+  $input disconnect
+}
+set start [clock seconds]
+clock_tree_synthesis \
+  -root_buf [[clock_master BUFx12f] getName] \
+  -buf_list [lmap size {BUFx4 BUFx8 BUFx12f} {[clock_master $size] getName}] \
+  -sink_clustering_enable \
+  -apply_ndr none \
+  -repair_clock_nets
+puts "clock tree: [expr {[clock seconds] - $start}] s"
+foreach item $hidden {
+  lassign $item input net
+  $input connect $net
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+if {[info exists ::env(PNR_STOP)]} {
+  write_db $level_dir/4_0_tree_only.odb
+  exit
+}
+
+# PARTITION TRUNK
+# A fast trunk runs from the root mux down to the band above the partitions and splits
+# there into a symmetric tree, so the four partition pins see the same delay: one hub at
+# the middle of the row, one buffer between each pair, one beside each pin. Long legs get
+# repeaters every trunk_step um.
+proc place_clock_buffer {name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [clock_master BUFx16f] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc trunk_leg {name from_net x0 y0 x1 y1} {
+  global trunk_step
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set steps [expr {max(1, int(ceil($length / $trunk_step)))}]
+  set net $from_net
+  for {set step 1} {$step <= $steps} {incr step} {
+    set x [expr {$x0 + ($x1 - $x0) * $step / double($steps)}]
+    set y [expr {$y0 + ($y1 - $y0) * $step / double($steps)}]
+    set buffer [place_clock_buffer ${name}_$step $x $y]
+    [$buffer findITerm A] connect $net
+    set net [[$buffer findITerm Y] getNet]
+  }
+  return $net
+}
+
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+}
+
+if {[llength $partition_pins] > 0} {
+  set pins [lsort -real -index 1 [lmap iterm $partition_pins {concat $iterm [lindex [iterm_xy $iterm] 0]}]]
+  if {[llength $pins] != 4} {
+    error "the trunk expects four partition clock pins, found [llength $pins]"
+  }
+  set band_y [expr {[lindex [iterm_xy [lindex $pins 0 0]] 1] + $trunk_band_offset}]
+  set hub_x [expr {([lindex $pins 0 1] + [lindex $pins 3 1]) / 2}]
+  lassign [[[$core_net getFirstOutput] getInst] getLocation] root_x root_y
+  set root_x [ord::dbu_to_microns $root_x]
+  set root_y [ord::dbu_to_microns $root_y]
+  set hub_net [trunk_leg partition_trunk $core_net $root_x $root_y $hub_x $band_y]
+  foreach pair {{0 1 west} {2 3 east}} {
+    lassign $pair first second side
+    set pair_x [expr {([lindex $pins $first 1] + [lindex $pins $second 1]) / 2}]
+    set pair_net [trunk_leg partition_trunk_$side $hub_net $hub_x $band_y $pair_x $band_y]
+    foreach index [list $first $second] {
+      lassign [lindex $pins $index] iterm pin_x
+      set pin_net [trunk_leg partition_trunk_[[$iterm getInst] getName] $pair_net $pair_x $band_y $pin_x $band_y]
+      $iterm connect $pin_net
+    }
+  }
+  estimate_parasitics -placement
+  foreach iterm $partition_pins {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    puts [format "partition clock %-16s %.1f ps" $name [get_property [get_pins $name] arrival_max_rise]]
+  }
+}
+
+# DELAY SECTION
+# Buffers between the pin and the tree's root bring the registers to their share of the
+# insertion window. The divider branch stays ahead of them.
+set target_latency [dict get $clock_latency_targets $level]
+# The mean arrival of the registers at the slow corner, as the port budgets count it.
+set ::clock_tree_built 1
+proc mean_latency {} {
+  mean_clock_arrival core_clk SS
+}
+
+set latency [mean_latency]
+puts [format "core_clk mean register latency after the tree: %.1f ps, target %.1f ps" $latency $target_latency]
+set section_master [clock_master BUFx4]
+set ahead_of_section [list $divider_buffer [$block findInst partition_trunk_1]]
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set section_x [$pin_box xMin]
+set section_y [expr {[$pin_box yMin] - [ord::microns_to_dbu 4.0]}]
+set sections 0
+set planned_sections 1
+while {$latency < $target_latency - 12} {
+  set section [odb::dbInst_create $block $section_master core_clk_delay_$sections]
+  set section_net [odb::dbNet_create $block core_clk_delay_$sections]
+  $section_net setSigType CLOCK
+  foreach iterm [$core_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ni $ahead_of_section} {
+      $iterm disconnect
+      $iterm connect $section_net
+    }
+  }
+  [$section findITerm A] connect $core_net
+  [$section findITerm Y] connect $section_net
+  $section setLocation $section_x $section_y
+  $section setPlacementStatus PLACED
+  incr sections
+  if {$sections < $planned_sections} continue
+  estimate_parasitics -placement
+  set previous $latency
+  set latency [mean_latency]
+  if {$sections == 1 && $latency > $previous} {
+    set planned_sections [expr {int(($target_latency - $previous) / ($latency - $previous) + 0.5)}]
+  }
+  if {$sections > 40} {
+    error "delay section has 40 buffers and the latency is still [format %.1f $latency] ps"
+  }
+}
+puts [format "core_clk delay section: %d x %s, mean register latency %.1f ps" $sections [$section_master getName] $latency]
+
+# MACRO CLOCKS ON THE REGISTER TREE
+# Each SRAM gets a buffer beside its clock pin, fed from the register tree at the level
+# that clocks it about 45 ps ahead of the registers, so that its 50 ps input hold needs
+# no buffer chains. Of the levels above the leaf nearest the macro, the one whose arrival
+# plus the buffer and the wire to the pin comes nearest the target is taken.
+set macro_target [expr {$latency - $sram_clock_lead}]
+set macro_sources {}
+proc tree_ancestors {net} {
+  set nets [list $net]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm A] getNet]
+    lappend nets $net
+  }
+  return $nets
+}
+proc nearest_leaf {net x y} {
+  set best ""
+  set best_distance inf
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^BUF} $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      set found [nearest_leaf $output $x $y]
+    } elseif {[string match SDF* $master]} {
+      lassign [$inst getLocation] sink_x sink_y
+      set found [list [expr {abs($sink_x - $x) + abs($sink_y - $y)}] $net]
+    } else {
+      continue
+    }
+    if {$found ne "" && [lindex $found 0] < $best_distance} {
+      set best $found
+      set best_distance [lindex $found 0]
+    }
+  }
+  return $best
+}
+
+foreach item $sram_clocks {
+  lassign $item sram net
+  set clock_pin [$sram findITerm clk]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set leaf [lindex [nearest_leaf $core_net $pin_x $pin_y] 1]
+  set buffer [odb::dbInst_create $block [clock_master BUFx4] [$sram getName]_clock_buffer]
+  set branch [odb::dbNet_create $block [$sram getName]_clock]
+  $branch setSigType CLOCK
+  [$buffer findITerm Y] connect $branch
+  $clock_pin connect $branch
+  set width [[$buffer getMaster] getWidth]
+  $buffer setLocation [expr {$pin_x - $width - [ord::microns_to_dbu 0.5]}] [expr {$pin_y - [ord::microns_to_dbu 0.3]}]
+  $buffer setPlacementStatus PLACED
+
+  # Candidates from the leaf up, each with its predicted arrival at the macro.
+  set candidates {}
+  foreach candidate [tree_ancestors $leaf] {
+    set driver [$candidate getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [ord::dbu_to_microns [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]]
+    set predicted [expr {[get_property [get_pins $driver_name] arrival_max_rise] + $sram_buffer_delay + $clock_wire_delay * $distance}]
+    lappend candidates [list $candidate $predicted]
+  }
+  set choice 0
+  set best_error inf
+  for {set index 0} {$index < [llength $candidates]} {incr index} {
+    set error [expr {abs([lindex $candidates $index 1] - $macro_target)}]
+    if {$error < $best_error} {
+      set choice $index
+      set best_error $error
+    }
+  }
+  [$buffer findITerm A] connect [lindex $candidates $choice 0]
+  lappend macro_sources [list $sram $buffer $candidates $choice]
+}
+
+# The prediction leaves out the new load on the source net, so each macro moves one level
+# up or down the tree while its measured arrival misses the target by more than 15 ps.
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set moved 0
+  set updated {}
+  foreach item $macro_sources {
+    lassign $item sram buffer candidates choice
+    set arrival [get_property [get_pins [$sram getName]/clk] arrival_max_rise]
+    set next $choice
+    if {$arrival > $macro_target + 15 && $choice + 1 < [llength $candidates]} {
+      set next [expr {$choice + 1}]
+    } elseif {$arrival < $macro_target - 15 && $choice > 0} {
+      set next [expr {$choice - 1}]
+    }
+    if {$next != $choice} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect [lindex $candidates $next 0]
+      incr moved
+    }
+    lappend updated [list $sram $buffer $candidates $next]
+  }
+  set macro_sources $updated
+  if {$moved == 0} break
+}
+estimate_parasitics -placement
+foreach item $macro_sources {
+  lassign $item sram buffer candidates choice
+  set arrival [get_property [get_pins [$sram getName]/clk] arrival_max_rise]
+  puts [format "macro clock %-36s from %-32s %.1f ps (target %.1f)" [$sram getName] [[lindex $candidates $choice 0] getName] $arrival $macro_target]
+}
+
+detailed_placement
+estimate_parasitics -placement
+report_clock_latency -clocks [all_clocks]
+write_db $level_dir/4_1_tree.odb

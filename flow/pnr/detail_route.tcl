@@ -1,0 +1,26 @@
+set start_db 5_grt.odb
+source [file join [file dirname [info script]] load.tcl]
+set_routing_layers -signal [dict get $signal_layers $level] -clock [dict get $clock_layers $level]
+
+# DETAILED ROUTE
+if {![grt::have_routes]} {
+  error "5_grt.odb holds no global route"
+}
+set start [clock seconds]
+detailed_route \
+  -output_drc $level_dir/reports/5_route_drc.rpt \
+  -droute_end_iter 64 -verbose 1
+puts "detailed route: [expr {[clock seconds] - $start}] s"
+
+# ANTENNAS AFTER ROUTING
+# Diodes and a new route until the checker finds no violation, three rounds at most.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route \
+    -output_drc $level_dir/reports/5_route_drc.rpt \
+    -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $level_dir/reports/5_route_antennas.rpt
+
+report_design_area
+write_db $level_dir/5_route.odb

@@ -1,0 +1,219 @@
+set start_db 4_1_tree.odb
+source [file join [file dirname [info script]] load.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(PNR_SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# CHAIN PLAN BY LEVEL
+# Root muxes that start a clock domain, and the scan ports of each domain's chains. The
+# top's chain 19 is its fab_clk chain, as its constraints assume.
+set scan_roots {
+  mtr_peer {u_tx_serializer/u_tx_root tx_div u_rx_root rx_fwd}
+  mtr_top {u_clock_reset/u_core_mux core_clk u_clock_reset/u_fab_mux fab_clk}
+}
+set scan_chains {
+  mtr_peer {rx_fwd {0} tx_div {1} core_clk {2 3}}
+  mtr_top {core_clk {16 17 18} fab_clk {19}}
+}
+
+# CLOCK DOMAIN OF EACH SCAN FLOP
+# A flop's domain is the root its clock pin reaches back through buffers, inverters and
+# clock gates: a clock port, or one of the scan root muxes.
+set roots [dict get $scan_roots $level]
+
+proc clock_root {net roots} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "clock net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    dict for {prefix domain} $roots {
+      if {[string match $prefix/* [$inst getName]]} {
+        return $domain
+      }
+    }
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      error "clock of [$net getName] comes from [$inst getName] ($master), which is no known root"
+    }
+  }
+}
+
+# A synchronizer's first stage must not end a chain, since the chain's last element
+# then samples another domain's signal right at the scan output.
+proc first_sync_stage {inst} {
+  set module [$inst getModule]
+  if {$module eq "NULL" || ![string match synchronizer* [$module getName]]} {
+    return 0
+  }
+  string match {stage\[0\]*} [$inst getName]
+}
+
+set flops [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^SDF([HL])} $master -> edge]} continue
+  set domain [clock_root [[$inst findITerm CLK] getNet] $roots]
+  dict lappend flops $domain [list $inst $edge]
+}
+
+proc clock_arrival {inst edge} {
+  set pin [get_pins [$inst getName]/CLK]
+  get_property $pin [expr {$edge eq "H" ? "arrival_max_rise" : "arrival_max_fall"}]
+}
+
+# CHAIN PLAN
+# Each chain keeps to one domain. Where a domain has several chains, its flops are split
+# by clock arrival into chains of equal count, the latest first.
+proc location {inst} {
+  lassign [$inst getLocation] x y
+  list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+}
+
+set plan [dict get $scan_chains $level]
+set chains {}
+dict for {domain ports} $plan {
+  if {![dict exists $flops $domain]} {
+    error "scan domain $domain has no flops in $level"
+  }
+  set members [lsort -real -decreasing -index 4 [lmap item [dict get $flops $domain] {
+    concat [location [lindex $item 0]] $item [clock_arrival {*}$item]
+  }]]
+  dict unset flops $domain
+  set count [llength $ports]
+  set total [llength $members]
+  for {set index 0} {$index < $count} {incr index} {
+    set first [expr {$index * $total / $count}]
+    set last [expr {($index + 1) * $total / $count - 1}]
+    lappend chains [list [lindex $ports $index] $domain [lrange $members $first $last]]
+  }
+}
+if {[dict size $flops] > 0} {
+  error "scan flops of domains [dict keys $flops] have no chain in $level"
+}
+
+# ORDER BY CLOCK ARRIVAL
+# Chains are stitched once the clock tree stands. Flops go from the latest clock arrival
+# to the earliest, in bins of 5 ps, so that every hop sees its capture clock no
+# later than its launch clock and needs no hold buffers. Within a bin they go row band by
+# row band, alternating direction, from the north. Rising-edge flops come first and
+# falling-edge flops last, so each flop hands on its bit half a cycle or more before the
+# next one samples.
+set band 5.4
+set arrival_bin 5.0
+
+proc serpentine {members band} {
+  set rows [dict create]
+  foreach member $members {
+    lassign $member x y
+    dict lappend rows [expr {int(-$y / $band)}] $member
+  }
+  set ordered {}
+  set forward 1
+  foreach row [lsort -integer [dict keys $rows]] {
+    set sorted [lsort -real -index 0 [dict get $rows $row]]
+    if {!$forward} {
+      set sorted [lreverse $sorted]
+    }
+    set ordered [concat $ordered $sorted]
+    set forward [expr {!$forward}]
+  }
+  return $ordered
+}
+
+proc by_arrival {members band bin} {
+  set bins [dict create]
+  foreach member $members {
+    dict lappend bins [expr {int([lindex $member 4] / $bin)}] $member
+  }
+  set ordered {}
+  foreach key [lsort -integer -decreasing [dict keys $bins]] {
+    set ordered [concat $ordered [serpentine [dict get $bins $key] $band]]
+  }
+  return $ordered
+}
+
+# STITCH
+# SDFH and SDFL have only QN, so every hop inverts, and the chain inverts once per flop.
+set db [ord::get_db]
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_[flop_vt $block]]
+set report [open $level_dir/scan_chains.txt w]
+foreach chain $chains {
+  lassign $chain port domain members
+  set ordered {}
+  foreach edge {H L} {
+    set ordered [concat $ordered [by_arrival [lsearch -all -inline -index 3 $members $edge] $band $arrival_bin]]
+  }
+  set falling [lsearch -all -inline -index 3 $members L]
+  set last_inst [lindex $ordered end 2]
+  if {[first_sync_stage $last_inst]} {
+    set ordered [concat [lrange $ordered 0 end-2] [list [lindex $ordered end] [lindex $ordered end-1]]]
+  }
+
+  # Scan input through a buffer beside the pin
+  set in_bterm [$block findBTerm scan_in\[$port\]]
+  set in_net [$in_bterm getNet]
+  set in_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$port]
+  set chain_net [odb::dbNet_create $block scan_chain_${port}_in]
+  [$in_buffer findITerm A] connect $in_net
+  [$in_buffer findITerm Y] connect $chain_net
+  set pin_box [[lindex [$in_bterm getBPins] 0] getBBox]
+  $in_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] - [ord::microns_to_dbu 2.0]}]
+  $in_buffer setPlacementStatus PLACED
+
+  foreach member $ordered {
+    set inst [lindex $member 2]
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $chain_net
+    set chain_net [[$inst findITerm QN] getNet]
+  }
+
+  # Scan output through the port buffer that synthesis left on a constant
+  set out_net [[$block findBTerm scan_out\[$port\]] getNet]
+  set out_buffer [[$out_net getFirstOutput] getInst]
+  set old_input [[$out_buffer findITerm A] getNet]
+  [$out_buffer findITerm A] disconnect
+  [$out_buffer findITerm A] connect $chain_net
+  if {$old_input ne "NULL" && [llength [$old_input getITerms]] == 0 && [llength [$old_input getBTerms]] == 0} {
+    odb::dbNet_destroy $old_input
+  }
+
+  puts $report "chain $port in scan_in\[$port\] out scan_out\[$port\] clock $domain length [llength $ordered] inversions [llength $ordered]"
+  foreach member $ordered {
+    puts $report "  [[lindex $member 2] getName] QN"
+  }
+  puts [format "scan chain %2d: %-9s %5d flops (%d falling edge)" $port $domain [llength $ordered] [llength $falling]]
+}
+close $report
+
+# LOOSE ENDS
+# Ties that fed the scan output buffers and now drive nothing are removed.
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set net [$output getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    odb::dbInst_destroy $inst
+  }
+}
+
+detailed_placement
+check_placement -verbose
+
+write_db $level_dir/4_2_stitch.odb
+write_verilog $level_dir/4_2_stitch.v
