@@ -43,74 +43,75 @@ module bank_array (
 );
 
   // DEBIT PORTS
+  // Each port holds its own copy of the bank grants, so a pop needs the bank state only.
   logic        head0_valid;
-  logic [11:0] head0_meter;
-  logic [11:0] head0_cost;
-  logic        head0_pop;
+  logic [3:0]  head0_target;
+  logic [7:0]  sent0_row;
+  logic [11:0] sent0_cost;
   logic        head1_valid;
-  logic [11:0] head1_meter;
-  logic [11:0] head1_cost;
-  logic        head1_pop;
+  logic [3:0]  head1_target;
+  logic [7:0]  sent1_row;
+  logic [11:0] sent1_cost;
+  logic [7:0]  bank_merge_force;
+  logic [7:0]  bank_block;
+  logic [15:0] bank_available;       // bank b macro m at bit 2b+m
+  logic [15:0] bank_available_pair;
   logic [7:0]  bank_exceed0;
   logic [7:0]  bank_exceed1;
+  logic [7:0]  command_force;
 
-  debit_ingress u_ingress0 (
-    .clk            (clk),
-    .reset_n        (reset_n),
-    .init_done      (init_done),
-    .debit_valid    (debit0_valid),
-    .debit_ready    (debit0_ready),
-    .debit_meter    (debit0_meter),
-    .debit_length   (debit0_length),
-    .debit_tag      (debit0_tag),
-    .head_valid     (head0_valid),
-    .head_meter     (head0_meter),
-    .head_cost      (head0_cost),
-    .head_pop       (head0_pop),
-    .result_exceed  (|bank_exceed0),
-    .verdict_valid  (verdict0_valid),
-    .verdict_tag    (verdict0_tag),
-    .verdict_exceed (verdict0_exceed)
+  assign bank_block = bank_merge_force | command_force;
+
+  debit_ingress #(
+    .PORT (0)
+  ) u_ingress0 (
+    .clk                 (clk),
+    .reset_n             (reset_n),
+    .init_done           (init_done),
+    .debit_valid         (debit0_valid),
+    .debit_ready         (debit0_ready),
+    .debit_meter         (debit0_meter),
+    .debit_length        (debit0_length),
+    .debit_tag           (debit0_tag),
+    .head_valid          (head0_valid),
+    .head_target         (head0_target),
+    .other_valid         (head1_valid),
+    .other_target        (head1_target),
+    .sent_row            (sent0_row),
+    .sent_cost           (sent0_cost),
+    .bank_block          (bank_block),
+    .bank_available      (bank_available),
+    .bank_available_pair (bank_available_pair),
+    .result_exceed       (|bank_exceed0),
+    .verdict_valid       (verdict0_valid),
+    .verdict_tag         (verdict0_tag),
+    .verdict_exceed      (verdict0_exceed)
   );
 
-  debit_ingress u_ingress1 (
-    .clk            (clk),
-    .reset_n        (reset_n),
-    .init_done      (init_done),
-    .debit_valid    (debit1_valid),
-    .debit_ready    (debit1_ready),
-    .debit_meter    (debit1_meter),
-    .debit_length   (debit1_length),
-    .debit_tag      (debit1_tag),
-    .head_valid     (head1_valid),
-    .head_meter     (head1_meter),
-    .head_cost      (head1_cost),
-    .head_pop       (head1_pop),
-    .result_exceed  (|bank_exceed1),
-    .verdict_valid  (verdict1_valid),
-    .verdict_tag    (verdict1_tag),
-    .verdict_exceed (verdict1_exceed)
-  );
-
-  // ROUTER
-  logic [7:0]  bank_block;
-  logic [15:0] bank_available;
-  logic [7:0]  debit_valid;
-  logic [7:0]  debit_port;
-
-  bank_router u_router (
-    .clk            (clk),
-    .reset_n        (reset_n),
-    .port0_valid    (head0_valid),
-    .port0_target   (head0_meter[3:0]),
-    .port0_pop      (head0_pop),
-    .port1_valid    (head1_valid),
-    .port1_target   (head1_meter[3:0]),
-    .port1_pop      (head1_pop),
-    .bank_block     (bank_block),
-    .bank_available (bank_available),
-    .debit_valid    (debit_valid),
-    .debit_port     (debit_port)
+  debit_ingress #(
+    .PORT (1)
+  ) u_ingress1 (
+    .clk                 (clk),
+    .reset_n             (reset_n),
+    .init_done           (init_done),
+    .debit_valid         (debit1_valid),
+    .debit_ready         (debit1_ready),
+    .debit_meter         (debit1_meter),
+    .debit_length        (debit1_length),
+    .debit_tag           (debit1_tag),
+    .head_valid          (head1_valid),
+    .head_target         (head1_target),
+    .other_valid         (head0_valid),
+    .other_target        (head0_target),
+    .sent_row            (sent1_row),
+    .sent_cost           (sent1_cost),
+    .bank_block          (bank_block),
+    .bank_available      (bank_available),
+    .bank_available_pair (bank_available_pair),
+    .result_exceed       (|bank_exceed1),
+    .verdict_valid       (verdict1_valid),
+    .verdict_tag         (verdict1_tag),
+    .verdict_exceed      (verdict1_exceed)
   );
 
   // METER COMMAND
@@ -155,13 +156,17 @@ module bank_array (
     end
   end
 
-  assign command_due = command_wait == 5'd16;
+  // The ports decide a debit one cycle before its update slot, so the force is raised after 15
+  // cycles to keep the 16th free.
+  assign command_due = command_wait == 5'd15;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       command_request[b] = command_pending && init_done && command_index[2:0] == 3'(b);
     end
   end
+
+  assign command_force = command_due ? command_request : 8'd0;
 
   always_comb begin
     command_result = '0;
@@ -197,14 +202,18 @@ module bank_array (
     .clk             (clk),
     .reset_n         (reset_n),
     .init_done       (bank_init_done[0]),
-    .debit_valid     (debit_valid[0]),
-    .debit_port      (debit_port[0]),
-    .port0_key       (head0_meter[11:3]),
-    .port0_cost      (head0_cost),
-    .port1_key       (head1_meter[11:3]),
-    .port1_cost      (head1_cost),
-    .debit_block     (bank_block[0]),
+    .port0_valid     (head0_valid),
+    .port0_target    (head0_target),
+    .port0_row       (sent0_row),
+    .port0_cost      (sent0_cost),
+    .port1_valid     (head1_valid),
+    .port1_target    (head1_target),
+    .port1_row       (sent1_row),
+    .port1_cost      (sent1_cost),
+    .command_force   (command_force[0]),
+    .merge_force     (bank_merge_force[0]),
     .available       (bank_available[1:0]),
+    .available_pair  (bank_available_pair[1:0]),
     .verdict_exceed  ({bank_exceed1[0], bank_exceed0[0]}),
     .merge_op_valid  (merge_op_valid),
     .merge_op_step   (merge_op_step),
@@ -212,7 +221,6 @@ module bank_array (
     .snapshot_valid  (snapshot_valid[0]),
     .snapshot_delta  (snapshot_delta[15:0]),
     .command_request (command_request[0]),
-    .command_force   (command_request[0] && command_due),
     .command_write   (command_write),
     .command_key     (command_index[11:3]),
     .command_tokens  (command_tokens),
@@ -231,14 +239,18 @@ module bank_array (
     .clk             (clk),
     .reset_n         (reset_n),
     .init_done       (bank_init_done[1]),
-    .debit_valid     (debit_valid[1]),
-    .debit_port      (debit_port[1]),
-    .port0_key       (head0_meter[11:3]),
-    .port0_cost      (head0_cost),
-    .port1_key       (head1_meter[11:3]),
-    .port1_cost      (head1_cost),
-    .debit_block     (bank_block[1]),
+    .port0_valid     (head0_valid),
+    .port0_target    (head0_target),
+    .port0_row       (sent0_row),
+    .port0_cost      (sent0_cost),
+    .port1_valid     (head1_valid),
+    .port1_target    (head1_target),
+    .port1_row       (sent1_row),
+    .port1_cost      (sent1_cost),
+    .command_force   (command_force[1]),
+    .merge_force     (bank_merge_force[1]),
     .available       (bank_available[3:2]),
+    .available_pair  (bank_available_pair[3:2]),
     .verdict_exceed  ({bank_exceed1[1], bank_exceed0[1]}),
     .merge_op_valid  (merge_op_valid),
     .merge_op_step   (merge_op_step),
@@ -246,7 +258,6 @@ module bank_array (
     .snapshot_valid  (snapshot_valid[1]),
     .snapshot_delta  (snapshot_delta[31:16]),
     .command_request (command_request[1]),
-    .command_force   (command_request[1] && command_due),
     .command_write   (command_write),
     .command_key     (command_index[11:3]),
     .command_tokens  (command_tokens),
@@ -265,14 +276,18 @@ module bank_array (
     .clk             (clk),
     .reset_n         (reset_n),
     .init_done       (bank_init_done[2]),
-    .debit_valid     (debit_valid[2]),
-    .debit_port      (debit_port[2]),
-    .port0_key       (head0_meter[11:3]),
-    .port0_cost      (head0_cost),
-    .port1_key       (head1_meter[11:3]),
-    .port1_cost      (head1_cost),
-    .debit_block     (bank_block[2]),
+    .port0_valid     (head0_valid),
+    .port0_target    (head0_target),
+    .port0_row       (sent0_row),
+    .port0_cost      (sent0_cost),
+    .port1_valid     (head1_valid),
+    .port1_target    (head1_target),
+    .port1_row       (sent1_row),
+    .port1_cost      (sent1_cost),
+    .command_force   (command_force[2]),
+    .merge_force     (bank_merge_force[2]),
     .available       (bank_available[5:4]),
+    .available_pair  (bank_available_pair[5:4]),
     .verdict_exceed  ({bank_exceed1[2], bank_exceed0[2]}),
     .merge_op_valid  (merge_op_valid),
     .merge_op_step   (merge_op_step),
@@ -280,7 +295,6 @@ module bank_array (
     .snapshot_valid  (snapshot_valid[2]),
     .snapshot_delta  (snapshot_delta[47:32]),
     .command_request (command_request[2]),
-    .command_force   (command_request[2] && command_due),
     .command_write   (command_write),
     .command_key     (command_index[11:3]),
     .command_tokens  (command_tokens),
@@ -299,14 +313,18 @@ module bank_array (
     .clk             (clk),
     .reset_n         (reset_n),
     .init_done       (bank_init_done[3]),
-    .debit_valid     (debit_valid[3]),
-    .debit_port      (debit_port[3]),
-    .port0_key       (head0_meter[11:3]),
-    .port0_cost      (head0_cost),
-    .port1_key       (head1_meter[11:3]),
-    .port1_cost      (head1_cost),
-    .debit_block     (bank_block[3]),
+    .port0_valid     (head0_valid),
+    .port0_target    (head0_target),
+    .port0_row       (sent0_row),
+    .port0_cost      (sent0_cost),
+    .port1_valid     (head1_valid),
+    .port1_target    (head1_target),
+    .port1_row       (sent1_row),
+    .port1_cost      (sent1_cost),
+    .command_force   (command_force[3]),
+    .merge_force     (bank_merge_force[3]),
     .available       (bank_available[7:6]),
+    .available_pair  (bank_available_pair[7:6]),
     .verdict_exceed  ({bank_exceed1[3], bank_exceed0[3]}),
     .merge_op_valid  (merge_op_valid),
     .merge_op_step   (merge_op_step),
@@ -314,7 +332,6 @@ module bank_array (
     .snapshot_valid  (snapshot_valid[3]),
     .snapshot_delta  (snapshot_delta[63:48]),
     .command_request (command_request[3]),
-    .command_force   (command_request[3] && command_due),
     .command_write   (command_write),
     .command_key     (command_index[11:3]),
     .command_tokens  (command_tokens),
@@ -333,14 +350,18 @@ module bank_array (
     .clk             (clk),
     .reset_n         (reset_n),
     .init_done       (bank_init_done[4]),
-    .debit_valid     (debit_valid[4]),
-    .debit_port      (debit_port[4]),
-    .port0_key       (head0_meter[11:3]),
-    .port0_cost      (head0_cost),
-    .port1_key       (head1_meter[11:3]),
-    .port1_cost      (head1_cost),
-    .debit_block     (bank_block[4]),
+    .port0_valid     (head0_valid),
+    .port0_target    (head0_target),
+    .port0_row       (sent0_row),
+    .port0_cost      (sent0_cost),
+    .port1_valid     (head1_valid),
+    .port1_target    (head1_target),
+    .port1_row       (sent1_row),
+    .port1_cost      (sent1_cost),
+    .command_force   (command_force[4]),
+    .merge_force     (bank_merge_force[4]),
     .available       (bank_available[9:8]),
+    .available_pair  (bank_available_pair[9:8]),
     .verdict_exceed  ({bank_exceed1[4], bank_exceed0[4]}),
     .merge_op_valid  (merge_op_valid),
     .merge_op_step   (merge_op_step),
@@ -348,7 +369,6 @@ module bank_array (
     .snapshot_valid  (snapshot_valid[4]),
     .snapshot_delta  (snapshot_delta[79:64]),
     .command_request (command_request[4]),
-    .command_force   (command_request[4] && command_due),
     .command_write   (command_write),
     .command_key     (command_index[11:3]),
     .command_tokens  (command_tokens),
@@ -367,14 +387,18 @@ module bank_array (
     .clk             (clk),
     .reset_n         (reset_n),
     .init_done       (bank_init_done[5]),
-    .debit_valid     (debit_valid[5]),
-    .debit_port      (debit_port[5]),
-    .port0_key       (head0_meter[11:3]),
-    .port0_cost      (head0_cost),
-    .port1_key       (head1_meter[11:3]),
-    .port1_cost      (head1_cost),
-    .debit_block     (bank_block[5]),
+    .port0_valid     (head0_valid),
+    .port0_target    (head0_target),
+    .port0_row       (sent0_row),
+    .port0_cost      (sent0_cost),
+    .port1_valid     (head1_valid),
+    .port1_target    (head1_target),
+    .port1_row       (sent1_row),
+    .port1_cost      (sent1_cost),
+    .command_force   (command_force[5]),
+    .merge_force     (bank_merge_force[5]),
     .available       (bank_available[11:10]),
+    .available_pair  (bank_available_pair[11:10]),
     .verdict_exceed  ({bank_exceed1[5], bank_exceed0[5]}),
     .merge_op_valid  (merge_op_valid),
     .merge_op_step   (merge_op_step),
@@ -382,7 +406,6 @@ module bank_array (
     .snapshot_valid  (snapshot_valid[5]),
     .snapshot_delta  (snapshot_delta[95:80]),
     .command_request (command_request[5]),
-    .command_force   (command_request[5] && command_due),
     .command_write   (command_write),
     .command_key     (command_index[11:3]),
     .command_tokens  (command_tokens),
@@ -401,14 +424,18 @@ module bank_array (
     .clk             (clk),
     .reset_n         (reset_n),
     .init_done       (bank_init_done[6]),
-    .debit_valid     (debit_valid[6]),
-    .debit_port      (debit_port[6]),
-    .port0_key       (head0_meter[11:3]),
-    .port0_cost      (head0_cost),
-    .port1_key       (head1_meter[11:3]),
-    .port1_cost      (head1_cost),
-    .debit_block     (bank_block[6]),
+    .port0_valid     (head0_valid),
+    .port0_target    (head0_target),
+    .port0_row       (sent0_row),
+    .port0_cost      (sent0_cost),
+    .port1_valid     (head1_valid),
+    .port1_target    (head1_target),
+    .port1_row       (sent1_row),
+    .port1_cost      (sent1_cost),
+    .command_force   (command_force[6]),
+    .merge_force     (bank_merge_force[6]),
     .available       (bank_available[13:12]),
+    .available_pair  (bank_available_pair[13:12]),
     .verdict_exceed  ({bank_exceed1[6], bank_exceed0[6]}),
     .merge_op_valid  (merge_op_valid),
     .merge_op_step   (merge_op_step),
@@ -416,7 +443,6 @@ module bank_array (
     .snapshot_valid  (snapshot_valid[6]),
     .snapshot_delta  (snapshot_delta[111:96]),
     .command_request (command_request[6]),
-    .command_force   (command_request[6] && command_due),
     .command_write   (command_write),
     .command_key     (command_index[11:3]),
     .command_tokens  (command_tokens),
@@ -435,14 +461,18 @@ module bank_array (
     .clk             (clk),
     .reset_n         (reset_n),
     .init_done       (bank_init_done[7]),
-    .debit_valid     (debit_valid[7]),
-    .debit_port      (debit_port[7]),
-    .port0_key       (head0_meter[11:3]),
-    .port0_cost      (head0_cost),
-    .port1_key       (head1_meter[11:3]),
-    .port1_cost      (head1_cost),
-    .debit_block     (bank_block[7]),
+    .port0_valid     (head0_valid),
+    .port0_target    (head0_target),
+    .port0_row       (sent0_row),
+    .port0_cost      (sent0_cost),
+    .port1_valid     (head1_valid),
+    .port1_target    (head1_target),
+    .port1_row       (sent1_row),
+    .port1_cost      (sent1_cost),
+    .command_force   (command_force[7]),
+    .merge_force     (bank_merge_force[7]),
     .available       (bank_available[15:14]),
+    .available_pair  (bank_available_pair[15:14]),
     .verdict_exceed  ({bank_exceed1[7], bank_exceed0[7]}),
     .merge_op_valid  (merge_op_valid),
     .merge_op_step   (merge_op_step),
@@ -450,7 +480,6 @@ module bank_array (
     .snapshot_valid  (snapshot_valid[7]),
     .snapshot_delta  (snapshot_delta[127:112]),
     .command_request (command_request[7]),
-    .command_force   (command_request[7] && command_due),
     .command_write   (command_write),
     .command_key     (command_index[11:3]),
     .command_tokens  (command_tokens),

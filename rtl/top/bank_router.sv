@@ -1,50 +1,59 @@
-// Steers the two debit ports to the eight banks.
+// Grant of one bank to the two port heads, kept identically at both ports and in the bank.
 module bank_router (
-  input  logic        clk,
-  input  logic        reset_n,
+  input  logic       clk,
+  input  logic       reset_n,
 
-  input  logic        port0_valid,
-  input  logic [3:0]  port0_target,     // meter[3:0]: macro and bank
-  output logic        port0_pop,
-  input  logic        port1_valid,
-  input  logic [3:0]  port1_target,
-  output logic        port1_pop,
+  input  logic       port0_request,   // head valid and in this bank
+  input  logic       port0_macro,
+  input  logic       port1_request,
+  input  logic       port1_macro,
 
-  input  logic [7:0]  bank_block,
-  input  logic [15:0] bank_available,   // bank b macro m at bit 2b+m
+  input  logic       block,
+  input  logic [1:0] available,       // room for a debit behind a cycle without an op on the macro
+  input  logic [1:0] available_pair,  // room for a debit behind an op on the macro
 
-  output logic [7:0]  debit_valid,
-  output logic [7:0]  debit_port
+  output logic       grant0,
+  output logic       grant1
 );
 
-  // BANK READINESS PER PORT
-  logic [7:0] want0;
-  logic [7:0] want1;
+  // STATE
+  logic prefer_port1;
+  logic last_grant;   // debit granted in the previous decision
+  logic last_macro;
 
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      want0[b] = port0_valid && port0_target[2:0] == 3'(b) && !bank_block[b]
-              && bank_available[2*b + int'(port0_target[3])];
-      want1[b] = port1_valid && port1_target[2:0] == 3'(b) && !bank_block[b]
-              && bank_available[2*b + int'(port1_target[3])];
-    end
-  end
+  // ROOM PER PORT
+  // The previous grant issues in the cycle before this one, so a debit behind it on the same
+  // macro needs room for both reservations.
+  logic open0;
+  logic open1;
+
+  assign open0 = (last_grant && last_macro == port0_macro) ? available_pair[port0_macro]
+                                                           : available[port0_macro];
+  assign open1 = (last_grant && last_macro == port1_macro) ? available_pair[port1_macro]
+                                                           : available[port1_macro];
 
   // CONFLICT
-  logic prefer_port1;
-  logic [7:0] conflict;
+  logic want0;
+  logic want1;
+  logic conflict;
 
-  assign conflict    = want0 & want1;
-  assign debit_valid = want0 | want1;
-  assign debit_port  = want1 & ~(want0 & {8{!prefer_port1}});
-  assign port0_pop   = |(want0 & ~(conflict & {8{prefer_port1}}));
-  assign port1_pop   = |(want1 & ~(conflict & {8{!prefer_port1}}));
+  assign want0    = port0_request && !block && open0;
+  assign want1    = port1_request && !block && open1;
+  assign conflict = want0 && want1;
+  assign grant0   = want0 && !(conflict && prefer_port1);
+  assign grant1   = want1 && !(conflict && !prefer_port1);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       prefer_port1 <= 1'b0;
-    end else if (|conflict) begin
-      prefer_port1 <= !prefer_port1;
+      last_grant   <= 1'b0;
+      last_macro   <= 1'b0;
+    end else begin
+      if (conflict) begin
+        prefer_port1 <= !prefer_port1;
+      end
+      last_grant <= grant0 || grant1;
+      last_macro <= grant1 ? port1_macro : port0_macro;
     end
   end
 

@@ -7,7 +7,8 @@ module bank_write_buffer #(
   input  logic        reserve,
   input  logic        read_active,    // macro slot taken by a read this cycle
   input  logic        incoming_plain, // non-merge op enters the result stage at this edge
-  output logic        available,
+  output logic        available,      // room for one reservation at the next edge
+  output logic        available_pair, // room for one at each of the next two edges
 
   input  logic [7:0]  search_row,
   output logic        search_hit,
@@ -150,11 +151,13 @@ module bank_write_buffer #(
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      held      <= 3'd0;
-      available <= 1'b0;
+      held           <= 3'd0;
+      available      <= 1'b0;
+      available_pair <= 1'b0;
     end else begin
-      held      <= held_next;
-      available <= held_next < 3'(DEPTH) || release_ahead;
+      held           <= held_next;
+      available      <= held_next < 3'(DEPTH) || release_ahead;
+      available_pair <= held_next < 3'(DEPTH - 1) || (held_next < 3'(DEPTH) && release_ahead);
     end
   end
 

@@ -7,15 +7,18 @@ module bucket_bank #(
   input  logic        reset_n,
   output logic        init_done,
 
-  // DEBITS FROM THE ROUTER
-  input  logic        debit_valid,
-  input  logic        debit_port,
-  input  logic [8:0]  port0_key,      // meter[11:3]
+  // DEBITS FROM THE PORTS
+  input  logic        port0_valid,
+  input  logic [3:0]  port0_target,   // meter[3:0] of the head
+  input  logic [7:0]  port0_row,      // meter[11:4] of the previous head
   input  logic [11:0] port0_cost,
-  input  logic [8:0]  port1_key,
+  input  logic        port1_valid,
+  input  logic [3:0]  port1_target,
+  input  logic [7:0]  port1_row,
   input  logic [11:0] port1_cost,
-  output logic        debit_block,
+  output logic        merge_force,
   output logic [1:0]  available,      // one per macro
+  output logic [1:0]  available_pair,
   output logic [1:0]  verdict_exceed, // one per port
 
   // MERGE OPS
@@ -63,7 +66,6 @@ module bucket_bank #(
   logic        merge_head_valid;
   logic [8:0]  merge_head_step;
   logic [17:0] merge_head_sum;
-  logic        merge_force;
   logic        issue_merge;
 
   merge_queue u_merge_queue (
@@ -79,17 +81,65 @@ module bucket_bank #(
     .force_issue (merge_force)
   );
 
-  // Ports and commands wait while a merge op is forced, even when its write buffer holds it, so the
-  // free slots drain the buffer. This keeps the step report within 11 edges of the queue load.
-  assign debit_block = merge_force || command_force;
+  // GRANT
+  // The ports decide a debit one cycle before it issues here. The bank repeats their decision
+  // from registered copies of the same inputs, so its grant and the port's pop always agree.
+  logic       seen0_request;
+  logic       seen0_macro;
+  logic       seen1_request;
+  logic       seen1_macro;
+  logic       seen_block;
+  logic [1:0] seen_available;
+  logic [1:0] seen_available_pair;
+  logic       grant0;
+  logic       grant1;
+  logic       debit_valid;
+  logic       debit_port;
+  logic       debit_macro;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      seen0_request <= 1'b0;
+      seen1_request <= 1'b0;
+    end else begin
+      seen0_request <= port0_valid && port0_target[2:0] == BANK;
+      seen1_request <= port1_valid && port1_target[2:0] == BANK;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    seen0_macro         <= port0_target[3];
+    seen1_macro         <= port1_target[3];
+    seen_block          <= merge_force || command_force;
+    seen_available      <= available;
+    seen_available_pair <= available_pair;
+  end
+
+  bank_router u_router (
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .port0_request  (seen0_request),
+    .port0_macro    (seen0_macro),
+    .port1_request  (seen1_request),
+    .port1_macro    (seen1_macro),
+    .block          (seen_block),
+    .available      (seen_available),
+    .available_pair (seen_available_pair),
+    .grant0         (grant0),
+    .grant1         (grant1)
+  );
+
+  assign debit_valid = grant0 || grant1;
+  assign debit_port  = grant1;
+  assign debit_macro = grant1 ? seen1_macro : seen0_macro;
 
   // ISSUE SELECT
   logic        issue_valid;
   logic        issue_merge_op;
   logic        issue_macro;
   logic [7:0]  issue_row;
-  logic [8:0]  debit_key;
-  logic [11:0] debit_cost;
+  logic        merge_macro;
+  logic        merge_room;
   logic        merge_hazard;
   logic        command_hazard;
   logic        issue_command;
@@ -99,28 +149,40 @@ module bucket_bank #(
   logic [17:0] issue_next_operand;
   logic [1:0]  reserve;
 
-  assign debit_key   = debit_port ? port1_key : port0_key;
-  assign debit_cost  = debit_port ? port1_cost : port0_cost;
+  // A merge or command op in a cycle without a debit may be followed by a debit that the ports
+  // granted against the same write buffer, so it needs room for both. A forced merge op blocks
+  // that debit and needs room for itself only. Ports wait while it is forced, even when its write
+  // buffer holds it, so the free slots drain the buffer. This keeps the step report within 11
+  // edges of the queue load.
+  assign merge_macro = merge_head_step[0];
+  assign merge_room  = merge_force ? available[merge_macro] : available_pair[merge_macro];
 
   // A merge never follows an op on its meter in the next cycle, so it needs no bypass and its
   // wider arithmetic starts straight from the update data register.
   assign merge_hazard = issue_valid && {issue_row, issue_macro} == merge_head_step;
-  assign issue_merge  = !debit_valid && merge_head_valid && available[merge_head_step[0]]
-                     && !merge_hazard;
+  assign issue_merge  = !debit_valid && merge_head_valid && merge_room && !merge_hazard;
 
   // A command reads no unfinished merge result, so it waits a cycle behind a merge on its meter.
+  // The cluster clears its request one edge after the take, so the request is masked meanwhile.
   assign command_hazard = issue_valid && issue_merge_op && {issue_row, issue_macro} == command_key;
   assign issue_command  = !debit_valid && !issue_merge && !merge_force && command_request
-                       && available[command_key[0]] && !command_hazard;
-  assign command_taken  = issue_command;
+                       && !command_taken && available_pair[command_key[0]] && !command_hazard;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      command_taken <= 1'b0;
+    end else begin
+      command_taken <= issue_command;
+    end
+  end
 
   assign issue_next = debit_valid || issue_merge || issue_command;
 
   always_comb begin
     if (debit_valid) begin
-      issue_next_macro   = debit_key[0];
-      issue_next_row     = debit_key[8:1];
-      issue_next_operand = {6'd0, debit_cost};
+      issue_next_macro   = debit_macro;
+      issue_next_row     = debit_port ? port1_row : port0_row;
+      issue_next_operand = {6'd0, debit_port ? port1_cost : port0_cost};
     end else if (issue_merge) begin
       issue_next_macro   = merge_head_step[0];
       issue_next_row     = merge_head_step[8:1];
@@ -494,6 +556,7 @@ module bucket_bank #(
     .read_active    (macro_read[0]),
     .incoming_plain (update_valid && !update_merge && !update_macro),
     .available      (available[0]),
+    .available_pair (available_pair[0]),
     .search_row     (access_row),
     .search_hit     (buffer_hit[0]),
     .search_data    (buffer_data[0]),
@@ -517,6 +580,7 @@ module bucket_bank #(
     .read_active    (macro_read[1]),
     .incoming_plain (update_valid && !update_merge && update_macro),
     .available      (available[1]),
+    .available_pair (available_pair[1]),
     .search_row     (access_row),
     .search_hit     (buffer_hit[1]),
     .search_data    (buffer_data[1]),
@@ -534,6 +598,5 @@ module bucket_bank #(
   // HAZARD CHECKS
   assert property (@(posedge clk) disable iff (!reset_n) !(update_valid && !update_debit && update_bypass && result_merge));
   assert property (@(posedge clk) disable iff (!reset_n) !(update_valid && update_merge && update_bypass));
-  assert property (@(posedge clk) disable iff (!reset_n) !(debit_valid && debit_block));
 
 endmodule

@@ -1,5 +1,6 @@
-// Debit port: port register with skid entries, token cost and the verdict register.
+// Debit port: port register with skid entries, its copy of the bank grants, token cost and verdict.
 module debit_ingress #(
+  parameter int PORT  = 0,
   parameter int DEPTH = 3
 ) (
   input  logic        clk,
@@ -12,10 +13,18 @@ module debit_ingress #(
   input  logic [15:0] debit_length,
   input  logic [7:0]  debit_tag,
 
+  // HEADS
   output logic        head_valid,
-  output logic [11:0] head_meter,
-  output logic [11:0] head_cost,
-  input  logic        head_pop,
+  output logic [3:0]  head_target,    // meter[3:0]: macro and bank
+  input  logic        other_valid,
+  input  logic [3:0]  other_target,
+  output logic [7:0]  sent_row,       // head of the previous cycle, for the bank that took it
+  output logic [11:0] sent_cost,
+
+  // BANK STATE
+  input  logic [7:0]  bank_block,
+  input  logic [15:0] bank_available,       // bank b macro m at bit 2b+m
+  input  logic [15:0] bank_available_pair,
 
   input  logic        result_exceed,  // from the bank result stage
   output logic        verdict_valid,
@@ -31,6 +40,8 @@ module debit_ingress #(
   logic [2:0]  count_next;
   logic [2:0]  position;
   logic        accept;
+  logic        head_pop;
+  logic [11:0] head_cost;
 
   assign accept     = debit_valid && debit_ready;
   assign position   = count - {2'b00, head_pop};
@@ -60,30 +71,68 @@ module debit_ingress #(
     end
   end
 
-  assign head_valid = count != 3'd0;
-  assign head_meter = entry_meter[0];
+  assign head_valid  = count != 3'd0;
+  assign head_target = entry_meter[0][3:0];
 
   // One token per started 32 bytes
   assign head_cost = {1'b0, entry_length[0][15:5]} + {11'd0, |entry_length[0][4:0]};
 
+  // GRANTS
+  // Every bank decides the same grants one cycle later from registered copies of these inputs,
+  // so the head leaves here in the cycle in which its bank learns of it.
+  logic [7:0] grant_own;
+
+  for (genvar b = 0; b < 8; b++) begin : g_bank
+    logic own_request;
+    logic other_request;
+    logic grant0;
+    logic grant1;
+
+    assign own_request   = head_valid && head_target[2:0] == 3'(b);
+    assign other_request = other_valid && other_target[2:0] == 3'(b);
+
+    bank_router u_router (
+      .clk            (clk),
+      .reset_n        (reset_n),
+      .port0_request  (PORT == 0 ? own_request : other_request),
+      .port0_macro    (PORT == 0 ? head_target[3] : other_target[3]),
+      .port1_request  (PORT == 0 ? other_request : own_request),
+      .port1_macro    (PORT == 0 ? other_target[3] : head_target[3]),
+      .block          (bank_block[b]),
+      .available      (bank_available[2*b +: 2]),
+      .available_pair (bank_available_pair[2*b +: 2]),
+      .grant0         (grant0),
+      .grant1         (grant1)
+    );
+
+    assign grant_own[b] = PORT == 0 ? grant0 : grant1;
+  end
+
+  assign head_pop = |grant_own;
+
+  always_ff @(posedge clk) begin
+    sent_row  <= entry_meter[0][11:4];
+    sent_cost <= head_cost;
+  end
+
   // TAG PIPELINE
   // Tags wait here while the bank pipeline runs, because every bank has the same depth.
-  logic [3:0] tag_valid;
-  logic [7:0] tag_stage [4];
+  logic [4:0] tag_valid;
+  logic [7:0] tag_stage [5];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       tag_valid <= '0;
     end else begin
-      tag_valid <= {tag_valid[2:0], head_pop};
+      tag_valid <= {tag_valid[3:0], head_pop};
     end
   end
 
   always_ff @(posedge clk) begin
     tag_stage[0] <= entry_tag[0];
-    tag_stage[1] <= tag_stage[0];
-    tag_stage[2] <= tag_stage[1];
-    tag_stage[3] <= tag_stage[2];
+    for (int k = 1; k < 5; k++) begin
+      tag_stage[k] <= tag_stage[k - 1];
+    end
   end
 
   // VERDICT REGISTER
@@ -93,15 +142,15 @@ module debit_ingress #(
       verdict_tag    <= '0;
       verdict_exceed <= 1'b0;
     end else begin
-      verdict_valid  <= tag_valid[3];
-      verdict_exceed <= tag_valid[3] && result_exceed;
-      if (tag_valid[3]) begin
-        verdict_tag <= tag_stage[3];
+      verdict_valid  <= tag_valid[4];
+      verdict_exceed <= tag_valid[4] && result_exceed;
+      if (tag_valid[4]) begin
+        verdict_tag <= tag_stage[4];
       end
     end
   end
 
   assert property (@(posedge clk) disable iff (!reset_n) !(head_pop && !head_valid));
-  assert property (@(posedge clk) disable iff (!reset_n) !(result_exceed && !tag_valid[3]));
+  assert property (@(posedge clk) disable iff (!reset_n) !(result_exceed && !tag_valid[4]));
 
 endmodule

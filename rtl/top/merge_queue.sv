@@ -17,10 +17,10 @@ module merge_queue (
   logic [1:0]  count;
   logic        full;
   logic [2:0]  push_age;
-  logic [8:0]  tail_step;
-  logic [17:0] tail_sum;
-  logic        write_head;
-  logic        write_tail;
+  logic        read_pointer;
+  logic        write_pointer;
+  logic [8:0]  entry_step [2];
+  logic [17:0] entry_sum  [2];
 
   assign head_valid = count != 2'd0;
   assign full       = count == 2'd2;
@@ -28,45 +28,47 @@ module merge_queue (
   // FORCE
   // The head is forced after four cycles as well as on a full queue, because the last step of a
   // sweep has no successor to fill the queue. A lone entry is always the newest push, so the age
-  // of the last push is the head's wait.
+  // of the last push is the head's wait. The force is raised one cycle early, because the ports
+  // decide a debit one cycle before it takes the update slot.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       push_age <= '0;
     end else if (push) begin
       push_age <= '0;
-    end else if (push_age != 3'(FORCE_WAIT)) begin
+    end else if (push_age != 3'(FORCE_WAIT - 1)) begin
       push_age <= push_age + 3'd1;
     end
   end
 
-  assign force_issue = full || (head_valid && push_age == 3'(FORCE_WAIT));
+  assign force_issue = full || (head_valid && push_age == 3'(FORCE_WAIT - 1));
 
-  // WRITE POSITION
-  assign write_head = push && ((count == 2'd0) || (count == 2'd1 && pop));
-  assign write_tail = push && ((count == 2'd1 && !pop) || (count == 2'd2 && pop));
-
+  // ENTRIES
+  // Entries stay in place and the pointers move, so a pop loads no data.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      count <= 2'd0;
+      count         <= 2'd0;
+      read_pointer  <= 1'b0;
+      write_pointer <= 1'b0;
     end else begin
       count <= count + {1'b0, push} - {1'b0, pop};
+      if (pop) begin
+        read_pointer <= !read_pointer;
+      end
+      if (push) begin
+        write_pointer <= !write_pointer;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_head) begin
-      head_step <= push_step;
-      head_sum  <= push_sum;
-    end else if (pop) begin
-      head_step <= tail_step;
-      head_sum  <= tail_sum;
-    end
-
-    if (write_tail) begin
-      tail_step <= push_step;
-      tail_sum  <= push_sum;
+    if (push) begin
+      entry_step[write_pointer] <= push_step;
+      entry_sum[write_pointer]  <= push_sum;
     end
   end
+
+  assign head_step = entry_step[read_pointer];
+  assign head_sum  = entry_sum[read_pointer];
 
   // QUEUE LIMITS
   assert property (@(posedge clk) disable iff (!reset_n) !(push && full && !pop));
