@@ -37,10 +37,19 @@ module bank_array (
   input  logic [11:0]  meter_cmd_refill,
   input  logic [12:0]  meter_cmd_cap,
   output logic         meter_cmd_done,
-  output logic [63:0]  meter_cmd_entry,  // entry as read, before any write
+  output logic [63:0]  meter_cmd_entry,  // entry as read for a read command
   output logic         parity_error,
   output logic [11:0]  parity_meter
 );
+
+  // LOCAL RESET
+  // Every unit of the cluster registers the reset once more, so that the long reset net ends in
+  // one flop per unit and the whole cluster still leaves reset in the same cycle.
+  logic local_reset_n;
+
+  always_ff @(posedge clk) begin
+    local_reset_n <= reset_n;
+  end
 
   // DEBIT PORTS
   // Each port holds its own copy of the bank grants, so a pop needs the bank state only.
@@ -130,7 +139,7 @@ module bank_array (
   logic [62:0] command_result;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!local_reset_n) begin
       command_pending <= 1'b0;
       command_wait    <= '0;
     end else if (meter_cmd_valid) begin
@@ -156,17 +165,26 @@ module bank_array (
     end
   end
 
-  // The ports decide a debit one cycle before its update slot, so the force is raised after 15
-  // cycles to keep the 16th free.
+  // The force reaches the ports through a register, and they decide a debit one cycle before its
+  // update slot. Raising it at 15 frees the slot after the bank has seen the request for 16 cycles.
   assign command_due = command_wait == 5'd15;
 
+  // A bank registers its request, and the ports see the force from a register. A bank takes the
+  // command from its registered request, and the request drops while that take is reported.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      command_request[b] = command_pending && init_done && command_index[2:0] == 3'(b);
+      command_request[b] = command_pending && init_done && !(|command_taken)
+                        && command_index[2:0] == 3'(b);
     end
   end
 
-  assign command_force = command_due ? command_request : 8'd0;
+  always_ff @(posedge clk) begin
+    if (!local_reset_n) begin
+      command_force <= '0;
+    end else begin
+      command_force <= command_due ? command_request : 8'd0;
+    end
+  end
 
   always_comb begin
     command_result = '0;
@@ -178,7 +196,7 @@ module bank_array (
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!local_reset_n) begin
       meter_cmd_done  <= 1'b0;
       meter_cmd_entry <= '0;
     end else begin
@@ -189,7 +207,7 @@ module bank_array (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!reset_n) !(meter_cmd_valid && command_pending));
+  assert property (@(posedge clk) disable iff (!local_reset_n) !(meter_cmd_valid && command_pending));
 
   // BANKS
   logic [7:0]  bank_init_done;
@@ -493,7 +511,7 @@ module bank_array (
   );
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!local_reset_n) begin
       init_done <= 1'b0;
     end else begin
       init_done <= &bank_init_done;
@@ -517,7 +535,7 @@ module bank_array (
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!local_reset_n) begin
       parity_pending <= '0;
       parity_error   <= 1'b0;
       parity_meter   <= '0;

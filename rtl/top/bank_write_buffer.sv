@@ -19,16 +19,19 @@ module bank_write_buffer #(
   input  logic        result_merge,
   input  logic [7:0]  result_row,
   input  logic [62:0] result_data,
+  input  logic        result_parity,
   input  logic [62:0] result_raw,     // same entry before the merge finish, for the direct write
+  input  logic        result_raw_parity,
 
   output logic        write_enable,
   output logic [7:0]  write_row,
-  output logic [62:0] write_data
+  output logic [63:0] write_data      // with even parity in bit 63
 );
 
   logic [DEPTH-1:0] entry_valid;
   logic [7:0]       entry_row  [DEPTH];
   logic [62:0]      entry_data [DEPTH];
+  logic [DEPTH-1:0] entry_parity;
   logic [2:0]       held;             // occupied plus reserved entries
 
   logic [DEPTH-1:0] search_match;
@@ -78,16 +81,18 @@ module bank_write_buffer #(
     end
   end
 
+  // Parity comes with the result and is stored with the entry, so the late drain and direct
+  // selects reach the macro through the data mux only.
   always_comb begin
     write_row  = result_row;
-    write_data = result_raw;
+    write_data = {result_raw_parity, result_raw};
     if (!direct) begin
       write_row  = '0;
       write_data = '0;
       for (int k = 0; k < DEPTH; k++) begin
         if (drain_select[k]) begin
           write_row  = write_row | entry_row[k];
-          write_data = write_data | entry_data[k];
+          write_data = write_data | {entry_parity[k], entry_data[k]};
         end
       end
     end
@@ -132,7 +137,8 @@ module bank_write_buffer #(
         entry_row[k] <= result_row;
       end
       if (allocate_select[k] || merge_select[k]) begin
-        entry_data[k] <= result_data;
+        entry_data[k]   <= result_data;
+        entry_parity[k] <= result_parity;
       end
     end
   end

@@ -38,18 +38,26 @@ module bucket_bank #(
   input  logic [12:0] command_cap,
   output logic        command_taken,
   output logic        command_valid,
-  output logic [62:0] command_entry,
+  output logic [62:0] command_entry,  // entry as read for a read command
 
   output logic        parity_error,
   output logic [11:0] parity_meter
 );
+
+  // LOCAL RESET
+  // The reset is registered here once more, so that the long reset net ends in one flop per bank.
+  logic local_reset_n;
+
+  always_ff @(posedge clk) begin
+    local_reset_n <= reset_n;
+  end
 
   // INIT
   logic       init_busy;
   logic [7:0] init_row;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!local_reset_n) begin
       init_busy <= 1'b1;
       init_done <= 1'b0;
       init_row  <= 8'd0;
@@ -70,7 +78,7 @@ module bucket_bank #(
 
   merge_queue u_merge_queue (
     .clk         (clk),
-    .reset_n     (reset_n),
+    .reset_n     (local_reset_n),
     .push        (merge_op_valid),
     .push_step   (merge_op_step),
     .push_sum    (merge_op_sum),
@@ -98,7 +106,7 @@ module bucket_bank #(
   logic       debit_macro;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!local_reset_n) begin
       seen0_request <= 1'b0;
       seen1_request <= 1'b0;
     end else begin
@@ -117,7 +125,7 @@ module bucket_bank #(
 
   bank_router u_router (
     .clk            (clk),
-    .reset_n        (reset_n),
+    .reset_n        (local_reset_n),
     .port0_request  (seen0_request),
     .port0_macro    (seen0_macro),
     .port1_request  (seen1_request),
@@ -162,14 +170,31 @@ module bucket_bank #(
   assign merge_hazard = issue_valid && {issue_row, issue_macro} == merge_head_step;
   assign issue_merge  = !debit_valid && merge_head_valid && merge_room && !merge_hazard;
 
-  // A command reads no unfinished merge result, so it waits a cycle behind a merge on its meter.
-  // The cluster clears its request one edge after the take, so the request is masked meanwhile.
-  assign command_hazard = issue_valid && issue_merge_op && {issue_row, issue_macro} == command_key;
-  assign issue_command  = !debit_valid && !issue_merge && !merge_force && command_request
-                       && !command_taken && available_pair[command_key[0]] && !command_hazard;
+  // The command request and key are registered here, because they come from the middle of the
+  // strip. The registered request drops one cycle after the take is reported, so it is masked
+  // for that cycle.
+  logic       command_seen;
+  logic [8:0] command_seen_key;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!local_reset_n) begin
+      command_seen <= 1'b0;
+    end else begin
+      command_seen <= command_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    command_seen_key <= command_key;
+  end
+
+  // A command reads no unfinished merge result, so it waits a cycle behind a merge on its meter.
+  assign command_hazard = issue_valid && issue_merge_op && {issue_row, issue_macro} == command_seen_key;
+  assign issue_command  = !debit_valid && !issue_merge && !merge_force && command_seen
+                       && !command_taken && available_pair[command_seen_key[0]] && !command_hazard;
+
+  always_ff @(posedge clk) begin
+    if (!local_reset_n) begin
       command_taken <= 1'b0;
     end else begin
       command_taken <= issue_command;
@@ -188,8 +213,8 @@ module bucket_bank #(
       issue_next_row     = merge_head_step[8:1];
       issue_next_operand = merge_head_sum;
     end else begin
-      issue_next_macro   = command_key[0];
-      issue_next_row     = command_key[8:1];
+      issue_next_macro   = command_seen_key[0];
+      issue_next_row     = command_seen_key[8:1];
       issue_next_operand = '0;
     end
   end
@@ -205,7 +230,7 @@ module bucket_bank #(
   logic [17:0] issue_operand;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!local_reset_n) begin
       issue_valid <= 1'b0;
     end else begin
       issue_valid <= issue_next;
@@ -235,7 +260,7 @@ module bucket_bank #(
   logic [1:0]  macro_read;
   logic [1:0]  buffer_write_enable;
   logic [7:0]  buffer_write_row [2];
-  logic [62:0] buffer_write_data [2];
+  logic [63:0] buffer_write_data [2];
   logic [1:0]  sram_enable;
   logic [1:0]  sram_write;
   logic [7:0]  sram_address [2];
@@ -254,7 +279,7 @@ module bucket_bank #(
         sram_write_data[m] = '0;
       end else begin
         sram_address[m]    = macro_read[m] ? issue_row : buffer_write_row[m];
-        sram_write_data[m] = {^buffer_write_data[m], buffer_write_data[m]};
+        sram_write_data[m] = buffer_write_data[m];
       end
     end
   end
@@ -288,7 +313,7 @@ module bucket_bank #(
   logic        access_from_result;  // op two ahead, same meter
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!local_reset_n) begin
       access_valid <= 1'b0;
     end else begin
       access_valid <= issue_valid;
@@ -332,7 +357,7 @@ module bucket_bank #(
   logic [63:0] update_data;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!local_reset_n) begin
       update_valid <= 1'b0;
     end else begin
       update_valid <= access_valid;
@@ -365,6 +390,7 @@ module bucket_bank #(
   logic        result_valid;
   logic        result_debit;
   logic        result_merge;
+  logic        result_command;
   logic        result_write;
   logic        result_port;
   logic        result_exceed;
@@ -480,12 +506,9 @@ module bucket_bank #(
 
   assign update_parity_bad = update_from_macro && !update_bypass && ^update_data;
 
-  assign command_valid = update_valid && update_command;
-  assign command_entry = entry;
-
   // RESULT STAGE
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!local_reset_n) begin
       result_valid <= 1'b0;
     end else begin
       result_valid <= update_valid;
@@ -496,6 +519,7 @@ module bucket_bank #(
     if (update_valid) begin
       result_debit      <= update_debit;
       result_merge      <= update_merge;
+      result_command    <= update_command;
       result_port       <= update_port;
       result_macro      <= update_macro;
       result_row        <= update_row;
@@ -527,15 +551,28 @@ module bucket_bank #(
   assign result_raw   = {result_cap, result_refill, result_delta, result_tokens[21:0]};
   assign result_entry = {result_cap, result_refill, result_delta, final_tokens};
 
+  // Even parity of both, for the macro write
+  logic upper_parity;
+  logic raw_parity;
+  logic entry_parity;
+
+  assign upper_parity = ^{result_cap, result_refill, result_delta};
+  assign raw_parity   = upper_parity ^ (^result_tokens[21:0]);
+  assign entry_parity = upper_parity ^ (^final_tokens);
+
   assign verdict_exceed[0] = result_valid && result_debit && !result_port && result_exceed;
   assign verdict_exceed[1] = result_valid && result_debit && result_port && result_exceed;
+
+  // A command read leaves the entry unchanged, so the result register holds it as read.
+  assign command_valid = result_valid && result_command;
+  assign command_entry = result_raw;
 
   assign parity_error = result_valid && result_parity_bad;
   assign parity_meter = {result_row, result_macro, BANK};
 
   // SNAPSHOT
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!local_reset_n) begin
       snapshot_valid <= 1'b0;
       snapshot_delta <= '0;
     end else begin
@@ -548,55 +585,59 @@ module bucket_bank #(
 
   // WRITE BUFFERS
   bank_write_buffer #(
-    .DEPTH (WRITE_BUFFER_DEPTH)
+    .DEPTH             (WRITE_BUFFER_DEPTH)
   ) u_write_buffer0 (
-    .clk            (clk),
-    .reset_n        (reset_n),
-    .reserve        (reserve[0]),
-    .read_active    (macro_read[0]),
-    .incoming_plain (update_valid && !update_merge && !update_macro),
-    .available      (available[0]),
-    .available_pair (available_pair[0]),
-    .search_row     (access_row),
-    .search_hit     (buffer_hit[0]),
-    .search_data    (buffer_data[0]),
-    .result_valid   (result_valid && !result_macro),
-    .result_write   (result_write),
-    .result_merge   (result_merge),
-    .result_row     (result_row),
-    .result_data    (result_entry),
-    .result_raw     (result_raw),
-    .write_enable   (buffer_write_enable[0]),
-    .write_row      (buffer_write_row[0]),
-    .write_data     (buffer_write_data[0])
+    .clk               (clk),
+    .reset_n           (local_reset_n),
+    .reserve           (reserve[0]),
+    .read_active       (macro_read[0]),
+    .incoming_plain    (update_valid && !update_merge && !update_macro),
+    .available         (available[0]),
+    .available_pair    (available_pair[0]),
+    .search_row        (access_row),
+    .search_hit        (buffer_hit[0]),
+    .search_data       (buffer_data[0]),
+    .result_valid      (result_valid && !result_macro),
+    .result_write      (result_write),
+    .result_merge      (result_merge),
+    .result_row        (result_row),
+    .result_data       (result_entry),
+    .result_parity     (entry_parity),
+    .result_raw        (result_raw),
+    .result_raw_parity (raw_parity),
+    .write_enable      (buffer_write_enable[0]),
+    .write_row         (buffer_write_row[0]),
+    .write_data        (buffer_write_data[0])
   );
 
   bank_write_buffer #(
-    .DEPTH (WRITE_BUFFER_DEPTH)
+    .DEPTH             (WRITE_BUFFER_DEPTH)
   ) u_write_buffer1 (
-    .clk            (clk),
-    .reset_n        (reset_n),
-    .reserve        (reserve[1]),
-    .read_active    (macro_read[1]),
-    .incoming_plain (update_valid && !update_merge && update_macro),
-    .available      (available[1]),
-    .available_pair (available_pair[1]),
-    .search_row     (access_row),
-    .search_hit     (buffer_hit[1]),
-    .search_data    (buffer_data[1]),
-    .result_valid   (result_valid && result_macro),
-    .result_write   (result_write),
-    .result_merge   (result_merge),
-    .result_row     (result_row),
-    .result_data    (result_entry),
-    .result_raw     (result_raw),
-    .write_enable   (buffer_write_enable[1]),
-    .write_row      (buffer_write_row[1]),
-    .write_data     (buffer_write_data[1])
+    .clk               (clk),
+    .reset_n           (local_reset_n),
+    .reserve           (reserve[1]),
+    .read_active       (macro_read[1]),
+    .incoming_plain    (update_valid && !update_merge && update_macro),
+    .available         (available[1]),
+    .available_pair    (available_pair[1]),
+    .search_row        (access_row),
+    .search_hit        (buffer_hit[1]),
+    .search_data       (buffer_data[1]),
+    .result_valid      (result_valid && result_macro),
+    .result_write      (result_write),
+    .result_merge      (result_merge),
+    .result_row        (result_row),
+    .result_data       (result_entry),
+    .result_parity     (entry_parity),
+    .result_raw        (result_raw),
+    .result_raw_parity (raw_parity),
+    .write_enable      (buffer_write_enable[1]),
+    .write_row         (buffer_write_row[1]),
+    .write_data        (buffer_write_data[1])
   );
 
   // HAZARD CHECKS
-  assert property (@(posedge clk) disable iff (!reset_n) !(update_valid && !update_debit && update_bypass && result_merge));
-  assert property (@(posedge clk) disable iff (!reset_n) !(update_valid && update_merge && update_bypass));
+  assert property (@(posedge clk) disable iff (!local_reset_n) !(update_valid && !update_debit && update_bypass && result_merge));
+  assert property (@(posedge clk) disable iff (!local_reset_n) !(update_valid && update_merge && update_bypass));
 
 endmodule

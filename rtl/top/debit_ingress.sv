@@ -32,50 +32,65 @@ module debit_ingress #(
   output logic        verdict_exceed
 );
 
+  // LOCAL RESET
+  // The reset is registered here once more, so that the long reset net ends in one flop.
+  logic local_reset_n;
+
+  always_ff @(posedge clk) begin
+    local_reset_n <= reset_n;
+  end
+
   // PORT QUEUE
+  // Entries stay in place and the pointers move, so the late pop loads no data.
   logic [11:0] entry_meter  [DEPTH];
   logic [15:0] entry_length [DEPTH];
   logic [7:0]  entry_tag    [DEPTH];
+  logic [1:0]  read_pointer;
+  logic [1:0]  write_pointer;
   logic [2:0]  count;
   logic [2:0]  count_next;
-  logic [2:0]  position;
   logic        accept;
   logic        head_pop;
+  logic [11:0] head_meter;
+  logic [15:0] head_length;
   logic [11:0] head_cost;
 
   assign accept     = debit_valid && debit_ready;
-  assign position   = count - {2'b00, head_pop};
-  assign count_next = position + {2'b00, accept};
+  assign count_next = count - {2'b00, head_pop} + {2'b00, accept};
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      count       <= 3'd0;
-      debit_ready <= 1'b0;
+    if (!local_reset_n) begin
+      count         <= 3'd0;
+      read_pointer  <= 2'd0;
+      write_pointer <= 2'd0;
+      debit_ready   <= 1'b0;
     end else begin
       count       <= count_next;
       debit_ready <= init_done && count_next < 3'(DEPTH);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < DEPTH; k++) begin
-      if (accept && position == 3'(k)) begin
-        entry_meter[k]  <= debit_meter;
-        entry_length[k] <= debit_length;
-        entry_tag[k]    <= debit_tag;
-      end else if (head_pop && k < DEPTH - 1) begin
-        entry_meter[k]  <= entry_meter[(k + 1) % DEPTH];
-        entry_length[k] <= entry_length[(k + 1) % DEPTH];
-        entry_tag[k]    <= entry_tag[(k + 1) % DEPTH];
+      if (head_pop) begin
+        read_pointer <= read_pointer == 2'(DEPTH - 1) ? 2'd0 : read_pointer + 2'd1;
+      end
+      if (accept) begin
+        write_pointer <= write_pointer == 2'(DEPTH - 1) ? 2'd0 : write_pointer + 2'd1;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      entry_meter[write_pointer]  <= debit_meter;
+      entry_length[write_pointer] <= debit_length;
+      entry_tag[write_pointer]    <= debit_tag;
+    end
+  end
+
   assign head_valid  = count != 3'd0;
-  assign head_target = entry_meter[0][3:0];
+  assign head_meter  = entry_meter[read_pointer];
+  assign head_length = entry_length[read_pointer];
+  assign head_target = head_meter[3:0];
 
   // One token per started 32 bytes
-  assign head_cost = {1'b0, entry_length[0][15:5]} + {11'd0, |entry_length[0][4:0]};
+  assign head_cost = {1'b0, head_length[15:5]} + {11'd0, |head_length[4:0]};
 
   // GRANTS
   // Every bank decides the same grants one cycle later from registered copies of these inputs,
@@ -93,7 +108,7 @@ module debit_ingress #(
 
     bank_router u_router (
       .clk            (clk),
-      .reset_n        (reset_n),
+      .reset_n        (local_reset_n),
       .port0_request  (PORT == 0 ? own_request : other_request),
       .port0_macro    (PORT == 0 ? head_target[3] : other_target[3]),
       .port1_request  (PORT == 0 ? other_request : own_request),
@@ -111,7 +126,7 @@ module debit_ingress #(
   assign head_pop = |grant_own;
 
   always_ff @(posedge clk) begin
-    sent_row  <= entry_meter[0][11:4];
+    sent_row  <= head_meter[11:4];
     sent_cost <= head_cost;
   end
 
@@ -121,7 +136,7 @@ module debit_ingress #(
   logic [7:0] tag_stage [5];
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!local_reset_n) begin
       tag_valid <= '0;
     end else begin
       tag_valid <= {tag_valid[3:0], head_pop};
@@ -129,7 +144,7 @@ module debit_ingress #(
   end
 
   always_ff @(posedge clk) begin
-    tag_stage[0] <= entry_tag[0];
+    tag_stage[0] <= entry_tag[read_pointer];
     for (int k = 1; k < 5; k++) begin
       tag_stage[k] <= tag_stage[k - 1];
     end
@@ -137,7 +152,7 @@ module debit_ingress #(
 
   // VERDICT REGISTER
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!local_reset_n) begin
       verdict_valid  <= 1'b0;
       verdict_tag    <= '0;
       verdict_exceed <= 1'b0;
@@ -150,7 +165,7 @@ module debit_ingress #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!reset_n) !(head_pop && !head_valid));
-  assert property (@(posedge clk) disable iff (!reset_n) !(result_exceed && !tag_valid[4]));
+  assert property (@(posedge clk) disable iff (!local_reset_n) !(head_pop && !head_valid));
+  assert property (@(posedge clk) disable iff (!local_reset_n) !(result_exceed && !tag_valid[4]));
 
 endmodule
