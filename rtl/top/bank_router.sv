@@ -12,33 +12,32 @@ module bank_router (
   input  logic [1:0] available,       // room for a debit behind a cycle without an op on the macro
   input  logic [1:0] available_pair,  // room for a debit behind an op on the macro
 
+  output logic [1:0] room,            // a debit on the macro may be granted
+  output logic       prefer_port1,    // port 1 wins a conflict
   output logic       grant0,
   output logic       grant1
 );
 
   // STATE
-  logic prefer_port1;
   logic last_grant;   // debit granted in the previous decision
   logic last_macro;
 
-  // ROOM PER PORT
+  // ROOM PER MACRO
   // The previous grant issues in the cycle before this one, so a debit behind it on the same
   // macro needs room for both reservations.
-  logic open0;
-  logic open1;
-
-  assign open0 = (last_grant && last_macro == port0_macro) ? available_pair[port0_macro]
-                                                           : available[port0_macro];
-  assign open1 = (last_grant && last_macro == port1_macro) ? available_pair[port1_macro]
-                                                           : available[port1_macro];
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      room[m] = !block && ((last_grant && last_macro == 1'(m)) ? available_pair[m] : available[m]);
+    end
+  end
 
   // CONFLICT
   logic want0;
   logic want1;
   logic conflict;
 
-  assign want0    = port0_request && !block && open0;
-  assign want1    = port1_request && !block && open1;
+  assign want0    = port0_request && room[port0_macro];
+  assign want1    = port1_request && room[port1_macro];
   assign conflict = want0 && want1;
   assign grant0   = want0 && !(conflict && prefer_port1);
   assign grant1   = want1 && !(conflict && !prefer_port1);

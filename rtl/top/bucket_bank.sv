@@ -133,6 +133,8 @@ module bucket_bank #(
     .block          (seen_block),
     .available      (seen_available),
     .available_pair (seen_available_pair),
+    .room           (),
+    .prefer_port1   (),
     .grant0         (grant0),
     .grant1         (grant1)
   );

@@ -32,12 +32,21 @@ module debit_ingress #(
   output logic        verdict_exceed
 );
 
-  // LOCAL RESET
-  // The reset is registered here once more, so that the long reset net ends in one flop.
+  // LOCAL RESET AND INIT
+  // Both are registered here once more, so that their long nets end in one flop each.
   logic local_reset_n;
+  logic local_init_done;
 
   always_ff @(posedge clk) begin
     local_reset_n <= reset_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!local_reset_n) begin
+      local_init_done <= 1'b0;
+    end else begin
+      local_init_done <= init_done;
+    end
   end
 
   // PORT QUEUE
@@ -46,6 +55,7 @@ module debit_ingress #(
   logic [15:0] entry_length [DEPTH];
   logic [7:0]  entry_tag    [DEPTH];
   logic [1:0]  read_pointer;
+  logic [1:0]  read_next;
   logic [1:0]  write_pointer;
   logic [2:0]  count;
   logic [2:0]  count_next;
@@ -57,6 +67,8 @@ module debit_ingress #(
 
   assign accept     = debit_valid && debit_ready;
   assign count_next = count - {2'b00, head_pop} + {2'b00, accept};
+  assign read_next  = !head_pop ? read_pointer
+                    : read_pointer == 2'(DEPTH - 1) ? 2'd0 : read_pointer + 2'd1;
 
   always_ff @(posedge clk) begin
     if (!local_reset_n) begin
@@ -65,11 +77,9 @@ module debit_ingress #(
       write_pointer <= 2'd0;
       debit_ready   <= 1'b0;
     end else begin
-      count       <= count_next;
-      debit_ready <= init_done && count_next < 3'(DEPTH);
-      if (head_pop) begin
-        read_pointer <= read_pointer == 2'(DEPTH - 1) ? 2'd0 : read_pointer + 2'd1;
-      end
+      count        <= count_next;
+      read_pointer <= read_next;
+      debit_ready  <= local_init_done && count_next < 3'(DEPTH);
       if (accept) begin
         write_pointer <= write_pointer == 2'(DEPTH - 1) ? 2'd0 : write_pointer + 2'd1;
       end
@@ -84,10 +94,26 @@ module debit_ingress #(
     end
   end
 
-  assign head_valid  = count != 3'd0;
+  // The head's valid bit and bank and macro drive the other port and every bank, so they are
+  // also kept in flops of their own, loaded with the head of the next cycle.
+  always_ff @(posedge clk) begin
+    if (!local_reset_n) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= count_next != 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && write_pointer == read_next) begin
+      head_target <= debit_meter[3:0];
+    end else begin
+      head_target <= entry_meter[read_next][3:0];
+    end
+  end
+
   assign head_meter  = entry_meter[read_pointer];
   assign head_length = entry_length[read_pointer];
-  assign head_target = head_meter[3:0];
 
   // One token per started 32 bytes
   assign head_cost = {1'b0, head_length[15:5]} + {11'd0, |head_length[4:0]};
@@ -95,6 +121,8 @@ module debit_ingress #(
   // GRANTS
   // Every bank decides the same grants one cycle later from registered copies of these inputs,
   // so the head leaves here in the cycle in which its bank learns of it.
+  logic [1:0] room [8];
+  logic [7:0] prefer_port1;
   logic [7:0] grant_own;
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
@@ -116,6 +144,8 @@ module debit_ingress #(
       .block          (bank_block[b]),
       .available      (bank_available[2*b +: 2]),
       .available_pair (bank_available_pair[2*b +: 2]),
+      .room           (room[b]),
+      .prefer_port1   (prefer_port1[b]),
       .grant0         (grant0),
       .grant1         (grant1)
     );
@@ -123,7 +153,18 @@ module debit_ingress #(
     assign grant_own[b] = PORT == 0 ? grant0 : grant1;
   end
 
-  assign head_pop = |grant_own;
+  // POP
+  // This is the grant of the head's own bank. It is written out here so that the other port's
+  // head, which comes late from the other end of the band, passes only a compare and two gates.
+  logic [1:0] own_room;
+  logic       own_turn;
+  logic       other_meets;
+
+  assign own_room    = room[head_target[2:0]];
+  assign own_turn    = PORT == 0 ? !prefer_port1[head_target[2:0]] : prefer_port1[head_target[2:0]];
+  assign other_meets = other_valid && other_target[2:0] == head_target[2:0]
+                    && own_room[other_target[3]];
+  assign head_pop    = head_valid && own_room[head_target[3]] && (own_turn || !other_meets);
 
   always_ff @(posedge clk) begin
     sent_row  <= head_meter[11:4];
@@ -165,7 +206,9 @@ module debit_ingress #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!local_reset_n) !(head_pop && !head_valid));
+  assert property (@(posedge clk) disable iff (!local_reset_n) head_pop == |grant_own);
+  assert property (@(posedge clk) disable iff (!local_reset_n) head_valid == (count != 3'd0));
+  assert property (@(posedge clk) disable iff (!local_reset_n) !head_valid || head_target == head_meter[3:0]);
   assert property (@(posedge clk) disable iff (!local_reset_n) !(result_exceed && !tag_valid[4]));
 
 endmodule
