@@ -263,15 +263,16 @@ to be valid only there. ``debitP_ready`` comes from a flop and is high while the
 buffer has room. The port does not require ``valid`` to stay high until the debit is accepted.
 
 For a debit accepted at edge ``e``, ``verdictP_valid``, ``verdictP_tag`` and ``verdictP_exceed``
-are sampled high at edge ``e+6`` when the bank is free. Without contention the verdict is never
-seen later than edge ``e+7``. Contention (a bank conflict with the other port, a full write buffer
-or a forced merge op) can delay it further. Each port returns its verdicts in the order its debits
-were accepted, and ``verdictP_valid`` is high for exactly one cycle per debit.
+are sampled high at edge ``e+7`` when the bank is free. Contention (a bank conflict with the other
+port, a full write buffer, or a forced merge op or meter command) can delay it further. Each port
+returns its verdicts in the order its debits were accepted, and ``verdictP_valid`` is high for
+exactly one cycle per debit.
 
 The cost and the conform rule are given in the Krennerite-MTR Specification, section Meter entry.
 Each port sustains one debit per cycle for spread traffic as defined in the
 Krennerite-MTR Specification, section Bank schedule. A port that sends every debit to one macro is
-served at one debit every two cycles, with ``ready`` dropping in between.
+served at no more than one debit every two cycles, and each merge op on that macro costs it about
+one more slot. ``ready`` drops in between.
 
 Register access
 ===============

@@ -33,8 +33,8 @@ about 21,000 in each partition.
      - ``debit_ingress`` (``u_ingress0``, ``u_ingress1``)
      - Port register and skid buffer, token cost
    * - top
-     - ``bank_router`` (``u_router``)
-     - Steers debits, merge ops and meter commands to the eight banks
+     - ``bank_router`` (``u_router``, one per bank in each port and in each bank)
+     - Grant of one bank to the two port heads
    * - top
      - ``bucket_bank`` (``u_bank0`` to ``u_bank7``)
      - Two 256x64 macros, access scheduler, write buffers, merge queue, one-cycle update stage
@@ -154,22 +154,46 @@ the following edges:
    * - e
      - Port register
    * - e+1
-     - Issue, bank select and macro address register
+     - Copies of both port heads in every bank (the port pops the head here)
    * - e+2
-     - Macro access
+     - Issue and macro address register
    * - e+3
-     - Read data register
+     - Macro access
    * - e+4
-     - Update result register
+     - Read data register
    * - e+5
+     - Update result register
+   * - e+6
      - Verdict register at the port
 
-The verdict is therefore seen at edge e+6, six cycles after the debit was accepted.
+The verdict is therefore seen at edge e+7, seven cycles after the debit was accepted, which is the
+most that the requirements allow without contention.
 
 The update stage does all of its work in one cycle. It picks the newest copy of the entry from the
 bypass of operations ahead of it, the write buffer or the read data, computes the new entry and the
 verdict, and loads the result register. This is the one path in the bank that we expect to be
 critical (22-bit subtract, sign, compare and bypass mux).
+
+Grant
+-----
+
+The bank tiles are spread along the strip and the ports sit in the north band, so a grant that
+the bank and the port both act on in the same cycle would cross the strip twice. We therefore
+decide every debit one cycle before it issues, and keep a copy of the same grant logic
+(``bank_router``) for every bank in each port and in the bank itself. All copies see the same
+registered inputs:
+
+* the heads of both ports (valid, bank and macro), straight from the port registers,
+* the bank's block bit, set while its merge op or a meter command is forced,
+* the bank's two room bits per macro (Write buffer),
+* the grant state of the bank, which is whose turn it is on a conflict and whether the bank
+  granted a debit in the previous decision, and on which macro.
+
+A port pops its head in the cycle of the decision. At the end of that cycle the bank registers
+both heads and its own block and room bits, and in the next cycle it repeats the decision and
+issues the debit. The grant in the bank and the pop in the port therefore always agree, and no
+path crosses the strip more than once. On a conflict the ports win in turn, and every bank keeps
+its own turn.
 
 Write buffer
 ------------
@@ -177,23 +201,38 @@ Write buffer
 The macros are single-port, so a read-modify-write takes two slots of one macro a few cycles apart.
 Reads have priority. Writes wait in a small write buffer per macro and drain in free slots. Writes
 to one row merge in the buffer, and the read path searches it. A debit reserves its write-buffer
-entry at issue, and the port's ``ready`` drops when no entry is free. One macro fed from one port
-therefore sustains one debit every two cycles, and no update is lost.
+entry at issue, and the debit waits in its port when no entry is free.
+
+Because a debit is granted one cycle before it issues, another op may reserve an entry in between.
+Each write buffer therefore reports two room bits, both registered:
+
+* room for one reservation at the next edge,
+* room for one reservation at each of the next two edges.
+
+A debit needs the second bit when its bank granted a debit on the same macro in the previous
+decision, and the first bit otherwise. A merge op or meter command issued in a cycle without a
+debit needs the second bit as well, because a debit granted in that cycle may follow it into the
+same buffer. A forced merge op blocks that debit and needs only the first. No entry is ever
+promised twice, so no update is lost. One macro fed from one port sustains close to one debit
+every two cycles. A merge op on that macro costs the stream about one slot.
 
 Merge queue
 -----------
 
 Debits win the update slot of a bank. Each bank keeps a two-entry merge queue and issues a merge op
 in the first cycle without a debit. When the queue is full, or its head has waited four cycles,
-the merge op is forced and the ports wait. The sweep therefore always keeps to 2,048 cycles. The
+the merge op is forced and the ports wait. The ports decide one cycle ahead, so the bank raises
+the force after three cycles of waiting, and no debit is granted for the slot of the fourth. The
+sweep therefore always keeps to 2,048 cycles. The
 age rule is needed for the last op of a sweep, which no later op pushes out: with both ports
 keeping one bank busy it would otherwise wait as long as the traffic lasts. The worst case from
 the queue to the snapshot register is 11 cycles. A bank reports the old delta of a merge op
 on the snapshot bus when the op leaves the update stage, in step order. Every bank has reported a
 step within 12 cycles of its merge op.
 
-A meter command takes an update slot when no debit is issued on its bank. After waiting 16 cycles
-it is forced.
+A meter command takes an update slot when no debit or merge op is issued on its bank. After
+waiting 16 cycles it is forced. As for the merge queue, the ports see that force one cycle
+earlier.
 
 Spread traffic
 --------------
@@ -433,9 +472,10 @@ Effect of each reset
 --------------------
 
 ``core_rst_n`` is asynchronous at the pin. It is synchronized by a 3-flop reset synchronizer on the
-core root clock and passed through one register stage of the top's reset tree. Each partition's
-``core_rst_n`` pin is driven by a top flop and registered twice more inside before use. Alone, it
-has these effects:
+core root clock and passed through one register stage of the top's reset tree. The bank cluster
+registers it once more in each of its units (the ports, every bank and the cluster's own
+registers), so the whole cluster leaves reset in one cycle. Each partition's ``core_rst_n`` pin is
+driven by a top flop and registered twice more inside before use. Alone, it has these effects:
 
 * All core_clk logic of both levels is reset, and the registers return to their reset values.
   Debits in flight are lost without a verdict.
