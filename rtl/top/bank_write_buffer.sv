@@ -7,7 +7,8 @@ module bank_write_buffer #(
   input  logic        reserve,
   input  logic        read_active,    // macro slot taken by a read this cycle
   input  logic        incoming_plain, // non-merge op enters the result stage at this edge
-  output logic        available,
+  output logic        available,      // room for one reservation at the next edge
+  output logic        available_pair, // room for one at each of the next two edges
 
   input  logic [7:0]  search_row,
   output logic        search_hit,
@@ -18,16 +19,19 @@ module bank_write_buffer #(
   input  logic        result_merge,
   input  logic [7:0]  result_row,
   input  logic [62:0] result_data,
+  input  logic        result_parity,
   input  logic [62:0] result_raw,     // same entry before the merge finish, for the direct write
+  input  logic        result_raw_parity,
 
   output logic        write_enable,
   output logic [7:0]  write_row,
-  output logic [62:0] write_data
+  output logic [63:0] write_data      // with even parity in bit 63
 );
 
   logic [DEPTH-1:0] entry_valid;
   logic [7:0]       entry_row  [DEPTH];
   logic [62:0]      entry_data [DEPTH];
+  logic [DEPTH-1:0] entry_parity;
   logic [2:0]       held;             // occupied plus reserved entries
 
   logic [DEPTH-1:0] search_match;
@@ -77,16 +81,18 @@ module bank_write_buffer #(
     end
   end
 
+  // Parity comes with the result and is stored with the entry, so the late drain and direct
+  // selects reach the macro through the data mux only.
   always_comb begin
     write_row  = result_row;
-    write_data = result_raw;
+    write_data = {result_raw_parity, result_raw};
     if (!direct) begin
       write_row  = '0;
       write_data = '0;
       for (int k = 0; k < DEPTH; k++) begin
         if (drain_select[k]) begin
           write_row  = write_row | entry_row[k];
-          write_data = write_data | entry_data[k];
+          write_data = write_data | {entry_parity[k], entry_data[k]};
         end
       end
     end
@@ -131,7 +137,8 @@ module bank_write_buffer #(
         entry_row[k] <= result_row;
       end
       if (allocate_select[k] || merge_select[k]) begin
-        entry_data[k] <= result_data;
+        entry_data[k]   <= result_data;
+        entry_parity[k] <= result_parity;
       end
     end
   end
@@ -150,11 +157,13 @@ module bank_write_buffer #(
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      held      <= 3'd0;
-      available <= 1'b0;
+      held           <= 3'd0;
+      available      <= 1'b0;
+      available_pair <= 1'b0;
     end else begin
-      held      <= held_next;
-      available <= held_next < 3'(DEPTH) || release_ahead;
+      held           <= held_next;
+      available      <= held_next < 3'(DEPTH) || release_ahead;
+      available_pair <= held_next < 3'(DEPTH - 1) || (held_next < 3'(DEPTH) && release_ahead);
     end
   end
 
