@@ -146,11 +146,6 @@ foreach item $hidden {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-if {[info exists ::env(PNR_STOP)]} {
-  write_db $level_dir/4_0_tree_only.odb
-  exit
-}
-
 # PARTITION TRUNK
 # A fast trunk runs from the root mux down to the band above the partitions and splits
 # there into a symmetric tree, so the four partition pins see the same delay: one hub at
@@ -344,9 +339,10 @@ foreach item $sram_clocks {
   lappend macro_sources [list $sram $buffer $candidates $choice]
 }
 
-# The prediction leaves out the new load on the source net, so each macro moves one level
-# up or down the tree while its measured arrival misses the target by more than 15 ps.
-for {set round 0} {$round < 4} {incr round} {
+# The prediction leaves out the new load on the source net, so each macro moves up or down
+# the tree, about one level per 30 ps, while its measured arrival misses the target by more
+# than 15 ps.
+for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
   set moved 0
   set updated {}
@@ -354,10 +350,11 @@ for {set round 0} {$round < 4} {incr round} {
     lassign $item sram buffer candidates choice
     set arrival [get_property [get_pins [$sram getName]/clk] arrival_max_rise]
     set next $choice
-    if {$arrival > $macro_target + 15 && $choice + 1 < [llength $candidates]} {
-      set next [expr {$choice + 1}]
-    } elseif {$arrival < $macro_target - 15 && $choice > 0} {
-      set next [expr {$choice - 1}]
+    set levels [expr {max(1, int(abs($arrival - $macro_target) / 30.0))}]
+    if {$arrival > $macro_target + 15} {
+      set next [expr {min($choice + $levels, [llength $candidates] - 1)}]
+    } elseif {$arrival < $macro_target - 15} {
+      set next [expr {max($choice - $levels, 0)}]
     }
     if {$next != $choice} {
       [$buffer findITerm A] disconnect

@@ -14,6 +14,7 @@ global_connect
 check_placement -verbose
 
 # EXTRACTION AND TIMING AT THE SLOW CORNER
+set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
@@ -22,6 +23,8 @@ write_spef $level_dir/6_final.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_checks -path_delay min -format full_clock_expanded -digits 1
+report_checks -path_delay max -format full_clock_expanded -digits 1
 report_clock_latency -clocks [all_clocks]
 report_design_area
 

@@ -1,7 +1,10 @@
 # FLOORPLAN TO PLACEMENT
 
+# Results follow the thread count, so every stage has a fixed one: four, and eight for
+# the detailed router.
 PNR_THREADS = 4
-PNR_OPENROAD = openroad -no_init -exit -threads $(PNR_THREADS)
+PNR_ROUTE_THREADS = 8
+PNR_OPENROAD = openroad -no_init -exit
 PNR_PEER_DIR = build/mtr_peer
 PNR_TOP_DIR = build/mtr_top
 PNR_PEER_NETLIST ?= $(PNR_PEER_DIR)/1_synth.v
@@ -16,11 +19,11 @@ PNR_ENV_mtr_top = PNR_LEVEL=mtr_top PNR_DIR=$(PNR_TOP_DIR) PNR_PEER_DIR=$(PNR_PE
 	PNR_NETLIST=$(PNR_TOP_NETLIST) PNR_SDC=$(PNR_TOP_SDC)
 PNR_VIEWS = $(PNR_PEER_DIR)/mtr_peer.lef $(foreach corner,SS TT FF,$(PNR_PEER_DIR)/mtr_peer_$(corner).lib)
 
-# One OpenROAD session: level, script, log name, extra environment.
+# One OpenROAD session: level, script, log name, extra environment, threads.
 define pnr_session
 @mkdir -p build/$(1)/logs
 @start=$$(date +%s); \
-$(PNR_ENV_$(1)) $(4) $(PNR_OPENROAD) flow/pnr/$(2).tcl > build/$(1)/logs/$(3).log 2>&1 \
+$(PNR_ENV_$(1)) $(4) $(PNR_OPENROAD) -threads $(or $(5),$(PNR_THREADS)) flow/pnr/$(2).tcl > build/$(1)/logs/$(3).log 2>&1 \
 	|| { tail -n 20 build/$(1)/logs/$(3).log; echo "$(1) $(3) failed, see build/$(1)/logs/$(3).log"; exit 1; }; \
 echo "$(1) $(3): $$(( $$(date +%s) - start )) s"
 endef
@@ -82,10 +85,8 @@ build/$(1)/5_grt.odb: build/$(1)/5_1_route.odb $(call stage_inputs,$(1),grt-repa
 	$$(call pnr_session,$(1),repair,5_2_hold,PNR_REPAIR_STAGE=grt PNR_CORNER=FF)
 	$$(call pnr_session,$(1),repair,5_grt,PNR_REPAIR_STAGE=grt PNR_CORNER=SS)
 
-# The router's result follows its thread count, so every stage has a fixed one.
-build/$(1)/5_route.odb: PNR_THREADS = 8
 build/$(1)/5_route.odb: build/$(1)/5_grt.odb $(call stage_inputs,$(1),route,detail_route)
-	$$(call pnr_session,$(1),detail_route,5_route)
+	$$(call pnr_session,$(1),detail_route,5_route,,$(PNR_ROUTE_THREADS))
 
 build/$(1)/6_final.odb: build/$(1)/5_route.odb $(call stage_inputs,$(1),final,finish,$(PNR_SDC_$(1)))
 	$$(call pnr_session,$(1),finish,6_final)
@@ -111,11 +112,11 @@ build/%/6_final.gds: build/%/6_final.odb
 	  --output build/$*/objects/klayout.lyt --lef-files $(LEF_PARTS_$*) --reference-dir $(abspath build/$*) \
 	  > build/$*/logs/6_gds.log 2>&1
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$* -rd in_def=build/$*/6_final.def \
-	  -rd in_files="$(GDS_PARTS_$*)" -rd seal_file="" -rd out_file=$@.part \
+	  -rd in_files="$(GDS_PARTS_$*)" -rd seal_file="" -rd out_file=build/$*/6_final_part.gds \
 	  -rd tech_file=build/$*/objects/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py >> build/$*/logs/6_gds.log 2>&1 \
 	  || { tail -n 20 build/$*/logs/6_gds.log; exit 1; }
-	mv $@.part $@
+	mv build/$*/6_final_part.gds $@
 
 # PARTITION VIEWS FOR THE TOP
 # Views come from the final database. CI's early check of the top takes them from the
