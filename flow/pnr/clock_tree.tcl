@@ -33,7 +33,8 @@ proc net_of {pin_name} {
   $iterm getNet
 }
 
-# Moves the loads of a net that match a pattern behind a new buffer at their centre.
+# Moves the loads of a net that match a pattern behind a new buffer at their centre. A new
+# net never takes the name of a cell, since the parasitics reader then drops the net.
 proc split_branch {net pattern buffer_size name} {
   set block [ord::get_db_block]
   set loads {}
@@ -154,7 +155,7 @@ estimate_parasitics -placement
 proc place_clock_buffer {name x y} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [clock_master BUFx16f] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
@@ -231,7 +232,7 @@ set sections 0
 set planned_sections 1
 while {$latency < $target_latency - 12} {
   set section [odb::dbInst_create $block $section_master core_clk_delay_$sections]
-  set section_net [odb::dbNet_create $block core_clk_delay_$sections]
+  set section_net [odb::dbNet_create $block core_clk_section_$sections]
   $section_net setSigType CLOCK
   foreach iterm [$core_net getITerms] {
     if {[$iterm isInputSignal] && [$iterm getInst] ni $ahead_of_section} {
