@@ -79,3 +79,4 @@ ci:
 	$(MAKE) early-top PNR_VIEW_SOURCE=3_dpl
 	$(MAKE) $(PEER_DIR)/4_2_stitch.odb
 	$(MAKE) check-floorplan CHECK_LEVELS=mtr_peer
+include scripts/own_checks.mk
