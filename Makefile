@@ -80,3 +80,5 @@ ci:
 	$(MAKE) $(PEER_DIR)/4_2_stitch.odb
 	$(MAKE) check-floorplan CHECK_LEVELS=mtr_peer
 include scripts/own_checks.mk
+include tests/reset_xstate/reset_xstate.mk
+include tests/scan_shift/scan_shift.mk

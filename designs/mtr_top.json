@@ -103,7 +103,8 @@
    "+test=frames +seed=4",
    "+test=review +seed=5",
    "+test=poweron +seed=6",
-   "+test=skew +seed=7"
+   "+test=skew +seed=7",
+   "+test=early +seed=8"
   ]
  },
  "spec": "doc/plan.rst",

@@ -456,8 +456,10 @@ partition ``N``: chain ``4N`` holds the rx_fwd flops, ``4N+1`` the tx_div flops 
 ``4N+3`` the core_clk flops. Chains 16 to 18 are the top's core_clk chains and chain 19 its
 fab_clk chain. The chains are stitched once the clock tree is built. Each runs from the latest
 clock arrival to the earliest, so that no hop sees its capture clock later than its launch clock
-and the shift path needs no hold buffers. Rising-edge flops come before falling-edge flops, and
-no chain ends on the first stage of a synchronizer.
+and the shift path needs no hold buffers. Falling-edge flops come before rising-edge flops,
+because in the other order the first falling-edge flop copies the bit that the last rising-edge
+flop took half a period before, and the chain holds one bit fewer than its flops. No chain ends on
+the first stage of a synchronizer.
 
 The clock domain crossings are these:
 

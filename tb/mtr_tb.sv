@@ -1480,7 +1480,10 @@ module mtr_tb;
     dut_link_control[n] = control;
     watch_mode[n] = mode_of(control);
     watch_prbs_fresh[n] = 1'b1;
-    watch_guard_ps[n] = now_ps() + cycles_ps(80);
+
+    // The TX FIFO is flushed before the write is acknowledged, so a disabled link is quiet at
+    // once. A longer guard would hide stale FIFO words that a missed flush lets out.
+    watch_guard_ps[n] = now_ps() + cycles_ps(control[0] ? 80 : 2);
     link_settled_ps[n] = now_ps();
   endtask
 
@@ -2135,6 +2138,16 @@ module mtr_tb;
     reg_read(peer_reg(1, LINK_STATUS), value);
     wait_rx_ready(1);
 
+    // TX FIFO flushed on every disable, wherever its pointers stand
+    for (int round = 0; round < 6; round++) begin
+      set_link(1, 2'b01);
+      wait_cycles(40 + random_below(0, 28));
+      set_link(1, 2'b00);
+      wait_cycles(70);
+    end
+    set_link(1, 2'b11);
+    wait_rx_ready(1);
+
     // core reset alone, with debits held at the ports
     wait_cycles(400);
     enter_core_reset();
@@ -2547,6 +2560,65 @@ module mtr_tb;
     finish_checks(12, 1'b1);
   endtask
 
+  // After each core reset the first header comes from link 3, in the upper half of the epoch
+  // range. No sweep has started yet, so the frame is not late and must be taken. The reset is
+  // released on alternate cycle parities, so the framer sees the header in either phase of the
+  // cycles counted from the release.
+  task automatic test_early();
+    logic [31:0] value;
+    int epoch;
+    watchdog_ns = 30000;
+    power_up();
+    for (int n = 0; n < 4; n++) begin
+      peer_ticking[n] = (n == 3);
+      peer_joined[n] = 1'b0;
+    end
+    peer_quiet[3] = 1'b1;
+
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      epoch = 16'h8400 + 16'h0E00 * attempt;
+      if (attempt > 0) begin
+        while (cycle % 2 != attempt % 2) begin
+          wait_cycles(1);
+        end
+        core_reset(32);
+        wait_init_done();
+      end
+      set_link(3, 2'b11);
+      wait_rx_ready(3);
+      kick_peer(3, epoch, 30 + attempt);
+      peer_quiet[3] = 1'b0;
+      for (int i = 0; i < 400 && !(tx_current[3] != null && tx_current[3].epoch == epoch); i++) begin
+        wait_cycles(1);
+      end
+      peer_quiet[3] = 1'b1;
+      if (tx_current[3] == null || tx_current[3].epoch != epoch) begin
+        fail($sformatf("peer 3 never sent frame 0x%04h", epoch));
+        continue;
+      end
+
+      // frame taken, not dropped as late
+      wait_cycles(40);
+      reg_read(peer_reg(3, FRAMES_LOST), value);
+      if (value != 0) begin
+        fail($sformatf("first header after reset, epoch 0x%04h on link 3, was dropped: FRAMES_LOST %0d", epoch,
+                       value));
+      end
+      reg_read(peer_reg(3, LINK_STATUS), value);
+      if (value[1] !== 1'b1) begin
+        fail($sformatf("frame 0x%04h on link 3 is not in progress after its header, LINK_STATUS 0x%08h", epoch,
+                       value));
+      end
+    end
+
+    // the last one completes as a good frame
+    while (tx_current[3] != null) begin
+      wait_cycles(16);
+    end
+    wait_cycles(100);
+    check_counters(3, 1, 1, 0, 0, 0, 0);
+  endtask
+
   // Gate-level runs fill uninitialised bench variables at random, so every one is set here.
   function automatic void clear_bench_state();
     cycle = 0;
@@ -2703,6 +2775,7 @@ module mtr_tb;
       "review":   test_review();
       "poweron":  test_poweron();
       "skew":     test_skew();
+      "early":    test_early();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -109,9 +109,10 @@ if {[dict size $flops] > 0} {
 # Chains are stitched once the clock tree stands. Flops go from the latest clock arrival
 # to the earliest, in bins of 5 ps, so that every hop sees its capture clock no
 # later than its launch clock and needs no hold buffers. Within a bin they go row band by
-# row band, alternating direction, from the north. Rising-edge flops come first and
-# falling-edge flops last, so each flop hands on its bit half a cycle or more before the
-# next one samples.
+# row band, alternating direction, from the north. Falling-edge flops come first and
+# rising-edge flops last. The other order would lose a bit: in each shift period the first
+# falling-edge flop would copy the bit that the last rising-edge flop took half a period
+# before.
 set band 5.4
 set arrival_bin 5.0
 
@@ -154,7 +155,7 @@ set report [open $level_dir/scan_chains.txt w]
 foreach chain $chains {
   lassign $chain port domain members
   set ordered {}
-  foreach edge {H L} {
+  foreach edge {L H} {
     set ordered [concat $ordered [by_arrival [lsearch -all -inline -index 3 $members $edge] $band $arrival_bin]]
   }
   set falling [lsearch -all -inline -index 3 $members L]
