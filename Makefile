@@ -1,4 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 CORES ?= 4
 
 PEER_DIR = build/mtr_peer

@@ -121,7 +121,20 @@ finding was shown with a worked case, and the Krennerite-MTR Specification carri
      - medium
      - The macros are clocked about 45 ps earlier than their drivers, which leaves 13 ps to
        cover.
-     - Hold-buffer count once the clock tree is built. It is not built yet.
+     - Hold-buffer count after the clock tree: 1,471 in the partition. The violations before
+       repair were mostly scan hops and receive capture paths (runs/route_peer_first.rst); the
+       buffers on macro inputs are not counted apart yet.
+   * - 15
+     - The bank grant was decided once in the middle of the die and crossed the 390 um bank
+       strip twice in one cycle, so the top missed 941 ps by 260 ps at placement.
+     - high
+     - Each port and each bank decide the grant from registered copies of the same inputs.
+       Debit to verdict takes seven cycles, the specification's bound. A write buffer reports
+       room for one and for two reservations, so that a grant already in flight is covered.
+     - All bench runs (latency at most 7, spread case at 2.0 debits per cycle, one macro
+       streamed from one port). The bank pipeline model still decides the grant in the cycle
+       of issue and does not cover this change; that is open.
 
-The bench runs and both models named above pass; their results are in the run records. The
-layout runs of rows 3, 9 and 14 need the clock tree, which is not built yet.
+The bench runs and both models named above pass; their results are in the run records. Rows 3
+and 9 are covered by the first layout pass of the partition; the top's pass and the TX lane
+report at all four placements are still open.

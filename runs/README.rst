@@ -77,6 +77,46 @@ clocks and placement-estimated parasitics. A dash is a figure that the stage doe
      - -
      - 69,175 with macros
      - 56,416 at synthesis
+   * - place_top_local_grant
+     - mtr_top
+     - detailed placement
+     - -204 (ideal)
+     - -39.6
+     - -
+     - -
+     - -
+     - -
+     - 56,578 at synthesis
+   * - route_peer_first
+     - mtr_peer
+     - GDS
+     - +14.1 (SS, extracted)
+     - 0
+     - -29.3 (SS, extracted)
+     - 0
+     - 0
+     - 6,754 with SRAMs, 57.8%
+     - 23,932 placed
+   * - signoff_peer_first
+     - mtr_peer
+     - sign-off (partial)
+     - -8.8 (TX pins)
+     - -
+     - -8.6 (TX pins), -416 (shift)
+     - -
+     - -
+     - -
+     - -
+   * - route_top_first
+     - mtr_top
+     - clock tree, global route probe
+     - -187 (estimate)
+     - -0.26
+     - +5.0
+     - 3,171
+     - -
+     - 82% of the core
+     - 56,578 at synthesis
    * - bench_first
      - mtr_top
      - RTL bench
@@ -99,4 +139,5 @@ clocks and placement-estimated parasitics. A dash is a figure that the stage doe
      - -
 
 Records: bench_first.rst, mutants_first.rst, synth_first.rst, place_first.rst,
-function_second.rst, place_peer_second.rst, place_top_attempt.rst.
+function_second.rst, place_peer_second.rst, place_top_attempt.rst, place_top_local_grant.rst,
+route_peer_first.rst, signoff_peer_first.rst, route_top_first.rst.

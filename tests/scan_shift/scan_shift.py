@@ -241,7 +241,7 @@ def main():
     level = arguments.level
     level_dir = ROOT / "build" / level
     chains_path = arguments.chains or level_dir / "scan_chains.txt"
-    out = arguments.out or ROOT / "build/scan_shift" / level
+    out = (arguments.out or ROOT / "build/scan_shift" / level).resolve()
     if not chains_path.exists():
         fail(f"{chains_path} is missing")
     netlist = arguments.netlist or newest_netlist(level_dir, chains_path)
