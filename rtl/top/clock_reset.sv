@@ -50,8 +50,13 @@ module clock_reset (
     core_tree_reset_n <= core_sync_reset_n;
   end
 
-  always_ff @(posedge core_clock) begin
-    bank_reset_n    <= core_tree_reset_n;
+  // Both copies carry keep, because synthesis would otherwise merge the equal flops into one
+  // driver for the bank cluster and every control unit.
+  (* keep *) always_ff @(posedge core_clock) begin
+    bank_reset_n <= core_tree_reset_n;
+  end
+
+  (* keep *) always_ff @(posedge core_clock) begin
     control_reset_n <= core_tree_reset_n;
   end
 

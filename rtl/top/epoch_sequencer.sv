@@ -26,16 +26,21 @@ module epoch_sequencer (
   } state_t;
 
   state_t      state;
+  logic        local_reset_n;
+  logic        init_ready;
   logic [15:0] effective_length;
   logic [16:0] timer_limit;
   logic [16:0] listen_limit;
   logic [16:0] timer;
-  logic [15:0] epoch_next;
+  logic        timer_restart;
+  logic [15:0] timer_number;
   logic        resync;
+  logic        sweep_end;
   logic [10:0] sweep_cycle;
   logic        steps_done;
   logic [1:0]  pair_valid;
   logic [31:0] pair_number;
+  logic [15:0] pair_later;
   logic        candidate_valid;
   logic [15:0] candidate_number;
   logic        candidate_newer;
@@ -56,22 +61,37 @@ module epoch_sequencer (
     return is_later(second, first) ? second : first;
   endfunction
 
-  // LENGTH LIMITS
+  // LOCAL RESET AND INIT
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      effective_length <= MINIMUM_LENGTH;
-      timer_limit      <= 17'(MINIMUM_LENGTH) - 17'd1;
-      listen_limit     <= 17'(MINIMUM_LENGTH) + LISTEN_MARGIN - 17'd1;
+    local_reset_n <= reset_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!local_reset_n) begin
+      init_ready <= 1'b0;
     end else begin
-      effective_length <= (epoch_length < MINIMUM_LENGTH) ? MINIMUM_LENGTH : epoch_length;
-      timer_limit      <= 17'(effective_length) - 17'd1;
-      listen_limit     <= 17'(effective_length) + LISTEN_MARGIN - 17'd1;
+      init_ready <= init_done;
+    end
+  end
+
+  // LENGTH LIMITS
+  // The expiry flags are registered from the count one cycle before, so each limit is set one
+  // below the count at which its flag must read high.
+  assign effective_length = (epoch_length < MINIMUM_LENGTH) ? MINIMUM_LENGTH : epoch_length;
+
+  always_ff @(posedge clk) begin
+    if (!local_reset_n) begin
+      timer_limit  <= 17'(MINIMUM_LENGTH) - 17'd2;
+      listen_limit <= 17'(MINIMUM_LENGTH) + LISTEN_MARGIN - 17'd2;
+    end else begin
+      timer_limit  <= 17'(effective_length) - 17'd2;
+      listen_limit <= 17'(effective_length) + LISTEN_MARGIN - 17'd2;
     end
   end
 
   // HEADER PAIRS
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!local_reset_n) begin
       pair_valid <= '0;
     end else begin
       pair_valid[0] <= header_valid[0] || header_valid[1];
@@ -92,60 +112,47 @@ module epoch_sequencer (
   end
 
   // HEADER CANDIDATE
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      candidate_valid <= 1'b0;
+  // The comparison with the local epoch is registered with the candidate. It sees the epoch of
+  // the cycle before, which differs only in the first sweep cycle, where the start rule is idle.
+  always_comb begin
+    if (&pair_valid) begin
+      pair_later = later_of(pair_number[15:0], pair_number[31:16]);
+    end else if (pair_valid[1]) begin
+      pair_later = pair_number[31:16];
     end else begin
-      candidate_valid <= |pair_valid;
+      pair_later = pair_number[15:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (&pair_valid) begin
-      candidate_number <= later_of(pair_number[15:0], pair_number[31:16]);
-    end else if (pair_valid[1]) begin
-      candidate_number <= pair_number[31:16];
+    if (!local_reset_n) begin
+      candidate_valid <= 1'b0;
+      candidate_newer <= 1'b0;
     end else begin
-      candidate_number <= pair_number[15:0];
+      candidate_valid <= |pair_valid;
+      candidate_newer <= (|pair_valid) && (!started || is_later(pair_later, epoch_number));
     end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_number <= pair_later;
   end
 
   // START RULE
-  assign candidate_newer = candidate_valid && (!started || is_later(candidate_number, epoch_number));
-  assign timer_expired   = timer >= timer_limit;
-  assign listen_expired  = timer >= listen_limit;
+  assign start_now    = init_ready && (state != SWEEP) && (candidate_newer
+                        || ((state == LISTEN) ? listen_expired : timer_expired));
+  assign start_number = candidate_newer ? candidate_number : timer_number;
 
-  always_comb begin
-    start_now    = 1'b0;
-    start_number = epoch_next;
-    if (init_done) begin
-      case (state)
-        LISTEN: begin
-          if (candidate_newer) begin
-            start_now    = 1'b1;
-            start_number = candidate_number;
-          end else if (listen_expired) begin
-            start_now    = 1'b1;
-            start_number = started ? epoch_next : 16'd0;
-          end
-        end
-        IDLE: begin
-          if (candidate_newer) begin
-            start_now    = 1'b1;
-            start_number = candidate_number;
-          end else if (timer_expired) begin
-            start_now = 1'b1;
-          end
-        end
-        default: begin
-        end
-      endcase
-    end
+  always_ff @(posedge clk) begin
+    timer_number <= started ? epoch_number + 16'd1 : 16'd0;
   end
 
   // STATE AND TIMER
+  assign sweep_end     = (state == SWEEP) && steps_done && merge_drained;
+  assign timer_restart = start_now || (sweep_end && resync);
+
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!local_reset_n) begin
       state        <= LISTEN;
       timer        <= '0;
       resync       <= 1'b0;
@@ -155,13 +162,14 @@ module epoch_sequencer (
     end else begin
       epoch_start <= start_now;
 
-      if (timer != '1) begin
+      if (timer_restart) begin
+        timer <= '0;
+      end else if (timer != '1) begin
         timer <= timer + 17'd1;
       end
 
       if (start_now) begin
         state        <= SWEEP;
-        timer        <= '0;
         resync       <= 1'b0;
         started      <= 1'b1;
         epoch_number <= start_number;
@@ -170,25 +178,26 @@ module epoch_sequencer (
           resync <= 1'b1;
         end
 
-        if (steps_done && merge_drained) begin
-          if (resync) begin
-            state <= LISTEN;
-            timer <= '0;
-          end else begin
-            state <= IDLE;
-          end
+        if (sweep_end) begin
+          state <= resync ? LISTEN : IDLE;
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    epoch_next <= epoch_number + 16'd1;
+    if (!local_reset_n) begin
+      timer_expired  <= 1'b0;
+      listen_expired <= 1'b0;
+    end else begin
+      timer_expired  <= !timer_restart && (timer >= timer_limit);
+      listen_expired <= !timer_restart && (timer >= listen_limit);
+    end
   end
 
   // SWEEP POINTER
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!local_reset_n) begin
       sweep_cycle <= '0;
       steps_done  <= 1'b1;
       step_valid  <= 1'b0;

@@ -27,6 +27,7 @@ module merge_array (
   localparam int POP_STAGE      = 22;
   localparam int PIPELINE_DEPTH = 23;
 
+  logic                      local_reset_n;
   logic [PIPELINE_DEPTH-1:0] step_pipe;
   logic                      answer_due;
   logic [3:0]                peer_used;
@@ -36,16 +37,21 @@ module merge_array (
   logic [8:0]                op_count;
   logic [15:0]               snapshot_store [8][4];
   logic [1:0]                write_pointer [8];
-  logic [1:0]                read_pointer;
+  logic [3:0]                read_select;     // one-hot row of each bank's store
   logic                      pop;
 
   // ROW READ
   assign merge_read = step_valid;
   assign merge_row  = step_index;
 
+  // LOCAL RESET
+  always_ff @(posedge clk) begin
+    local_reset_n <= reset_n;
+  end
+
   // STEP TRACKING
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!local_reset_n) begin
       step_pipe <= '0;
     end else begin
       step_pipe <= {step_pipe[PIPELINE_DEPTH-2:0], step_valid};
@@ -54,13 +60,22 @@ module merge_array (
 
   assign answer_due = step_pipe[ANSWER_STAGE];
   assign pop        = step_pipe[POP_STAGE];
-  assign drained    = !step_valid && !(|step_pipe);
+
+  // The registered flag leaves out a step issued in the current cycle. The sequencer reads it only
+  // after its last step, when no step can be issued.
+  always_ff @(posedge clk) begin
+    if (!local_reset_n) begin
+      drained <= 1'b1;
+    end else begin
+      drained <= !step_valid && !(|step_pipe[PIPELINE_DEPTH-2:0]);
+    end
+  end
 
   // PEER MASK
   assign peer_used = merge_valid & merge_good;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!local_reset_n) begin
       frame_mask <= '0;
     end else if (answer_due) begin
       frame_mask <= peer_used;
@@ -68,17 +83,29 @@ module merge_array (
   end
 
   // PAIR SUMS
+  // The peer mask selects among the finished sums, so the late and heavily loaded mask bits pass
+  // one mux instead of entering the adders.
+  function automatic logic [16:0] pair_sum(input logic [1:0] used, input logic [15:0] first,
+                                           input logic [15:0] second);
+    case (used)
+      2'b11:   return 17'(first) + 17'(second);
+      2'b01:   return 17'(first);
+      2'b10:   return 17'(second);
+      default: return '0;
+    endcase
+  endfunction
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
-      pair_sum_low[17*i +: 17]  <= 17'(peer_used[0] ? merge_data[16*i +: 16] : 16'd0)
-                                 + 17'(peer_used[1] ? merge_data[128+16*i +: 16] : 16'd0);
-      pair_sum_high[17*i +: 17] <= 17'(peer_used[2] ? merge_data[256+16*i +: 16] : 16'd0)
-                                 + 17'(peer_used[3] ? merge_data[384+16*i +: 16] : 16'd0);
+      pair_sum_low[17*i +: 17]  <= pair_sum(peer_used[1:0], merge_data[16*i +: 16],
+                                            merge_data[128+16*i +: 16]);
+      pair_sum_high[17*i +: 17] <= pair_sum(peer_used[3:2], merge_data[256+16*i +: 16],
+                                            merge_data[384+16*i +: 16]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!local_reset_n) begin
       sum_valid <= 1'b0;
     end else begin
       sum_valid <= answer_due;
@@ -93,7 +120,7 @@ module merge_array (
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!local_reset_n) begin
       merge_op_valid <= 1'b0;
       merge_op_step  <= '0;
       op_count       <= '0;
@@ -112,7 +139,7 @@ module merge_array (
   // Banks report a step up to 12 cycles after its merge op, so up to four steps are
   // held per bank. Pointers restart with each sweep, which begins only once drained.
   always_ff @(posedge clk) begin
-    if (!reset_n || epoch_start) begin
+    if (!local_reset_n || epoch_start) begin
       for (int b = 0; b < 8; b++) begin
         write_pointer[b] <= '0;
       end
@@ -135,15 +162,15 @@ module merge_array (
 
   // SNAPSHOT ROW
   always_ff @(posedge clk) begin
-    if (!reset_n || epoch_start) begin
-      read_pointer <= '0;
+    if (!local_reset_n || epoch_start) begin
+      read_select <= 4'b0001;
     end else if (pop) begin
-      read_pointer <= read_pointer + 2'd1;
+      read_select <= {read_select[2:0], read_select[3]};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!local_reset_n) begin
       snapshot_valid <= 1'b0;
     end else begin
       snapshot_valid <= pop;
@@ -153,7 +180,10 @@ module merge_array (
   always_ff @(posedge clk) begin
     if (pop) begin
       for (int b = 0; b < 8; b++) begin
-        snapshot_data[16*b +: 16] <= snapshot_store[b][read_pointer];
+        snapshot_data[16*b +: 16] <= ({16{read_select[0]}} & snapshot_store[b][0])
+                                   | ({16{read_select[1]}} & snapshot_store[b][1])
+                                   | ({16{read_select[2]}} & snapshot_store[b][2])
+                                   | ({16{read_select[3]}} & snapshot_store[b][3]);
       end
     end
   end
