@@ -503,10 +503,12 @@ Effect of each reset
 --------------------
 
 ``core_rst_n`` is asynchronous at the pin. It is synchronized by a 3-flop reset synchronizer on the
-core root clock and passed through one register stage of the top's reset tree. The bank cluster
-registers it once more in each of its units (the ports, every bank and the cluster's own
-registers), so the whole cluster leaves reset in one cycle. Each partition's ``core_rst_n`` pin is
-driven by a top flop and registered twice more inside before use. Alone, it has these effects:
+core root clock and passed through one register stage of the top's reset tree, which keeps
+separate flops for the bank cluster and for the control units. Each unit of the bank cluster (the
+ports, every bank and the cluster's own registers), the epoch sequencer and the merge array
+registers it once more, so all of them leave reset in the same cycle, one cycle after the register
+file, the bridge and the peer boundaries. Each partition's ``core_rst_n`` pin is driven by a top
+flop and registered twice more inside before use. Alone, it has these effects:
 
 * All core_clk logic of both levels is reset, and the registers return to their reset values.
   Debits in flight are lost without a verdict.
