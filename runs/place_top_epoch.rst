@@ -85,6 +85,13 @@ with the figures unchanged::
 
     figures: bench_debits_per_cycle=2 bench_merge_cycles=2048 bench_epoch_cycles=2398 bench_flits_per_fwd_cycle=1
 
+The mutant run (``--only lock,design,bench,mutants``) catches 27 of 30 in the full draw and 18 of
+20 in the control draw. The survivors are the known ones in ``ahb_slave``, ``tx_framer`` and
+``merge_op_step`` of the merge array, the write buffer's ``available_pair``, and the reset value
+of ``sweep_started`` in the delta buffer of u_peer3. The ``merge_op_step`` survivor sits in logic
+that this change leaves as it was. The ``sweep_started`` mutant is caught by a newer test that
+this bench does not have yet.
+
 Not checked
 -----------
 
