@@ -87,6 +87,16 @@ clocks and placement-estimated parasitics. A dash is a figure that the stage doe
      - -
      - -
      - 56,578 at synthesis
+   * - place_top_epoch
+     - mtr_top
+     - detailed placement
+     - -24.4 (ideal)
+     - -0.08 (core_clk)
+     - -
+     - -
+     - -
+     - -
+     - 55,703 at synthesis
    * - route_peer_first
      - mtr_peer
      - GDS
@@ -140,4 +150,4 @@ clocks and placement-estimated parasitics. A dash is a figure that the stage doe
 
 Records: bench_first.rst, mutants_first.rst, synth_first.rst, place_first.rst,
 function_second.rst, place_peer_second.rst, place_top_attempt.rst, place_top_local_grant.rst,
-route_peer_first.rst, signoff_peer_first.rst, route_top_first.rst.
+route_peer_first.rst, signoff_peer_first.rst, route_top_first.rst, place_top_epoch.rst.

@@ -34,9 +34,10 @@ figures from placement estimates or ideal clocks, "part." figures of the partiti
 | Flits per forwarded-clock cycle | 1.0 | 1.0 | bench `test=workload` | met |
 | Debit to verdict | at most 7 cycles | 7 | bench, every run | met |
 | Partition cells | about 21,000 | 19,424 at synthesis, 23,932 placed with clock tree and hold buffers | runs/signoff_peer_first.rst | met |
-| Top's own cells | about 16,000 | 56,578 at synthesis | runs/place_top_local_grant.rst | open, see below |
+| Top's own cells | about 16,000 | 55,703 at synthesis | runs/place_top_epoch.rst | open, see below |
+| Setup at placement, SS with OCV, core_clk | WNS at least -47 ps | partition +188 ps (runs/place_peer_second.rst); top -24.4 ps (est.) | runs/place_top_epoch.rst | met |
 | Setup and hold, partition | no negative slack | func: TX pins -8.8 / -8.6 ps, one FF hold path -0.08 ps; shift: three classes of misses | runs/signoff_peer_first.rst | open |
-| Setup, top | no negative slack | -190 ps after clock tree (est.) | runs/route_top_first.rst | open |
+| Setup, top | no negative slack | -190 ps after clock tree (est.), before the epoch fixes | runs/route_top_first.rst | open |
 | Routing, partition | no violation | 0 violations, no overflow | runs/route_peer_first.rst | met |
 | Routing, top | no violation | global route overflow on 3,171 gcell edges | runs/route_top_first.rst | open |
 | SLVT share | at most 35% | 28.6% (partition, routed), 19.1% (top, clock tree) | own layout figures | met so far |
@@ -62,7 +63,8 @@ change of the plan that needs its own review.
 ## What is closed and what is open
 
 Closed: the RTL of every unit at full size, with the bank grant decided locally in each port and
-bank; the reference model and the self-checking bench with its throughput figures and nine runs;
+bank and the epoch start decided from registered flags, so that both levels place within 5% of
+the period at the slow corner; the reference model and the self-checking bench with its throughput figures and nine runs;
 mutants above their bars; both Rumur models; the constraints of both levels and modes; the flow
 from synthesis to GDS (clock tree with hand-built branches and delay sections, scan chains
 stitched by clock arrival, repair one corner a session, routing, fill, extraction, GDS and the
@@ -71,8 +73,8 @@ scripts (clock insertion, lane report, flat timing, layout figures, scan shift a
 reset simulations), each seen to fail on a bad input.
 
 Open: the partition's TX window (9 ps), its shift-mode timing, crossings entries, an allow entry
-for the unused register-bus bits and four M2 shapes missing from its GDS; the top's setup
-(-190 ps, the epoch timer and the merge array's reset fan-out), its 245 ps of skew between
+for the unused register-bus bits and four M2 shapes missing from its GDS; a new pass of the top with the epoch and reset fixes, which place at -24.4 ps (the first pass
+through the clock tree had -190 ps without them); the top's 245 ps of skew between
 clock-gate branches and the 8,391 hold buffers that follow, its global route overflow, and
 everything after it at the top; the top's shift-mode constraints, which give the partitions' rx_fwd pins no clock once their views come from the routed partition; clock insertion at the window (the extracted insertion is about
 80 ps below the placement estimate the delay sections were sized with); an ECO stage; the bank
