@@ -2,9 +2,9 @@ Partition, first full sign-off
 ==============================
 
 Run: ``signoff run signoff/mtr_peer.toml -j 4`` on the routed partition of route_peer_first.rst
-(commit 075494a). The run was still going when these figures were taken (about 40 minutes in):
-the checks below are those it had judged, and the bench, gate-level, coverage, mutant, power,
-IR, DRC, routing, clock and level checks had not reported yet. Several FAIL lines are pending
+(commit 075494a). The run was still going when these figures were taken (about 95 minutes in):
+the checks below are those it had judged, and the bench, gate-level, mutant, power, IR, DRC,
+routing and level checks had not reported yet. Several FAIL lines are pending
 rows that nothing fails under any more, which the run asks to remove; they are removed.
 
 .. list-table::
@@ -19,9 +19,20 @@ rows that nothing fails under any more, which the run asks to remove; they are r
    * - equiv
      - pass
      - final netlist proved equal to the synthesized one, scan held off
-   * - placement, grid, antenna, parasitics, corners, electrical
+   * - placement, macros, grid, antenna, parasitics, corners, electrical
      - pass
      - ASAP7 has no antenna rules
+   * - sdc, constrained, exceptions
+     - pass
+     - the TX multicycle paths rest on the proof in the specification (Transmit pin exceptions)
+   * - coverage
+     - pass
+     - all runs of the bench, on the RTL
+   * - clocks
+     - open
+     - port skew: the divider flop 307 ps from the core_clk mean and the 66 RX capture flops
+       105 ps from the rx_fwd mean, both by design; ``[[timing.offset]]`` entries with their
+       reasons were added after this run
    * - structure
      - open
      - 29 unread inputs, ``config_wdata[10..31]`` and others of the register bus

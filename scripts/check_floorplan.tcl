@@ -21,8 +21,17 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set failures 0
 
+# With CHECK_CHAINS=1 the database is the stitched one after the clock tree, whose buffers
+# move the area figures, so only the scan checks are judged on it; the chains are judged
+# on it alone.
+set chains_only [expr {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS)}]
+
 proc verdict {name passed detail} {
-  global failures
+  global failures chains_only
+  if {($chains_only && $name ni {scan_swap scan_chains}) || (!$chains_only && $name eq "scan_chains")} {
+    puts [format "%-4s %-18s %s" ---- $name "judged on the [expr {$chains_only ? "placed" : "stitched"}] database"]
+    return
+  }
   puts [format "%-4s %-18s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
   if {!$passed} {
     incr failures

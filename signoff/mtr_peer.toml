@@ -46,3 +46,12 @@ output_ns = [0.0, 3.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# REGISTERS CLOCKED APART FOR PIN TIMING
+[[timing.offset]]
+name = ["u_tx_serializer/divider_reg"]
+reason = "the divider takes core_clk from the pin ahead of the delay section, so that the clock path shared by the TX pins stays short; it launches only tx_div"
+
+[[timing.offset]]
+name = ["u_rx_capture/*"]
+reason = "the RX capture flops sit on a short rx_fwd branch beside the pins, which the lane budget of data delay minus rx_fwd insertion needs"

@@ -135,19 +135,23 @@ CHECK_LEVELS ?= mtr_peer mtr_top
 CHECK_PERTURBATIONS = utilization orientation pins keepout layers scan chain settings
 
 check-floorplan:
-	@status=0; for level in $(CHECK_LEVELS); do \
-	  mkdir -p build/$$level/logs; \
-	  CHECK_LEVEL=$$level CHECK_DB=build/$$level/4_2_stitch.odb CHECK_PERTURB=$(PERTURB) \
-	    openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl > build/$$level/logs/check_floorplan.log 2>&1 \
+	@status=0; for level in $(CHECK_LEVELS); do for stage in 3_dpl 4_2_stitch; do \
+	  mkdir -p build/$$level/logs; log=build/$$level/logs/check_floorplan_$$stage.log; \
+	  CHECK_LEVEL=$$level CHECK_DB=build/$$level/$$stage.odb CHECK_PERTURB=$(PERTURB) \
+	    CHECK_CHAINS=$$([ $$stage = 4_2_stitch ] && echo 1 || echo 0) \
+	    openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl > $$log 2>&1 \
 	    || status=1; \
-	  grep -E '^(PASS|FAIL|----|FLOORPLAN|perturbed|Error|\[ERROR)' build/$$level/logs/check_floorplan.log; \
-	done; exit $$status
+	  grep -E '^(PASS|FAIL|FLOORPLAN|perturbed|Error|\[ERROR)' $$log; \
+	done; done; exit $$status
 
 # A perturbation counts as caught only when the check runs through and reports a failure.
+# The chain fault is planted in the stitched database, the others in the placed one.
 check-floorplan-faults:
 	@status=0; for level in $(CHECK_LEVELS); do for fault in $(CHECK_PERTURBATIONS); do \
 	  log=build/$$level/logs/check_floorplan_$$fault.log; \
-	  CHECK_LEVEL=$$level CHECK_DB=build/$$level/4_2_stitch.odb CHECK_PERTURB=$$fault \
+	  stage=$$([ $$fault = chain ] && echo 4_2_stitch || echo 3_dpl); \
+	  CHECK_LEVEL=$$level CHECK_DB=build/$$level/$$stage.odb CHECK_PERTURB=$$fault \
+	    CHECK_CHAINS=$$([ $$fault = chain ] && echo 1 || echo 0) \
 	    openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl > $$log 2>&1; \
 	  if grep -q '^FLOORPLAN CHECK FAIL' $$log; then echo "$$level $$fault: caught"; \
 	  else echo "$$level $$fault: not caught, see $$log"; status=1; fi; \
