@@ -2,10 +2,9 @@ Partition, first full sign-off
 ==============================
 
 Run: ``signoff run signoff/mtr_peer.toml -j 4`` on the routed partition of route_peer_first.rst
-(commit 075494a). The run was still going when these figures were taken (about 95 minutes in):
-the checks below are those it had judged, and the bench, gate-level, mutant, power, IR, DRC,
-routing and level checks had not reported yet. Several FAIL lines are pending
-rows that nothing fails under any more, which the run asks to remove; they are removed.
+(commit 075494a), 110 minutes at four jobs. The verdict was SIGNOFF FAIL: most FAIL lines are
+pending rows that nothing fails under any more, which the run asks to remove; they are removed.
+The power on the workload is 18.2 mW.
 
 .. list-table::
    :header-rows: 1
@@ -25,9 +24,19 @@ rows that nothing fails under any more, which the run asks to remove; they are r
    * - sdc, constrained, exceptions
      - pass
      - the TX multicycle paths rest on the proof in the specification (Transmit pin exceptions)
-   * - coverage
+   * - bench, coverage, mutants, goals
      - pass
      - all runs of the bench, on the RTL
+   * - rtl, power, ir, macros, levels
+     - pass
+     - the final netlist matches the RTL; 18.2 mW; static drop within 1%
+   * - gatesim
+     - open
+     - every run fails on both netlists from random starts, at an RTL assertion of the bank
+       grant checked before reset and at the bench's TX check two cycles into the run
+   * - routing, drc
+     - open
+     - 6,977 M2 minimum-area and about 1,600 corner-spacing markers, 8,052 V1 enclosure errors
    * - clocks
      - open
      - port skew: the divider flop 307 ps from the core_clk mean and the 66 RX capture flops
@@ -62,6 +71,12 @@ this layout against the plan's 350 ps from the top's pin, so the derates take mo
 than budgeted. The shift-mode misses (hold from the scan inputs into the first flops of the RX
 chain, removal of the rx_fwd reset synchronizer against the link request, and hold at the TX
 pins) are not analysed yet.
+
+The routing and DRC errors did not appear in the router's last pass. The final database was
+written after extraction, which drops the router's patches, and decaps were placed after
+routing; these are the most likely causes, and both are changed in the flow for the next pass.
+The gate-level failures point at the bench and an assertion, not at the netlists: both judge the
+design before reset has acted.
 
 Next steps: a shorter divider-to-mux path and one buffer level nearer the pins, the analysis of
 the shift-mode misses, the ``[[crossing]]``

@@ -2,16 +2,21 @@ set start_db 5_route.odb
 source [file join [file dirname [info script]] load.tcl]
 
 # FILL
-# Decaps first where they fit, fillers in the rest, each gap with cells of its neighbours' Vt.
+# Fillers only, each gap with cells of its neighbours' Vt: decaps placed after routing
+# break spacing to the wires above them.
 set fill_cells {}
 foreach vt {R L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$vt
-  }
+  lappend fill_cells FILLERxp5_ASAP7_75t_$vt
 }
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+
+# HAND-OFF FILES
+# Written before extraction, which drops the router's patches from the database.
+write_db $level_dir/6_final.odb
+write_def $level_dir/6_final.def
+write_verilog $level_dir/6_final.v
 
 # EXTRACTION AND TIMING AT THE SLOW CORNER
 set ::clock_tree_built 1
@@ -28,7 +33,3 @@ report_checks -path_delay max -format full_clock_expanded -digits 1
 report_clock_latency -clocks [all_clocks]
 report_design_area
 
-# HAND-OFF FILES
-write_db $level_dir/6_final.odb
-write_def $level_dir/6_final.def
-write_verilog $level_dir/6_final.v

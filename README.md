@@ -16,8 +16,9 @@ PRBS-31 lane checkers.
 
 *mtr_peer after detailed route and fill (run in runs/route_peer_first.rst).*
 
-**The design is not signed off.** The partition is routed to GDS with no router violation, and
-its first full `signoff run` reports open items (runs/signoff_peer_first.rst). The top reaches its
+**The design is not signed off.** The partition is routed to GDS, and its first full `signoff
+run` passes equivalence, RTL match, bench, coverage, mutants, power and IR, with open items in
+timing, routing, DRC, gate-level simulation and crossings (runs/signoff_peer_first.rst). The top reaches its
 clock tree and repair; its global route overflows, so it has no detailed route, GDS or sign-off
 yet (runs/route_top_first.rst). RTL freeze is not declared.
 
@@ -38,7 +39,7 @@ figures from placement estimates or ideal clocks, "part." figures of the partiti
 | Setup at placement, SS with OCV, core_clk | WNS at least -47 ps | partition +188 ps (runs/place_peer_second.rst); top -24.4 ps (est.) | runs/place_top_epoch.rst | met |
 | Setup and hold, partition | no negative slack | func: TX pins -8.8 / -8.6 ps, one FF hold path -0.08 ps; shift: three classes of misses | runs/signoff_peer_first.rst | open |
 | Setup, top | no negative slack | -190 ps after clock tree (est.), before the epoch fixes | runs/route_top_first.rst | open |
-| Routing, partition | no violation | 0 violations, no overflow | runs/route_peer_first.rst | met |
+| Routing, partition | no violation | router 0; sign-off's checker about 8,600 markers | runs/signoff_peer_first.rst | open |
 | Routing, top | no violation | global route overflow on 3,171 gcell edges | runs/route_top_first.rst | open |
 | SLVT share | at most 35% | 28.6% (partition, routed), 19.1% (top, clock tree) | own layout figures | met so far |
 | Utilization | 54% | 57.8% (partition, routed), 58.5% (top, clock tree) | own layout figures | open until freeze |
@@ -48,7 +49,7 @@ figures from placement estimates or ideal clocks, "part." figures of the partiti
 | core_clk insertion, skew | 480 to 580 ps, 100 ps | part.: 316 to 365 ps from its pin, skew 49 ps; top's own registers spread 245 ps (est.) | runs/route_peer_first.rst, runs/route_top_first.rst | open |
 | RX lane budget, spread, rx_fwd insertion | ±110 ps, 90 ps, 350 ps | part.: -82 ps, 13 ps, 106 ps at SS | own lane report | met on the partition alone |
 | TX window | ±70 ps | part.: -69.9 ps against ±62 ps (70 less 8 ps uncertainty) | own lane report | open |
-| Static IR drop | 2% top, 1% partition | not judged yet | none | open |
+| Static IR drop | 2% top, 1% partition | partition within 1%; top not judged yet | runs/signoff_peer_first.rst | open at the top |
 | Mutants caught | 85% all, 70% control | 90% (27 of 30), 95% (19 of 20) | bench mutant run on the current RTL | met |
 | Coverage (from RTL freeze) | 90% lines and branches | 97.9% lines, 96.9% branches (before the local grant) | runs/function_second.rst | not run on the current RTL |
 
@@ -73,7 +74,9 @@ scripts (clock insertion, lane report, flat timing, layout figures, scan shift a
 reset simulations), each seen to fail on a bad input.
 
 Open: the partition's TX window (9 ps), its shift-mode timing, crossings entries, an allow entry
-for the unused register-bus bits and four M2 shapes missing from its GDS; a new pass of the top with the epoch and reset fixes, which place at -24.4 ps (the first pass
+for the unused register-bus bits, its routing and DRC markers (router patches dropped by writing
+the database after extraction, and decaps placed after routing; both changed in the flow), and
+gate-level runs that judge the design before reset acts; a new pass of the top with the epoch and reset fixes, which place at -24.4 ps (the first pass
 through the clock tree had -190 ps without them); the top's 245 ps of skew between
 clock-gate branches and the 8,391 hold buffers that follow, its global route overflow, and
 everything after it at the top; the top's shift-mode constraints, which give the partitions' rx_fwd pins no clock once their views come from the routed partition; clock insertion at the window (the extracted insertion is about
