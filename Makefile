@@ -45,8 +45,9 @@ model:
 bench:
 	signoff run signoff/mtr_top.toml --only lock,design,bench -j $(CORES) --out build/signoff/bench
 
+# Coverage joined at RTL freeze.
 function:
-	signoff run signoff/mtr_top.toml --only lock,design,bench,mutants -j $(CORES) --out build/signoff/function
+	signoff run signoff/mtr_top.toml --only lock,design,bench,coverage,mutants -j $(CORES) --out build/signoff/function
 
 # SYNTHESIS
 # Both levels stop at the netlist, which the placement flow reads. The top keeps
@@ -80,6 +81,25 @@ ci:
 	$(MAKE) early-top PNR_VIEW_SOURCE=3_dpl
 	$(MAKE) $(PEER_DIR)/4_2_stitch.odb
 	$(MAKE) check-floorplan CHECK_LEVELS=mtr_peer
+
+# SIGN-OFF
+# Both levels from the committed files to GDS, the sign-off command on each in every mode,
+# and the own post-layout scripts on both levels. Every step runs; the target fails if any
+# step failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+.PHONY: signoff
+signoff: pnr-peer pnr-top
+	@status=0; \
+	signoff run signoff/mtr_peer.toml -j $(CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/mtr_top.toml -j $(CORES) $(SIGNOFF_ARGS) || status=1; \
+	for level in mtr_peer mtr_top; do \
+	  $(MAKE) --no-print-directory clock-insertion lane-report flat-timing LEVEL=$$level || status=1; \
+	  $(MAKE) --no-print-directory scan-shift LEVEL=$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory layout-figures || status=1; \
+	$(MAKE) --no-print-directory reset-xstate || status=1; \
+	exit $$status
+
 include scripts/own_checks.mk
 include tests/reset_xstate/reset_xstate.mk
 include tests/scan_shift/scan_shift.mk

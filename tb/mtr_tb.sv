@@ -1524,6 +1524,7 @@ module mtr_tb;
       link_settled_ps[n] = now_ps();
     end
     core_in_reset = 1'b0;
+    $asserton;
   endtask
 
   // Verdicts already in the pipeline may still leave during the first cycles of a reset.
@@ -2684,7 +2685,7 @@ module mtr_tb;
       link_settled_ps[n] = 0;
       link_disturbed_ps[n] = 0;
       watch_mode[n] = WATCH_OFF;
-      watch_guard_ps[n] = 0;
+      watch_guard_ps[n] = 64'h7FFF_FFFF_FFFF_FFFF;
       watch_in_frame[n] = 1'b0;
       watch_index[n] = 0;
       watch_prbs_fresh[n] = 1'b1;
@@ -2695,6 +2696,9 @@ module mtr_tb;
 
   // MAIN
   initial begin
+    // A gate-level run starts from random register values: the design's assertions and the
+    // bench's link checks judge it only once the first core reset has acted.
+    $assertoff;
     clear_bench_state();
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
