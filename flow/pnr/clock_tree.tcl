@@ -7,11 +7,13 @@ set_dont_use $dont_use_cells
 # TARGETS
 # Mean core_clk latency of each level's own registers at the slow corner, from the level's
 # clock pin. The top's trunk to the partition pins adds to the partition's share.
-set clock_latency_targets {mtr_peer 380 mtr_top 530}
+# The top's target is set above the window's middle because routed insertion came out
+# about 80 ps below this placement estimate on the partition (runs/route_top_first.rst).
+set clock_latency_targets {mtr_peer 380 mtr_top 590}
 set sram_clock_lead 45
 set sram_buffer_delay 25.0            ;# BUFx4 at SS, one macro clock pin
 set clock_wire_delay 0.1              ;# ps per um of M4 and M5 clock wire
-set trunk_step 60.0
+set trunk_step 100.0                 ;# BUFx16f every 60 um gave 36 to 45 ps a stage
 set trunk_band_offset 4.0
 
 # Clock wires are routed on M4 and M5, whose resistance is far below the platform's
@@ -88,14 +90,20 @@ set core_net [[$block findBTerm core_clk] getNet]
 if {$level eq "mtr_top"} {
   set core_net [net_of u_clock_reset/u_core_mux/clock_out_driver/Y]
 }
-set divider_buffer ""
+# The divider's clock pin and the transmit root mux's core_clk input stay on the pin's own
+# net, with no buffer between: the first pass had a BUFx4 there, 43 ps of shared path.
+set ahead_of_section {}
+set divider_inputs {}
 if {$level eq "mtr_peer"} {
-  set divider_buffer [split_branch $core_net u_tx_serializer/divider_reg BUFx4 core_clk_divider]
   foreach iterm [$core_net getITerms] {
-    if {[string match u_tx_serializer/u_tx_root/* [[$iterm getInst] getName]]} {
-      $iterm disconnect
-      $iterm connect [[$divider_buffer findITerm Y] getNet]
+    set name [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && ($name eq "u_tx_serializer/divider_reg" || [string match u_tx_serializer/u_tx_root/* $name])} {
+      lappend divider_inputs $iterm
+      lappend ahead_of_section [$iterm getInst]
     }
+  }
+  if {[llength $divider_inputs] < 2} {
+    error "the divider or the transmit root mux is not on the core_clk pin's net"
   }
 
   set rx_net [net_of u_rx_root/clock_out_driver/Y]
@@ -107,6 +115,105 @@ if {$level eq "mtr_peer"} {
       $iterm disconnect
       $iterm connect [net_of tx_select_buffer/Y]
     }
+  }
+}
+
+# TRANSMIT LANES AT THEIR PINS
+# Each lane mux, the forwarded clock's mux among them, and its port buffer stand right
+# above the lane's pin, so that the select net, the muxes and the pin wires match from
+# lane to lane. Only the shared path from the pin to the select buffer is then left to
+# the derates. The divider and the inverter after it are sized up, and they, the select
+# buffer and the muxes are in SLVT, which shortens the paths that the derates scale.
+# These cells keep their size and place through repair; the divider, a scan flop, is
+# left free for the stitch.
+set transmit_cells {}
+proc slvt_master {inst} {
+  global db
+  set name [[$inst getMaster] getName]
+  if {[regsub {_ASAP7_75t_(L|R)$} $name {_ASAP7_75t_SL} faster] && [$db findMaster $faster] ne "NULL"} {
+    $inst swapMaster [$db findMaster $faster]
+  }
+}
+if {$level eq "mtr_peer"} {
+  set row_height 0.270
+  set core_box [$block getCoreArea]
+  set lane_row_y [expr {[$core_box yMin] + [ord::microns_to_dbu $row_height]}]
+  set port_buffer_master [$db findMaster BUFx4f_ASAP7_75t_SL]
+  set select_loads {}
+  set lanes 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^(tx_data\[\d+\]|tx_valid|tx_fwd)$} [$bterm getName]]} continue
+    set port_buffer [[[$bterm getNet] getFirstOutput] getInst]
+    set mux_driver [[[$port_buffer findITerm A] getNet] getFirstOutput]
+    if {$mux_driver eq "NULL" || ![regexp {^(u_tx_serializer/.*u_\w+_mux)/clock_out_driver$} [[$mux_driver getInst] getName] -> mux]} {
+      error "port [$bterm getName] is not driven by a transmit mux through one buffer"
+    }
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    $port_buffer swapMaster $port_buffer_master
+    $port_buffer setLocation [expr {$pin_x - [$port_buffer_master getWidth] / 2}] [expr {[$core_box yMin]}]
+    $port_buffer setPlacementStatus PLACED
+    lappend transmit_cells $port_buffer
+    set row 1
+    foreach inst [$block getInsts] {
+      if {[string first $mux/ [$inst getName]] != 0} continue
+      slvt_master $inst
+      $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] [expr {[$core_box yMin] + $row * [ord::microns_to_dbu $row_height]}]
+      $inst setPlacementStatus PLACED
+      lappend transmit_cells $inst
+      set row [expr {$row == 1 ? 2 : 1}]
+    }
+    incr lanes
+  }
+  set select_buffer [$block findInst tx_select_buffer]
+  slvt_master $select_buffer
+  set x 0
+  set y 0
+  set loads 0
+  foreach iterm [[[$select_buffer findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+    incr loads
+  }
+  $select_buffer setLocation [expr {$x / $loads}] [expr {$y / $loads + [ord::microns_to_dbu $row_height]}]
+  lappend transmit_cells $select_buffer
+
+  set divider [$block findInst u_tx_serializer/divider_reg]
+  $divider swapMaster [$db findMaster SDFHx4_ASAP7_75t_SL]
+  foreach iterm [[[$divider findITerm QN] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match INV* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    foreach load [$output getITerms] {
+      if {[string match u_tx_serializer/u_tx_root/* [[$load getInst] getName]]} {
+        $inst swapMaster [$db findMaster INVx3_ASAP7_75t_SL]
+        lappend transmit_cells $inst
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match u_tx_serializer/u_tx_root/* [$inst getName]]} {
+      lappend transmit_cells $inst
+    }
+  }
+  puts "transmit lanes: $lanes ports with their muxes at the pins, select buffer over $loads loads"
+}
+
+# The receive root mux passes core_clk to the RX registers in shift mode only. Its
+# core_clk input leaves the tree while it is built, or the builder delays that input to
+# balance the RX registers against core_clk's (15 buffers, 240 ps, in the first pass).
+set rx_mux_inputs {}
+if {$level eq "mtr_peer"} {
+  foreach iterm [$core_net getITerms] {
+    if {[$iterm isInputSignal] && [string match u_rx_root/* [[$iterm getInst] getName]]} {
+      lappend rx_mux_inputs $iterm
+      $iterm disconnect
+    }
+  }
+  if {[llength $rx_mux_inputs] == 0} {
+    error "the receive root mux has no core_clk input"
   }
 }
 
@@ -125,24 +232,34 @@ foreach iterm $partition_pins {
 # The hand-built branches are cut off while the tree is built, so that it neither
 # buffers them nor balances the rest against them.
 set hidden {}
-foreach name {core_clk_divider_buffer rx_fwd_capture_buffer tx_select_buffer} {
+foreach iterm $divider_inputs {
+  lappend hidden [list $iterm $core_net]
+  $iterm disconnect
+}
+foreach name {rx_fwd_capture_buffer tx_select_buffer} {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} continue
   set input [$inst findITerm A]
   lappend hidden [list $input [$input getNet]]
   $input disconnect
 }
+# At the top, the builder balances levels across the clock gates, whose branches were
+# 245 ps apart without it (runs/route_top_first.rst).
 set start [clock seconds]
 clock_tree_synthesis \
   -root_buf [[clock_master BUFx12f] getName] \
   -buf_list [lmap size {BUFx4 BUFx8 BUFx12f} {[clock_master $size] getName}] \
   -sink_clustering_enable \
   -apply_ndr none \
-  -repair_clock_nets
+  -repair_clock_nets \
+  {*}[expr {$level eq "mtr_top" ? "-balance_levels" : ""}]
 puts "clock tree: [expr {[clock seconds] - $start}] s"
 foreach item $hidden {
   lassign $item input net
   $input connect $net
+}
+foreach iterm $rx_mux_inputs {
+  $iterm connect $core_net
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -224,7 +341,9 @@ proc mean_latency {} {
 set latency [mean_latency]
 puts [format "core_clk mean register latency after the tree: %.1f ps, target %.1f ps" $latency $target_latency]
 set section_master [clock_master BUFx4]
-set ahead_of_section [list $divider_buffer [$block findInst partition_trunk_1]]
+if {$level eq "mtr_top"} {
+  lappend ahead_of_section [$block findInst partition_trunk_1]
+}
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set section_x [$pin_box xMin]
 set section_y [expr {[$pin_box yMin] - [ord::microns_to_dbu 4.0]}]
@@ -259,10 +378,14 @@ while {$latency < $target_latency - 12} {
 puts [format "core_clk delay section: %d x %s, mean register latency %.1f ps" $sections [$section_master getName] $latency]
 
 # MACRO CLOCKS ON THE REGISTER TREE
-# Each SRAM gets a buffer beside its clock pin, fed from the register tree at the level
+# Each SRAM gets a buffer beside its clock pin, fed from the register tree at the net
 # that clocks it about 45 ps ahead of the registers, so that its 50 ps input hold needs
-# no buffer chains. Of the levels above the leaf nearest the macro, the one whose arrival
-# plus the buffer and the wire to the pin comes nearest the target is taken.
+# no buffer chains. The candidates are the levels above the leaf nearest the macro and
+# every other buffered net of the tree whose driver lies within macro_reach um of the
+# pin; the one whose arrival plus the buffer and the wire to the pin comes nearest the
+# target is taken. On the top's first pass the levels above the nearest leaf alone lay
+# 100 um or more from the far banks, whose macros came out up to 140 ps late.
+set macro_reach 60.0
 set macro_target [expr {$latency - $sram_clock_lead}]
 set macro_sources {}
 proc tree_ancestors {net} {
@@ -301,12 +424,54 @@ proc nearest_leaf {net x y} {
   }
   return $best
 }
+# Every net of the register tree that a buffer drives, below the pin's net; the clock
+# gates' nets and the partition trunk are not candidates.
+proc tree_nets {net} {
+  set nets {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]] || [string match partition_trunk* [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    lappend nets $output {*}[tree_nets $output]
+  }
+  return $nets
+}
+set all_tree_nets [tree_nets $core_net]
 
+# Candidates of every macro, with their predicted arrival, before any netlist change.
+set macro_candidates {}
 foreach item $sram_clocks {
+  lassign $item sram net
+  lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
+  set leaf [lindex [nearest_leaf $core_net $pin_x $pin_y] 1]
+  set nets [tree_ancestors $leaf]
+  foreach candidate $all_tree_nets {
+    if {$candidate in $nets} continue
+    lassign [[$candidate getFirstOutput] getAvgXY] found driver_x driver_y
+    if {[ord::dbu_to_microns [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]] <= $macro_reach} {
+      lappend nets $candidate
+    }
+  }
+  set candidates {}
+  foreach candidate $nets {
+    set driver [$candidate getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [ord::dbu_to_microns [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]]
+    set predicted [expr {[get_property [get_pins $driver_name] arrival_max_rise] + $sram_buffer_delay + $clock_wire_delay * $distance}]
+    lappend candidates [list $candidate $predicted]
+  }
+  # Latest first, so that a later index means an earlier clock.
+  lappend macro_candidates [lsort -real -decreasing -index 1 $candidates]
+}
+
+foreach item $sram_clocks candidates $macro_candidates {
   lassign $item sram net
   set clock_pin [$sram findITerm clk]
   lassign [$clock_pin getAvgXY] found pin_x pin_y
-  set leaf [lindex [nearest_leaf $core_net $pin_x $pin_y] 1]
   set buffer [odb::dbInst_create $block [clock_master BUFx4] [$sram getName]_clock_buffer]
   set branch [odb::dbNet_create $block [$sram getName]_clock]
   $branch setSigType CLOCK
@@ -316,17 +481,6 @@ foreach item $sram_clocks {
   $buffer setLocation [expr {$pin_x - $width - [ord::microns_to_dbu 0.5]}] [expr {$pin_y - [ord::microns_to_dbu 0.3]}]
   $buffer setPlacementStatus PLACED
 
-  # Candidates from the leaf up, each with its predicted arrival at the macro.
-  set candidates {}
-  foreach candidate [tree_ancestors $leaf] {
-    set driver [$candidate getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set driver_name [[$driver getInst] getName]/[[$driver getMTerm] getName]
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set distance [ord::dbu_to_microns [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]]
-    set predicted [expr {[get_property [get_pins $driver_name] arrival_max_rise] + $sram_buffer_delay + $clock_wire_delay * $distance}]
-    lappend candidates [list $candidate $predicted]
-  }
   set choice 0
   set best_error inf
   for {set index 0} {$index < [llength $candidates]} {incr index} {
@@ -336,13 +490,13 @@ foreach item $sram_clocks {
       set best_error $error
     }
   }
-  [$buffer findITerm A] connect [lindex $candidates $choice 0]
+  [$buffer findITerm A] connect [lindex $candidates $choice 0 0]
   lappend macro_sources [list $sram $buffer $candidates $choice]
 }
 
-# The prediction leaves out the new load on the source net, so each macro moves up or down
-# the tree, about one level per 30 ps, while its measured arrival misses the target by more
-# than 15 ps.
+# The prediction leaves out the new load on the source net, so while a macro's measured
+# arrival misses the target by more than 15 ps, it moves to the candidate whose predicted
+# arrival, corrected by that miss, comes nearest the target.
 for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
   set moved 0
@@ -351,11 +505,16 @@ for {set round 0} {$round < 6} {incr round} {
     lassign $item sram buffer candidates choice
     set arrival [get_property [get_pins [$sram getName]/clk] arrival_max_rise]
     set next $choice
-    set levels [expr {max(1, int(abs($arrival - $macro_target) / 30.0))}]
-    if {$arrival > $macro_target + 15} {
-      set next [expr {min($choice + $levels, [llength $candidates] - 1)}]
-    } elseif {$arrival < $macro_target - 15} {
-      set next [expr {max($choice - $levels, 0)}]
+    if {abs($arrival - $macro_target) > 15} {
+      set wanted [expr {[lindex $candidates $choice 1] - ($arrival - $macro_target)}]
+      set best_error inf
+      for {set index 0} {$index < [llength $candidates]} {incr index} {
+        set error [expr {abs([lindex $candidates $index 1] - $wanted)}]
+        if {$error < $best_error} {
+          set next $index
+          set best_error $error
+        }
+      }
     }
     if {$next != $choice} {
       [$buffer findITerm A] disconnect
@@ -375,6 +534,9 @@ foreach item $macro_sources {
 }
 
 detailed_placement
+foreach inst $transmit_cells {
+  $inst setDoNotTouch 1
+}
 estimate_parasitics -placement
 report_clock_latency -clocks [all_clocks]
 write_db $level_dir/4_1_tree.odb

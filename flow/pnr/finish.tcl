@@ -1,4 +1,4 @@
-set start_db 5_route.odb
+set start_db 5_eco.odb
 source [file join [file dirname [info script]] load.tcl]
 
 # FILL

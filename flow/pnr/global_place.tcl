@@ -23,7 +23,8 @@ buffer_ports
 # while the top's cells still pile up between the partitions, drove the placer apart
 # (overflow stuck near 0.68 for 5,000 iterations), and repair follows placement anyway.
 set start [clock seconds]
-global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density \
+  {*}[expr {[dict get $place_routability $level] ? "-routability_driven" : ""}]
 puts "global placement: [expr {[clock seconds] - $start}] s"
 estimate_parasitics -placement
 report_worst_slack -max

@@ -8,7 +8,7 @@ set_dont_use $dont_use_cells
 
 # ROUTING RESOURCES
 set_routing_layers -signal [dict get $signal_layers $level] -clock [dict get $clock_layers $level]
-set_global_routing_layer_adjustment [dict get $signal_layers $level] $route_adjustment
+adjust_routing_layers $level
 
 # GLOBAL ROUTE
 set start [clock seconds]

@@ -41,7 +41,7 @@ pnr-top: $(PNR_TOP_DIR)/6_final.gds
 # the stages and checks that start from it.
 .PRECIOUS: build/%/2_floorplan.odb build/%/2_pdn.odb build/%/3_scan.odb build/%/3_gpl.odb \
 	build/%/3_dpl.odb build/%/4_1_tree.odb build/%/4_2_stitch.odb build/%/4_cts.odb build/%/5_1_route.odb \
-	build/%/5_grt.odb build/%/5_route.odb \
+	build/%/5_grt.odb build/%/5_route.odb build/%/5_eco.odb \
 	build/%/6_final.odb
 
 PNR_SDC_mtr_peer = $(PNR_PEER_SDC)
@@ -88,7 +88,15 @@ build/$(1)/5_grt.odb: build/$(1)/5_1_route.odb $(call stage_inputs,$(1),grt-repa
 build/$(1)/5_route.odb: build/$(1)/5_grt.odb $(call stage_inputs,$(1),route,detail_route)
 	$$(call pnr_session,$(1),detail_route,5_route,,$(PNR_ROUTE_THREADS))
 
-build/$(1)/6_final.odb: build/$(1)/5_route.odb $(call stage_inputs,$(1),final,finish,$(PNR_SDC_$(1)))
+# The ECO rounds: functional hold at the fast corner, then shift mode, each from the
+# routed wires' extraction.
+build/$(1)/5_eco.odb: build/$(1)/5_route.odb $(call stage_inputs,$(1),eco,eco,flow/pnr/repair_scope.tcl constraints/$(1)_func.sdc constraints/$(1)_shift.sdc)
+	$$(call pnr_session,$(1),eco,5_eco_1_extract,PNR_ECO_ROUND=1 PNR_ECO_STEP=extract)
+	$$(call pnr_session,$(1),eco,5_eco_1,PNR_ECO_ROUND=1 PNR_ECO_STEP=repair,$(PNR_ROUTE_THREADS))
+	$$(call pnr_session,$(1),eco,5_eco_2_extract,PNR_ECO_ROUND=2 PNR_ECO_STEP=extract)
+	$$(call pnr_session,$(1),eco,5_eco_2,PNR_ECO_ROUND=2 PNR_ECO_STEP=repair,$(PNR_ROUTE_THREADS))
+
+build/$(1)/6_final.odb: build/$(1)/5_eco.odb $(call stage_inputs,$(1),final,finish,$(PNR_SDC_$(1)))
 	$$(call pnr_session,$(1),finish,6_final)
 endef
 $(eval $(call level_stages,mtr_peer))

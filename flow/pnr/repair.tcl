@@ -12,9 +12,10 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 
 # Flat timing of both levels reads hold inside a partition a few ps worse than the
-# partition alone, so hold keeps a small margin.
+# partition alone, and sign-off read one partition path 0.08 ps short of hold at FF
+# after repair with 4 ps (runs/signoff_peer_first.rst), so the partition keeps more.
 set setup_margin 15
-set hold_margin 4
+set hold_margin [dict get {mtr_peer 8 mtr_top 4} $level]
 
 proc parasitics {} {
   global stage
@@ -27,17 +28,22 @@ proc parasitics {} {
 
 if {$stage eq "grt"} {
   set_routing_layers -signal [dict get $signal_layers $level] -clock [dict get $clock_layers $level]
-  set_global_routing_layer_adjustment [dict get $signal_layers $level] $route_adjustment
+  adjust_routing_layers $level
   global_route -start_incremental
 }
 parasitics
 report_worst_slack -max
 report_worst_slack -min
 
+# Hold repair may also use the kit's hold buffers (HB1xp67 to HB4xp67), which the list
+# of weak cells bars otherwise and which give more delay a cell than a buffer; the top's
+# pass before this change inserted 11,038 hold buffers at 2,560 endpoints.
 if {$corner eq "FF"} {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 } else {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   repair_timing -hold -hold_margin $hold_margin
 }
 
@@ -56,8 +62,19 @@ check_placement -verbose
 if {$stage eq "grt"} {
   # The incremental route may leave a little overflow where repair crowded a few cells;
   # the congestion report records it and the detailed router resolves it.
-  global_route -end_incremental -allow_congestion -verbose \
-    -congestion_report_file $level_dir/reports/5_grt_congestion_$corner.rpt
+  # The incremental route can stop with GRT-0183 (heap underflow in the 3D maze route), a
+  # fault of this OpenROAD version that its later releases turn into a warning; the nets
+  # are then routed afresh from the same placement, with five rounds against overflow
+  # (three left 110 overflowing gcell edges on the top, which the detailed router takes).
+  if {[catch {global_route -end_incremental -allow_congestion -verbose \
+      -congestion_report_file $level_dir/reports/5_grt_congestion_$corner.rpt} message]} {
+    if {![string match *GRT-0183* $message]} {
+      error $message
+    }
+    puts "repair: the incremental route stopped at GRT-0183; routing every net again"
+    global_route -allow_congestion -congestion_iterations 5 -verbose \
+      -congestion_report_file $level_dir/reports/5_grt_congestion_$corner.rpt
+  }
 }
 
 parasitics

@@ -9,7 +9,7 @@ set top_macro_halo 1.08
 set top_band 4.32
 set partition_channel 10.0
 set bank_tile_gap 0.432
-set merge_band_share 0.6
+set merge_band_share 0.8              ;# of the height left beside the bank strip, below it
 set tap_distance 25
 set macro_grid 2.16                   ;# row height and M4 pitch, so SRAM pins meet tracks
 
@@ -23,7 +23,19 @@ set clock_layers {mtr_peer M4-M5 mtr_top M4-M7}
 
 # PLACEMENT
 set place_density 0.62
+# The top's cells sit in thin bands around the bank strip, where its first global route
+# overflowed, so its placement also spreads cells by their routing demand.
+set place_routability {mtr_peer 0 mtr_top 1}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
 # ROUTING
-set route_adjustment 0.25
+# The top's M6 and M7 carry few signals but lose capacity to the straps already, so they
+# keep less in reserve (runs/route_top_first.rst: M6 overflowed, M7 was 3.6% used).
+set route_adjustment {mtr_peer {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
+                      mtr_top {M2 0.25 M3 0.25 M4 0.2 M5 0.2 M6 0.1 M7 0.1}}
+proc adjust_routing_layers {level} {
+  global route_adjustment
+  dict for {layer adjustment} [dict get $route_adjustment $level] {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
