@@ -3,7 +3,10 @@ source /opt/signoff/sdc.tcl
 # SCAN CLOCK
 # In shift mode the root muxes pass scan_clk to the core and fabric registers and
 # into every partition's core_clk pin, so one clock shifts every chain.
-create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+# The partitions ignore rx_fwd in this mode, but their timing views clock the receive
+# registers on it and cannot show the mux, so the tester drives the same scan clock into
+# each rx_fwd pin and the views' receive registers are timed as the rest.
+create_clock -name scan_clk -period 10000 [get_ports {scan_clk peer0_rx_fwd peer1_rx_fwd peer2_rx_fwd peer3_rx_fwd}]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
@@ -29,10 +32,9 @@ set_load 10 [all_outputs]
 # PORTS
 # The tester drives and samples every pin on scan_clk, with 30% of the period
 # outside. core_clk and fab_clk are left out, because the root muxes ignore
-# them. The partitions ignore rx_fwd too, but their views cannot show it, so
-# those pins are timed like the others.
+# them.
 set scan_arrival [at_mean_arrival scan_clk]
-set scan_inputs [get_ports -filter "direction == input" {debit* ahb_* peer* scan_in*}]
+set scan_inputs [get_ports -filter "direction == input" {debit* ahb_* peer*_rx_data* peer*_rx_valid scan_in*}]
 set scan_outputs [all_outputs]
 set_input_delay {*}$scan_arrival -max 3000 $scan_inputs
 set_input_delay {*}$scan_arrival -min 0 $scan_inputs

@@ -40,15 +40,15 @@ lane-report: $(OWN_INPUTS) $(OWN_TIMING_FILES) scripts/lane_report.tcl
 flat-timing: $(OWN_INPUTS) $(OWN_TIMING_FILES) scripts/flat_timing.tcl
 	$(call own_timing,FLAT TIMING,flat_timing)
 
-# Both levels unless LEVEL is given on the command line, each on its final database
-# unless DB names another.
+# Both levels unless LEVEL is given on the command line, each on its placed database,
+# where the plan measures utilization, channels and the SLVT share, unless DB names another.
 FIGURE_LEVELS = $(if $(filter command line,$(origin LEVEL)),$(LEVEL),mtr_peer mtr_top)
-FIGURE_DB = $(if $(DB),$(DB),build/$(1)/6_final.odb)
+FIGURE_DB = $(if $(DB),$(DB),build/$(1)/3_dpl.odb)
 
 layout-figures: $(foreach level,$(FIGURE_LEVELS),$(call FIGURE_DB,$(level))) scripts/layout_figures.tcl
 	@status=0; for level in $(FIGURE_LEVELS); do \
 	  mkdir -p $(OWN_REPORTS)/$$level/reports; report=$(OWN_REPORTS)/$$level/reports/layout_figures.rpt; \
-	  database=$(if $(DB),$(DB),build/$$level/6_final.odb); \
+	  database=$(if $(DB),$(DB),build/$$level/3_dpl.odb); \
 	  CHECK_LEVEL=$$level CHECK_DB=$$database CHECK_PERTURB=$(PERTURB) \
 	    openroad -no_init -exit -threads 1 scripts/layout_figures.tcl > $$report 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|----|perturbed|Error|LAYOUT FIGURES)' $$report; \
@@ -96,3 +96,10 @@ own-checks-faults: $(OWN_INPUTS) $(OWN_TIMING_FILES) $(FIGURE_FAULT_DB)
 	  set -- $$(echo $$fault | tr : " "); perturbation=$$1; target=$$2; script=layout_figures; corner=any; \
 	  $(call own_fault,CHECK_LEVEL=$(LEVEL) CHECK_DB=$(FIGURE_FAULT_DB),openroad -no_init -exit -threads 1 scripts/layout_figures.tcl); \
 	done; exit $$status
+
+# SUPPLY FEED POINTS
+# The top's bump sources for sign-off's drop check follow from its power grid; the file is
+# committed, and this target rewrites it after a change to the grid or the outline.
+.PHONY: bump-sources
+bump-sources: build/mtr_top/2_pdn.odb scripts/bump_sources.tcl
+	BUMP_DB=build/mtr_top/2_pdn.odb BUMP_OUT=signoff/mtr_top_power.toml openroad -no_init -exit -threads 1 scripts/bump_sources.tcl

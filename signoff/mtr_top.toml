@@ -1,4 +1,4 @@
-include = "signoff/mtr_top.limits.toml"
+include = ["signoff/mtr_top.limits.toml", "signoff/mtr_top_power.toml"]
 design = "designs/mtr_top.json"
 patience = 4
 
@@ -55,3 +55,31 @@ output_ns = [0.0, 3.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the AHB-Lite slave answers every transfer alike, so burst type and protection are not used, and htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request_reg", "u_bridge.acknowledge_reg", "u_bridge.busy_reg"]
+reason = "the register bridge's request, acknowledge and busy flags, each through two stages into the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n", "u_clock_reset.bank_reset_n_reg"]
+reason = "core_rst_n and fab_rst_n are asynchronous pins released through their reset synchronizers; the core reset state reaches the fabric side of the bridge through u_bridge.u_fab_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.hold_address[*]_reg", "u_bridge.hold_wdata[*]_reg", "u_bridge.hold_write_reg", "u_bridge.hold_rdata[*]_reg"]
+reason = "the bridge's held address, write data and read data, taken by the other clock only after the synchronized request or acknowledge shows them stable"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in", "u_peer0.scan_out", "u_peer1.scan_out", "u_peer2.scan_out", "u_peer3.scan_out"]
+modes = ["func"]
+reason = "scan ports of the partitions, whose chain 0 is clocked by rx_fwd; chains shift only in shift mode, and in functional mode no register reads them"
