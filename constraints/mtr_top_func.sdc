@@ -124,3 +124,11 @@ set_max_delay -ignore_clock_latency 941 -from [get_clocks fab_clk] -to [get_cloc
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 941 -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
+
+# PARTITION SCAN PORTS
+# Chain 0 of each partition is clocked by its rx_fwd, so its scan input and output pass
+# straight between the top's scan ports and the partition pins, across core_clk and that
+# clock. Functional mode holds scan_en at 0, so no partition register takes its scan
+# input, and the scan outputs are read only in shift mode, which times both on scan_clk.
+set_false_path -from [get_ports scan_in*] -to [get_clocks peer*_rx_fwd]
+set_false_path -from [get_clocks peer*_rx_fwd] -to [get_ports scan_out*]

@@ -1,10 +1,17 @@
 # ECO ON THE ROUTED DATABASE
-# The last hold misses that sign-off reads on the routed database, which repair before
-# routing did not see: functional mode at the fast corner, then shift mode, whose scan
-# and reset paths the flow's functional constraints leave untimed. Each round has two
-# sessions: the first extracts the routed wires into a SPEF (extraction drops the
-# router's patches, so that session writes no database); the second reads the SPEF,
-# inserts hold buffers with every other cell locked, and routes only what changed.
+# The last hold and removal misses that sign-off reads on the routed database, which
+# repair before routing did not see: functional mode at the fast corner, then shift mode,
+# whose scan and reset paths the flow's functional constraints leave untimed.
+#
+# The ECO changes only the threshold voltage of cells on the failing data paths: an SLVT
+# or LVT cell becomes the RVT cell of the same size, whose footprint and pins are the same,
+# so every wire stays as routed and only the GDS is streamed again. New hold buffers would
+# need a new detailed route, which on this design stopped at DRT-1231 on pins of unchanged
+# cells (runs/route_peer_second.rst).
+#
+# Each round has two sessions: the first extracts the routed wires into a SPEF (extraction
+# drops the router's patches, so that session writes no database); the second reads the
+# SPEF and swaps.
 set rounds {
   1 {mode func corner FF from 5_route.odb to 5_eco_1.odb}
   2 {mode shift corner FF from 5_eco_1.odb to 5_eco.odb}
@@ -15,13 +22,17 @@ set ::env(PNR_CORNER) [dict get $plan corner]
 set start_db [dict get $plan from]
 source [file join [file dirname [info script]] load.tcl]
 set spef $level_dir/objects/eco_$round.spef
+
 # Sign-off read a hold miss of 4.5 ps at the fast corner on a path that repair before
-# routing had given 8 ps of margin (runs/route_peer_second.rst), so the ECO keeps 10.
-set hold_margin 10
+# routing had given 8 ps of margin, so the ECO aims at 10. A cell is swapped only while the
+# worst setup slack through its output, at this corner, is at least a third of the period,
+# which leaves the slow corner its setup.
+set hold_margin 10.0
+set setup_guard 314.0
 
 set ::clock_tree_built 1
 read_sdc constraints/${level}_[dict get $plan mode].sdc
-# Transmit pins stay out of repair, as in the stages before routing: their window is
+# Transmit pins stay out of the ECO, as out of repair before routing: their window is
 # judged against the forwarded clock, one corner at a time.
 source [file join [file dirname [info script]] repair_scope.tcl]
 source $platform/setRC.tcl
@@ -35,111 +46,77 @@ if {$::env(PNR_ECO_STEP) eq "extract"} {
 }
 
 read_spef $spef
-set_dont_use $dont_use_cells
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-set_routing_layers -signal [dict get $signal_layers $level] -clock [dict get $clock_layers $level]
-adjust_routing_layers $level
 puts "eco round $round: [dict get $plan mode] at [dict get $plan corner]"
 report_worst_slack -min
 report_tns -min
 
-# HOLD BUFFERS
-# Every placed cell is locked while the new buffers are legalized, so that only they move.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc rvt_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_(SL|L)$} $name {_ASAP7_75t_R} slower]} {
+    return NULL
   }
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [llength [$net getITerms]]
-}
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] 1
+  [ord::get_db] findMaster $slower
 }
 
-global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-# A new buffer that abuts an unchanged cell can take the access to that cell's pins
-# (DRT-1231 on the first try), so new cells keep two sites free on each side.
-set new_cells [lmap inst [$block getInsts] {expr {[dict exists $cells_before [$inst getName]] ? [continue] : $inst}}]
-if {[llength $new_cells] > 0} {
-  set_placement_padding -instances [get_cells [lmap inst $new_cells {$inst getName}]] -left 2 -right 2
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Nets whose pins changed lose their wires and are routed again; the rest keep theirs.
-set touched 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+# Data-path cells of each failing path, from the endpoint back to the launching register,
+# that register included; the capturing register and the clock tree stay as they are. Each
+# pass reads every failing path first and swaps after, since a swap invalidates the paths.
+set swapped {}
+for {set pass 1} {$pass <= 10} {incr pass} {
+  set unfixable {}
+  set chosen [dict create]
+  set ends [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $hold_margin]
+  # The candidates of each path, nearest the endpoint first; a setup query would start a
+  # new search and free the paths, so setup is read only after the paths are.
+  set candidates {}
+  foreach end $ends {
+    set found {}
+    foreach pin [lrange [[$end path] pins] 1 end] {
+      # A port starts the path (a clock taken as data, in shift mode): stop there.
+      if {[string first / [get_full_name $pin]] < 0} break
+      if {[get_property $pin is_register_clock] || [get_property $pin is_clock]} break
+      if {[get_property $pin direction] ne "output"} continue
+      if {[catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst eq "NULL" || $inst eq ""} continue
+      if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+      set slower [rvt_master $inst]
+      if {$slower eq "NULL"} continue
+      lappend found [list [get_full_name $pin] $inst $slower]
     }
-    incr touched
+    lappend candidates [list [get_full_name [$end pin]] [expr {[$end slack] * 1e12}] $found]
   }
-}
-puts "eco round $round: [llength $new_cells] cells added, $touched nets to route again"
-# GRT-0183 in the incremental route is handled as in repair.tcl: every net is routed
-# afresh from the same placement, and the wires of unchanged nets are kept.
-if {[catch {global_route -end_incremental -allow_congestion} message]} {
-  if {![string match *GRT-0183* $message]} {
-    error $message
-  }
-  puts "eco round $round: the incremental route stopped at GRT-0183; routing every net again"
-  global_route -allow_congestion -congestion_iterations 30
-}
-
-# The router can stop with DRT-1231 on a pin of an unchanged cell whose access a new
-# buffer took. The wires of every net of such a cell are destroyed too, and the route runs
-# again, five times at most; the pins are read from this session's own log.
-proc route_eco {} {
-  global level_dir round block
-  set log $level_dir/logs/5_eco_$round.log
-  for {set attempt 1} {$attempt <= 5} {incr attempt} {
-    if {![catch {detailed_route -output_drc $level_dir/reports/5_eco_${round}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-      return
-    }
-    if {![string match *DRT-1231* $message] || ![file readable $log]} {
-      error $message
-    }
-    set file [open $log]
-    set text [read $file]
-    close $file
-    set destroyed 0
-    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-      set iterm [$block findITerm [string map {\\ ""} $pin]]
-      if {$iterm eq "NULL"} continue
-      foreach other [[$iterm getInst] getITerms] {
-        if {[$other getNet] eq "NULL" || [[$other getNet] getSigType] in {POWER GROUND}} continue
-        set wire [[$other getNet] getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-          incr destroyed
-        }
+  set count [llength $ends]
+  unset ends
+  foreach item $candidates {
+    lassign $item endpoint slack found
+    set done 0
+    foreach candidate $found {
+      lassign $candidate pin_name inst slower
+      if {[dict exists $chosen [$inst getName]]} {
+        set done 1
+        break
       }
+      if {[get_property [get_pins $pin_name] slack_max] < $setup_guard} continue
+      dict set chosen [$inst getName] [list $inst $slower]
+      set done 1
+      break
     }
-    if {$destroyed == 0} {
-      error "$message, and no wire left to destroy"
+    if {!$done} {
+      dict set unfixable $endpoint $slack
     }
-    puts "eco round $round: route attempt $attempt stopped at DRT-1231; $destroyed more nets lose their wires"
   }
-  error "eco round $round: the route still stops at DRT-1231 after five attempts"
+  dict for {name item} $chosen {
+    lassign $item inst slower
+    $inst swapMaster $slower
+    lappend swapped $name
+  }
+  puts "eco round $round, pass $pass: $count endpoints below $hold_margin ps, [dict size $chosen] cells swapped to RVT"
+  if {[dict size $chosen] == 0} break
 }
-route_eco
-if {[check_antennas]} {
-  repair_antennas
-  route_eco
+puts "eco round $round: [llength [lsort -unique $swapped]] cells swapped to RVT"
+dict for {pin slack} $unfixable {
+  puts [format "eco round %s: no cell left to swap on the path to %s (%.2f ps)" $round $pin $slack]
 }
-check_antennas -report_file $level_dir/reports/5_eco_${round}_antennas.rpt
-global_connect
-report_design_area
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay min -format full_clock_expanded -digits 1
 write_db $level_dir/[dict get $plan to]
