@@ -40,7 +40,9 @@ finding was shown with a worked case, and the Krennerite-MTR Specification carri
        beside the TX pins, and the shared path drops to about 350 ps. The divider flops are
        listed outside the insertion window.
      - Per-lane TX report at SS and FF for all four placements, and the partition's sign-off of
-       the TX ports. Both come with the first full layout.
+       the TX ports. The first layout missed the window by 9 ps each way; the second, with the
+       lane muxes at their pins and the divider on the pin's net, is in
+       runs/route_peer_second.rst.
    * - 4
      - Cap of 1,000 units of 256 tokens, full bucket, both ports debiting one meter with
        1,500-byte packets. The 16-bit delta saturates after 698 cycles, and each peer ends
@@ -121,9 +123,11 @@ finding was shown with a worked case, and the Krennerite-MTR Specification carri
      - medium
      - The macros are clocked about 45 ps earlier than their drivers, which leaves 13 ps to
        cover.
-     - Hold-buffer count after the clock tree: 1,471 in the partition. The violations before
-       repair were mostly scan hops and receive capture paths (runs/route_peer_first.rst); the
-       buffers on macro inputs are not counted apart yet.
+     - Hold-buffer count after the clock tree: 1,471 in the partition's first pass, 1,489 in its
+       second (with the kit's HB delay cells). At the top, with the macro clocks taken from any
+       nearby tree net and the HB cells allowed, 1,703 against 11,038 with neither
+       (runs/route_top_second.rst). The buffers on
+       macro inputs are not counted apart yet.
    * - 15
      - The bank grant was decided once in the middle of the die and crossed the 390 um bank
        strip twice in one cycle, so the top missed 941 ps by 260 ps at placement.

@@ -725,6 +725,15 @@ within the window. The short shared path is the reason for the divider placement
 divider on the balanced tree the path would be about 715 ps, and the derates alone would take
 72 ps. One buffer level drives the 34 mux selects.
 
+In the layout, each lane's mux and its port buffer stand in the two rows right above the lane's
+pin, the forwarded clock's mux among them, and one BUFx16f in SLVT over the middle of the group
+drives all 34 selects. The divider's clock pin and the TX root mux's core_clk input hang on the
+partition pin's own net with no buffer between, the divider is an SDFHx4 in SLVT and the inverter
+after it an INVx3 in SLVT. These cells keep their size and place through repair. The first layout,
+with the muxes where placement left them up to 35 um from their pins and a BUFx4 ahead of the
+divider, missed the window by 9 ps each way at SS; the numbers of the current one are in the run
+records.
+
 The core_clk registers that feed the TX FIFO are clocked about 200 ps later than tx_div, which the
 synchronous crossing absorbs.
 
@@ -758,6 +767,13 @@ With the macro 45 ps earlier the inputs need almost no hold buffers. The cost is
 on the input paths, which have the room because the address and data registers sit beside the
 macro. The read path gains the same 45 ps. The macro figures (50 ps setup and hold, 218 ps access)
 come from a typical-only model that is used at every corner, so they are estimates.
+
+In the layout each macro's clock pin gets a BUFx4 beside it, fed from the register tree's net
+whose arrival, plus that buffer and the wire to the pin, comes nearest the target. The candidates
+are the levels above the leaf nearest the macro and every other buffered net of the tree whose
+driver lies within 60 um. On the top's first pass, with the levels above the nearest leaf alone,
+the far banks' macros came out up to 140 ps late; on the second, all 16 came within 11 ps of the
+target at placement (runs/route_top_second.rst).
 
 Peer link pin timing
 --------------------

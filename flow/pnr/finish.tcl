@@ -9,7 +9,17 @@ foreach vt {R L SL} {
   lappend fill_cells FILLERxp5_ASAP7_75t_$vt
 }
 filler_placement $fill_cells
+# global_connect skips cells marked dont_touch, such as the transmit lane cells, whose
+# supply pins a change of master left open; the mark is lifted while they are connected.
+set kept [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+foreach inst $kept {
+  $inst setDoNotTouch 0
+}
 global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+puts "finish: [llength $kept] dont_touch cells connected to the supplies"
 check_placement -verbose
 
 # HAND-OFF FILES
