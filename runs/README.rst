@@ -147,7 +147,40 @@ clocks and placement-estimated parasitics. A dash is a figure that the stage doe
      - -
      - -
      - -
+   * - route_peer_second
+     - mtr_peer
+     - GDS, ECO
+     - see signoff_peer_second
+     - -
+     - see signoff_peer_second
+     - 0
+     - 0 (router)
+     - 6,832 with SRAMs; 54.9% placed, 58.5% routed
+     - 24,360 routed
+   * - route_top_second
+     - mtr_top
+     - GDS, ECO, router stopped after iteration 2
+     - -53.6 (SS, global-route estimate)
+     - -0.13
+     - see signoff_top_first
+     - 0 at global route (39 after the fallback route)
+     - see route_top_second
+     - 55.2% placed
+     - 55,703 at synthesis
+   * - function_third
+     - mtr_top
+     - RTL bench, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records: bench_first.rst, mutants_first.rst, synth_first.rst, place_first.rst,
 function_second.rst, place_peer_second.rst, place_top_attempt.rst, place_top_local_grant.rst,
-route_peer_first.rst, signoff_peer_first.rst, route_top_first.rst, place_top_epoch.rst.
+route_peer_first.rst, signoff_peer_first.rst, route_top_first.rst, place_top_epoch.rst,
+route_peer_second.rst, signoff_peer_second.rst, route_top_second.rst, signoff_top_first.rst.
+The function_third row is the bench, coverage and mutant run of the sign-off command on the RTL of
+freeze with the bench's reset guard; its figures are in the README.

@@ -405,6 +405,7 @@ module mtr_tb;
   longint accepted_ring [4096];
   longint ready_low_until;                          // ready must stay low until this cycle
   bit core_in_reset;
+  bit core_reset_released;   // set once the first core reset has been released
   longint core_reset_cycle;
   bit meter_busy [METERS];                          // a meter command is in flight
   int favoured_rows [$];
@@ -498,6 +499,9 @@ module mtr_tb;
     debit_t debit;
     meter_event_t item;
     longint latency;
+    // A gate-level run starts from random register values: verdicts count only once the
+    // first core reset has been released.
+    if (!core_reset_released) return;
     for (int port = 0; port < 2; port++) begin
       if (verdict_valid[port] === 1'b1) begin
         verdicts_seen++;
@@ -1524,6 +1528,7 @@ module mtr_tb;
       link_settled_ps[n] = now_ps();
     end
     core_in_reset = 1'b0;
+    core_reset_released = 1'b1;
     $asserton;
   endtask
 

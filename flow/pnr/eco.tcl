@@ -40,7 +40,12 @@ set_propagated_clock [all_clocks]
 
 if {$::env(PNR_ECO_STEP) eq "extract"} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  file mkdir [file dirname $spef]
+  file delete $spef
   write_spef $spef
+  if {![file exists $spef]} {
+    error "no SPEF written to $spef"
+  }
   report_worst_slack -min
   exit
 }

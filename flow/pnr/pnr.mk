@@ -5,6 +5,9 @@
 PNR_THREADS = 4
 PNR_ROUTE_THREADS = 8
 PNR_OPENROAD = openroad -no_init -exit
+# The detailed router's last iteration; the top's second pass ran with 2 (see runs/).
+PNR_ROUTE_END_ITER ?= 64
+export PNR_ROUTE_END_ITER
 PNR_PEER_DIR = build/mtr_peer
 PNR_TOP_DIR = build/mtr_top
 PNR_PEER_NETLIST ?= $(PNR_PEER_DIR)/1_synth.v

@@ -12,20 +12,22 @@ the merge array, the epoch sequencer and an AHB-Lite register port. The peer cha
 `fakeram_256x128` macros, DDR capture and transmit, clock-crossing FIFOs, CRC-32 framing and 33
 PRBS-31 lane checkers.
 
-![mtr_peer after detailed route](runs/mtr_peer_routed.png)
+![mtr_top after detailed route](runs/mtr_top_routed.png)
 
-*mtr_peer after detailed route and fill (run in runs/route_peer_first.rst).*
+*mtr_top after detailed route, ECO and fill: the four partitions along the south edge, the bank
+strip of sixteen SRAMs above them (run in runs/route_top_second.rst).*
 
-**The design is not signed off.** The partition is routed to GDS, and its first full `signoff
-run` passes equivalence, RTL match, bench, coverage, mutants, power and IR, with open items in
-timing, routing, DRC, gate-level simulation and crossings (runs/signoff_peer_first.rst). The top reaches its
-clock tree and repair; its global route overflows, so it has no detailed route, GDS or sign-off
-yet (runs/route_top_first.rst). RTL freeze is not declared.
+**The design is not signed off.** Both levels are routed to GDS and have had a full `signoff run`
+in both modes, with every miss in `signoff/pending`. The partition passes 21 checks, among them
+equivalence, routing, DRC and LVS, with small timing misses left (runs/signoff_peer_second.rst).
+The top's detailed route was stopped after four passes with 4,533 router violations left, and
+it misses hold and the TX window (runs/route_top_second.rst, runs/signoff_top_first.rst). RTL
+freeze is declared below.
 
 ## Targets and measured results
 
-Figures come from commit 075494a for the partition and from the top's runs named; "est." marks
-figures from placement estimates or ideal clocks, "part." figures of the partition alone.
+Figures come from the runs named; "est." marks figures from placement estimates or ideal clocks,
+"part." figures of the partition alone, "flat" our flat timing over both levels.
 
 | Item | Target | Measured | Run | State |
 |---|---|---|---|---|
@@ -34,24 +36,24 @@ figures from placement estimates or ideal clocks, "part." figures of the partiti
 | Shortest epoch | 2,400 cycles | 2,398 (follows a 0.1% fast peer) | bench `test=workload` | met |
 | Flits per forwarded-clock cycle | 1.0 | 1.0 | bench `test=workload` | met |
 | Debit to verdict | at most 7 cycles | 7 | bench, every run | met |
-| Partition cells | about 21,000 | 19,424 at synthesis, 23,932 placed with clock tree and hold buffers | runs/signoff_peer_first.rst | met |
-| Top's own cells | about 16,000 | 55,703 at synthesis | runs/place_top_epoch.rst | open, see below |
-| Setup at placement, SS with OCV, core_clk | WNS at least -47 ps | partition +188 ps (runs/place_peer_second.rst); top -24.4 ps (est.) | runs/place_top_epoch.rst | met |
-| Setup and hold, partition | no negative slack | func: TX pins -8.8 / -8.6 ps, one FF hold path -0.08 ps; shift: three classes of misses | runs/signoff_peer_first.rst | open |
-| Setup, top | no negative slack | -190 ps after clock tree (est.), before the epoch fixes | runs/route_top_first.rst | open |
-| Routing, partition | no violation | router 0; sign-off's checker about 8,600 markers | runs/signoff_peer_first.rst | open |
-| Routing, top | no violation | global route overflow on 3,171 gcell edges | runs/route_top_first.rst | open |
-| SLVT share | at most 35% | 28.6% (partition, routed), 19.1% (top, clock tree) | own layout figures | met so far |
-| Utilization | 54% | 57.8% (partition, routed), 58.5% (top, clock tree) | own layout figures | open until freeze |
+| Partition cells | about 21,000 | 20,711 at synthesis (19,424 logic cells), 24,360 routed | runs/signoff_peer_second.rst | met |
+| Top's own cells | about 16,000 (sign-off bar 48,000) | 55,703 at synthesis, 51,378 logic cells | runs/signoff_top_first.rst | open, see below |
+| Setup at placement, SS with OCV, core_clk | WNS at least -47 ps | partition +188 ps; top -24.4 ps (est.) on the earlier floorplan, -166 ps (est.) on the routability-driven one | runs/place_top_epoch.rst, runs/route_top_second.rst | met on the earlier floorplan |
+| Setup and hold, partition | no negative slack | func: setup met at every corner, hold met at FF, TX window hold -1.7 ps on 7 lanes at SS; shift: TX pins -180 ps, RX reset removal -14.7 ps, one synchronizer hold -9.3 ps | runs/signoff_peer_second.rst | open |
+| Setup and hold, top | no negative slack | see runs/signoff_top_first.rst; the flow's own report reads setup -2.25 ps at SS, the ECO left hold at FF at -54.6 ps | runs/route_top_second.rst | open |
+| Routing, partition | no violation | 0 (router and sign-off's checker); DRC 0; LVS clean | runs/signoff_peer_second.rst | met |
+| Routing, top | no violation | global route 0 overflow; detailed route stopped with 4,533 violations | runs/route_top_second.rst | open |
+| SLVT share | at most 35% | 30.7% partition, 19.5% top (placed); 28.4% and 18.3% routed | own layout figures | met |
+| Utilization | 54% | 54.9% partition, 55.2% top (placed); 58.5% and 57.9% routed | own layout figures | met on the placed databases |
 | Channels between partitions | at most 12 um | 10.15 um | own layout figures | met |
-| Debit in / verdict out | 420 / 470 ps | constrained, `signoff --early` passes | runs/place_first.rst | open until the top is routed |
-| AHB-Lite in / out | 900 / 1,000 ps | constrained, `signoff --early` passes | runs/place_first.rst | open until the top is routed |
-| core_clk insertion, skew | 480 to 580 ps, 100 ps | part.: 316 to 365 ps from its pin, skew 49 ps; top's own registers spread 245 ps (est.) | runs/route_peer_first.rst, runs/route_top_first.rst | open |
-| RX lane budget, spread, rx_fwd insertion | ±110 ps, 90 ps, 350 ps | part.: -82 ps, 13 ps, 106 ps at SS | own lane report | met on the partition alone |
-| TX window | ±70 ps | part.: -69.9 ps against ±62 ps (70 less 8 ps uncertainty) | own lane report | open |
-| Static IR drop | 2% top, 1% partition | partition within 1%; top not judged yet | runs/signoff_peer_first.rst | open at the top |
-| Mutants caught | 85% all, 70% control | 90% (27 of 30), 95% (19 of 20) | bench mutant run on the current RTL | met |
-| Coverage (from RTL freeze) | 90% lines and branches | 97.9% lines, 96.9% branches (before the local grant) | runs/function_second.rst | not run on the current RTL |
+| Debit in / verdict out | 420 / 470 ps | see runs/signoff_top_first.rst | runs/signoff_top_first.rst | open |
+| AHB-Lite in / out | 900 / 1,000 ps | see runs/signoff_top_first.rst | runs/signoff_top_first.rst | open |
+| core_clk insertion, skew | 480 to 580 ps, 100 ps | flat: 563 to 769 ps, skew 206 ps at SS (139 ps at FF) over 27,347 registers; part.: 333 to 381 ps from its pin, skew 48 ps | own clock insertion | open |
+| RX lane budget, spread, rx_fwd insertion | ±110 ps, 90 ps, 350 ps | all four placements: -65 ps at worst, spread up to 67 ps, 111 ps at SS | own lane report | met |
+| TX window | ±70 ps | all four placements: up to +125 ps at SS against ±62 ps (70 less 8 ps uncertainty); part.: -63.7 ps | own lane report | open |
+| Static IR drop | 2% top, 1% partition | partition 0.29%; top see runs/signoff_top_first.rst | sign-off `ir` | met at the partition |
+| Mutants caught | 85% all, 70% control | 90% (27 of 30), 95% (19 of 20) | runs/function_third.rst | met |
+| Coverage (from RTL freeze) | 90% lines and branches | 98.2% lines, 97.2% branches | runs/function_third.rst | met |
 
 Every miss and every check that cannot run yet is listed with its figure in `signoff/pending`.
 
@@ -63,29 +65,41 @@ change of the plan that needs its own review.
 
 ## What is closed and what is open
 
-Closed: the RTL of every unit at full size, with the bank grant decided locally in each port and
-bank and the epoch start decided from registered flags, so that both levels place within 5% of
-the period at the slow corner; the reference model and the self-checking bench with its throughput figures and nine runs;
-mutants above their bars; both Rumur models; the constraints of both levels and modes; the flow
-from synthesis to GDS (clock tree with hand-built branches and delay sections, scan chains
-stitched by clock arrival, repair one corner a session, routing, fill, extraction, GDS and the
-partition's timing views); the partition routed with no router violation; our own post-layout
-scripts (clock insertion, lane report, flat timing, layout figures, scan shift and four-state
-reset simulations), each seen to fail on a bad input.
+Closed: the RTL of every unit at full size (frozen, see below); the reference model and the
+self-checking bench with nine runs, mutants and coverage above their bars; both Rumur models; the
+constraints of both levels and modes; the flow from synthesis to GDS for both levels, with an ECO
+stage; the partition routed clean, with equivalence, RTL match, routing, DRC, LVS, power, drop,
+crossings and structure passing in sign-off; our own post-layout scripts run at both levels,
+each seen to fail on a bad input; the scan shift simulation of the partition's four chains.
 
-Open: the partition's TX window (9 ps), its shift-mode timing, crossings entries, an allow entry
-for the unused register-bus bits, its routing and DRC markers (router patches dropped by writing
-the database after extraction, and decaps placed after routing; both changed in the flow), and
-gate-level runs that judge the design before reset acts; a new pass of the top with the epoch and reset fixes, which place at -24.4 ps (the first pass
-through the clock tree had -190 ps without them); the top's 245 ps of skew between
-clock-gate branches and the 8,391 hold buffers that follow, its global route overflow, and
-everything after it at the top; the top's shift-mode constraints, which give the partitions' rx_fwd pins no clock once their views come from the routed partition; clock insertion at the window (the extracted insertion is about
-80 ps below the placement estimate the delay sections were sized with); an ECO stage; the bank
-pipeline model, which does not model the local grant; RTL freeze. Known weaknesses: a single
-lost frame under steady load leaves the mirrors apart until a bucket reaches its cap (review
-table, row 12); the TX lanes are unknown for about 7 cycles after core reset ends, because their
-output flops take reset only on tx_clock edges; a mutant of the write buffer's release (bank 4)
-and three older ones survive (one proved equivalent, two unobservable at the outputs).
+Open, each with its figure in `signoff/pending`:
+
+- **Top routing.** The detailed route was stopped after four passes with 4,533 violations, as a
+  full route did not fit the session; the next pass gives the router its full iterations.
+- **Top hold.** After the ECO, hold at FF misses by up to 54.6 ps, mostly at the boundary
+  registers that take the partitions' merge and snapshot outputs; their paths start inside the
+  partitions, where threshold-voltage swaps cannot reach. They need hold buffers before the
+  detailed route, repaired against the final partition views.
+- **TX window at the top.** The lanes reach the top's pins up to 125 ps after the forwarded clock
+  at SS: the top's own port buffers on the TX nets, placed away from the pins, and the derates on
+  the shared clock path from the top's pin (trunk, about 208 ps, plus the partition's part).
+  Inside the partition the window misses by 1.7 ps.
+- **Clock insertion and skew over both levels.** 563 to 769 ps and 206 ps of skew at SS: the
+  top's own tree spreads its registers over about 200 ps across clock-gate branches.
+- **Partition shift mode.** The TX pins switch on the scan clock's edge through the lane mux
+  select, ahead of the registers' mean arrival against which the specification counts every
+  port; two small shift-mode hold and removal misses need hold buffers.
+- **Gate-level simulation.** Both levels' gate-level runs failed in the recorded sign-off runs on
+  bench checks of the state before reset; the bench now counts verdicts only after the first
+  reset release (runs/signoff_peer_second.rst has the rerun).
+- **Top's size** over the sign-off bar (above); the divider flop's clock slew (61 ps against 60)
+  and one data pin's slew (321.7 ps against 320) in the partition.
+
+Known weaknesses: a single lost frame under steady load leaves the mirrors apart until a bucket
+reaches its cap (review table, row 12); the TX lanes are unknown for about 7 cycles after core
+reset ends, because their output flops take reset only on tx_clock edges; three of 30 mutants
+survive, among them one of the write buffer's release (bank 4); the ECO cannot fix a hold path whose cells are all RVT already or lie inside a
+partition; the bank pipeline model does not model the local grant.
 
 ## Layout of the repository
 
@@ -103,11 +117,29 @@ and three older ones survive (one proved equivalent, two unobservable at the out
 | `doc/` | specification (`plan.rst`), interface specification, design review table |
 | `runs/` | table of runs and a record of each run that decided something |
 
+## RTL freeze
+
+RTL freeze is declared at commit e77e09d, the last change to `rtl/`. A later RTL change needs a
+reason from a report, a review or a failing test, named in its commit. Coverage joined CI at
+freeze. The outlines follow from these figures, measured on that RTL (synthesis by
+`make synth-peer` and `make synth-top`, placement by the runs in runs/route_peer_second.rst and
+runs/route_top_second.rst):
+
+| Level | Cells at synthesis | Logic cells (sign-off's count) | Registers | Cell area | Macro area | Core | Utilization, placed |
+|---|---|---|---|---|---|---|---|
+| `mtr_peer` | 20,711 | 19,424 | 5,394 | 2,986.6 um2 at synthesis, 3,442.5 um2 after the scan swap | 2,809.0 um2 (2 x 256x128) | 80.568 x 144.990 um | 54.9% |
+| `mtr_top` | 55,703 | see runs/signoff_top_first.rst | 10,601 | 7,308.4 um2 at synthesis, 8,307.3 um2 after the scan swap | 11,235.8 um2 (16 x 256x64) | 392.256 x 218.160 um, of which the partitions take 48,693.7 um2 | 55.2% |
+
+Each core is sized so that the level's own cells after the scan swap, its macros and its tap
+cells fill 54% of the core less the partitions' footprints, at an aspect ratio of 1.8. The
+partition's core is 1.8 times as tall as wide; the top's is 1.8 times as wide as tall, and no
+narrower than the row of four partitions with their 10 um channels.
+
 ## Tools
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-scripts with the
-ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator and KLayout. `make model` also needs
-Debian's `rumur`.
+ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog and KLayout. `make
+model` also needs Debian's `rumur`. No check of the sign-off command is replaced by one of ours.
 
 ## Use
 
@@ -115,13 +147,31 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run signoff/mtr_top.toml --only lock,design,bench,mutants`, the partition's flow
-through placement with the checks that stop it on an unconstrained endpoint, an unmatched
-constraint, an illegal macro or an unconnected supply, `signoff run --early` on both levels and
-the floorplan and scan chain check on the partition's stitched chains. Other targets: `make
-bench`, `make model`, `make synth-peer`, `make synth-top`, `make pnr-peer` and `make pnr-top` (to
-GDS and views), `make clock-insertion`, `make lane-report`, `make flat-timing`, `make
-layout-figures`, `make scan-shift LEVEL=...`, `make reset-xstate`.
+It runs `signoff run signoff/mtr_top.toml --only lock,design,bench,coverage,mutants`, the
+partition's flow through placement with the checks that stop it on an unconstrained endpoint, an
+unmatched constraint, an illegal macro or an unconnected supply, `signoff run --early` on both
+levels and the floorplan and scan chain check on the partition's stitched chains.
+
+    make signoff
+
+builds both levels from the committed files to GDS, runs `signoff run` on each in both modes, and
+runs our own post-layout scripts on both levels: clock insertion, the per-lane report and flat
+timing at SS and FF, the layout figures of the placed databases, the scan shift simulation and
+the four-state reset simulation. It fails if any of them fails. `SIGNOFF_ARGS=--record` renews
+`runs/signoff.csv`.
+
+Other targets: `make bench`, `make model`, `make synth-peer`, `make synth-top`, `make pnr-peer`
+and `make pnr-top` (to GDS and views; `PNR_ROUTE_END_ITER` stops the detailed router early),
+`make clock-insertion`, `make lane-report`, `make flat-timing` (each with `LEVEL=`), `make
+layout-figures`, `make scan-shift LEVEL=...`, `make reset-xstate`, `make bump-sources` (rewrites
+the top's supply feed points, `signoff/mtr_top_power.toml`, from its power grid), `make
+own-checks-faults` and `make check-floorplan-faults` (each check against a damaged input).
+
+The flow runs these stages for each level, each an OpenROAD session with a fixed thread count
+that saves its database: floorplan, power grid, scan swap, global and detailed placement, clock
+tree, scan stitch, repair at FF then SS, global route, repair at FF then SS, detailed route, ECO
+(threshold-voltage swaps on hold paths at FF in functional and then shift mode, on the extracted
+routed wires), fill and extraction, GDS, and the partition's views.
 
 `build/` is where every result goes; every target rebuilds from committed files, and a stage
 reruns when the content of its inputs changes.
