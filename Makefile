@@ -94,7 +94,7 @@ signoff: pnr-peer pnr-top
 	signoff run signoff/mtr_top.toml -j $(CORES) $(SIGNOFF_ARGS) || status=1; \
 	for level in mtr_peer mtr_top; do \
 	  $(MAKE) --no-print-directory clock-insertion lane-report flat-timing LEVEL=$$level || status=1; \
-	  $(MAKE) --no-print-directory scan-shift LEVEL=$$level || status=1; \
+	  $(MAKE) --no-print-directory scan-shift LEVEL=$$level $$([ $$level = mtr_top ] && echo SCAN_SIMULATOR=verilator) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory layout-figures || status=1; \
 	$(MAKE) --no-print-directory reset-xstate || status=1; \

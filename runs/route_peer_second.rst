@@ -88,7 +88,7 @@ divider still behind its BUFx4, no ECO):
 
 The shift-mode output hold at the TX pins is not a layout fault: in shift mode the transmit root
 mux passes the scan clock to the lane mux selects, so each TX pin switches on the clock edge
-itself, about 150 ps ahead of the registers' mean clock arrival against which the specification
+itself, up to 180 ps at SS ahead of the registers' mean clock arrival against which the specification
 counts every port. It is listed as a miss.
 
 Flow stages of the final pass
@@ -108,3 +108,18 @@ Flow stages of the final pass
      - setup WNS +59 ps, hold +21 ps (flow estimate); 71 more hold buffers
    * - Detailed route
      - 0 violations, 970 s
+   * - ECO, functional mode at FF
+     - 392 cells swapped to RVT in two passes; no endpoint below the 10 ps aim left (the
+       extracted worst hold was -0.79 ps before)
+   * - ECO, shift mode at FF
+     - 18 cells swapped; 9 endpoints left with no cell to swap: the RX reset synchronizer's
+       removal (-14.7 ps), the RX FIFO read-pointer synchronizer's first stage (-9.3 to -7.4
+       ps) and tx_fwd (-86.7 ps, the shift-mode TX pin hold)
+   * - Final
+     - 58.5% utilization routed, 1,528 hold buffers (all HB4xp67), SLVT 28.4% of cells
+
+The ECO first inserted hold buffers and routed again; the router stopped twice at DRT-1231 on
+``u_registers/last_header[8]_reg/SE``, a pin of an unchanged cell, also with two free sites on
+each side of every new cell and with the wires of that cell's nets destroyed. The ECO now swaps
+threshold voltages only, which leaves every wire in place. Scan shift simulation of the final
+netlist: all four chains shift their full length.

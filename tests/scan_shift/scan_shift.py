@@ -120,6 +120,30 @@ def check_listing(level, modules, chains):
         fail(f"{len(unlisted)} scan flops of {level} are in no chain, {unlisted[0]} first")
 
 
+# The top's stitch lists only its own chains. The top wires scan_in and scan_out bits
+# p*N to p*N+N-1 to chains 0 to N-1 of partition u_peer<p>, so those chains come from the
+# partition's chain file, their elements named INSTANCE/element.
+def partition_chains(level, modules, chains, peer_chains_path):
+    peers = sorted((int(found.group(1)), name) for name, cell in modules[level]["instances"].items()
+                   if cell == "mtr_peer" and (found := re.fullmatch(r"u_peer(\d+)", name)))
+    if not peers:
+        return chains
+    if not peer_chains_path.exists():
+        fail(f"{peer_chains_path} is missing")
+    peer_chains = read_chains(peer_chains_path)
+    listed = {chain["out"][1] for chain in chains}
+    for index, name in peers:
+        for chain in peer_chains:
+            bit = index * len(peer_chains) + chain["in"][1]
+            if bit in listed:
+                fail(f"scan_out[{bit}] is both a chain of {level} and chain {chain['index']} of {name}")
+            chains.append({"index": bit, "in": ("scan_in", bit), "out": ("scan_out", bit),
+                           "clock": f"{name}:{chain['clock']}", "length": chain["length"],
+                           "inversions": chain["inversions"],
+                           "elements": [(f"{name}/{element}", pin) for element, pin in chain["elements"]]})
+    return sorted(chains, key=lambda chain: chain["index"])
+
+
 # A top-level element may sit inside a partition, as INSTANCE/element of that partition.
 def element_exists(element, level, modules):
     instances = modules[level]["instances"]
@@ -263,6 +287,7 @@ def main():
         print(f"partition netlist {peer}")
 
     chains = read_chains(chains_path)
+    chains = partition_chains(level, modules, chains, ROOT / "build/mtr_peer/scan_chains.txt")
     check_listing(level, modules, chains)
 
     # PATTERNS
