@@ -70,7 +70,7 @@ reason = "the register bridge's request, acknowledge and busy flags, each throug
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "fab_rst_n", "u_clock_reset.bank_reset_n_reg"]
+from = ["core_rst_n", "fab_rst_n", "u_clock_reset.control_reset_n_reg"]
 reason = "core_rst_n and fab_rst_n are asynchronous pins released through their reset synchronizers; the core reset state reaches the fabric side of the bridge through u_bridge.u_fab_sync"
 
 [[crossing]]
