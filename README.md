@@ -40,18 +40,18 @@ Figures come from the runs named; "est." marks figures from placement estimates 
 | Top's own cells | about 16,000 (sign-off bar 48,000) | 55,703 at synthesis, 51,378 logic cells | runs/signoff_top_first.rst | open, see below |
 | Setup at placement, SS with OCV, core_clk | WNS at least -47 ps | partition +188 ps; top -24.4 ps (est.) on the earlier floorplan, -166 ps (est.) on the routability-driven one | runs/place_top_epoch.rst, runs/route_top_second.rst | met on the earlier floorplan |
 | Setup and hold, partition | no negative slack | func: setup met at every corner, hold met at FF, TX window hold -1.7 ps on 7 lanes at SS; shift: TX pins -180 ps, RX reset removal -14.7 ps, one synchronizer hold -9.3 ps | runs/signoff_peer_second.rst | open |
-| Setup and hold, top | no negative slack | see runs/signoff_top_first.rst; the flow's own report reads setup -2.25 ps at SS, the ECO left hold at FF at -54.6 ps | runs/route_top_second.rst | open |
+| Setup and hold, top | no negative slack | func: setup -116 ps at SS (208 endpoints), hold -19 / -37 / -54.6 ps at SS / TT / FF at the partition boundary; shift: hold -465 ps, AHB output hold -219 ps | runs/signoff_top_first.rst | open |
 | Routing, partition | no violation | 0 (router and sign-off's checker); DRC 0; LVS clean | runs/signoff_peer_second.rst | met |
 | Routing, top | no violation | global route 0 overflow; detailed route stopped with 4,533 violations | runs/route_top_second.rst | open |
 | SLVT share | at most 35% | 30.7% partition, 19.5% top (placed); 28.4% and 18.3% routed | own layout figures | met |
 | Utilization | 54% | 54.9% partition, 55.2% top (placed); 58.5% and 57.9% routed | own layout figures | met on the placed databases |
 | Channels between partitions | at most 12 um | 10.15 um | own layout figures | met |
-| Debit in / verdict out | 420 / 470 ps | see runs/signoff_top_first.rst | runs/signoff_top_first.rst | open |
-| AHB-Lite in / out | 900 / 1,000 ps | see runs/signoff_top_first.rst | runs/signoff_top_first.rst | open |
+| Debit in / verdict out | 420 / 470 ps | no miss at these ports in the top's functional slack check | runs/signoff_top_first.rst | met on a layout with router violations left |
+| AHB-Lite in / out | 900 / 1,000 ps | no functional miss; shift-mode output hold -219 ps | runs/signoff_top_first.rst | open in shift mode |
 | core_clk insertion, skew | 480 to 580 ps, 100 ps | flat: 563 to 769 ps, skew 206 ps at SS (139 ps at FF) over 27,347 registers; part.: 333 to 381 ps from its pin, skew 48 ps | own clock insertion | open |
 | RX lane budget, spread, rx_fwd insertion | ±110 ps, 90 ps, 350 ps | all four placements: -65 ps at worst, spread up to 67 ps, 111 ps at SS | own lane report | met |
 | TX window | ±70 ps | all four placements: up to +125 ps at SS against ±62 ps (70 less 8 ps uncertainty); part.: -63.7 ps | own lane report | open |
-| Static IR drop | 2% top, 1% partition | partition 0.29%; top see runs/signoff_top_first.rst | sign-off `ir` | met at the partition |
+| Static IR drop | 2% top, 1% partition | partition 0.29%; top not run (the command stops on the locked power of a macro inside the partitions) | sign-off `ir` | met at the partition; open at the top |
 | Mutants caught | 85% all, 70% control | 90% (27 of 30), 95% (19 of 20) | runs/function_third.rst | met |
 | Coverage (from RTL freeze) | 90% lines and branches | 98.2% lines, 97.2% branches | runs/function_third.rst | met |
 
@@ -92,6 +92,11 @@ Open, each with its figure in `signoff/pending`:
 - **Gate-level simulation.** The partition's gate-level runs pass on both netlists since the
   bench counts verdicts only after the first reset release (runs/signoff_peer_second.rst); the
   top's are in runs/signoff_top_first.rst.
+- **Top sign-off, other items.** 681 slew and 2 capacitance misses after the fallback route; clock
+  slew and port skew; the partitions' scan ports in the functional constraints; the top's power
+  and drop, which the command does not run with the locked macro power of a macro inside the
+  partitions (a `tool:` row; no own check stands in yet); rtl, routing, drc, levels and mutants
+  of the top had not reported when this was written.
 - **Top's size** over the sign-off bar (above); the divider flop's clock slew (61 ps against 60)
   and one data pin's slew (321.7 ps against 320) in the partition.
 
