@@ -4,9 +4,8 @@ Top level, first full sign-off
 Run: ``signoff run signoff/mtr_top.toml -j 8 --record`` on the top of route_top_second.rst,
 with the partition views and GDS of route_peer_second.rst, started at 08:29 on a shared machine.
 
-The run was still going at 10:05, when this record was written: rtl, routing, drc, levels,
-mutants and record had not reported yet, and their pending rows still carry the reason of the
-first pass. The checks below are those it had reported.
+The run was still going at 10:20, when this record was written: drc, levels, mutants and record
+had not reported yet, and their pending rows still carry the reason of the first pass. The checks below are those it had reported.
 
 .. list-table::
    :header-rows: 1
@@ -51,6 +50,14 @@ first pass. The checks below are those it had reported.
    * - exceptions, sdc
      - pass
      -
+   * - rtl
+     - open
+     - 640 of 10,439 registers' next states differ from the RTL in the random runs, the first in
+       ``u_banks.parity_meter`` and ``parity_pending_meter``, and 422 registers of the RTL have no
+       partner. equiv passes, so the difference lies between the RTL and synthesis; not analysed
+   * - routing
+     - open
+     - 3 of 33 items pass; the rest are the violations the stopped detailed route left
    * - constrained
      - fail
      - the paths from core_clk to the partitions' ``scan_in[0]`` (chain 0, clocked by rx_fwd)
