@@ -4,8 +4,9 @@ Top level, first full sign-off
 Run: ``signoff run signoff/mtr_top.toml -j 8 --record`` on the top of route_top_second.rst,
 with the partition views and GDS of route_peer_second.rst, started at 08:29 on a shared machine.
 
-The run was still going at 10:20, when this record was written: drc, levels, mutants and record
-had not reported yet, and their pending rows still carry the reason of the first pass. The checks below are those it had reported.
+The run ended at 10:23, after about 115 minutes. Verdict SIGNOFF FAIL: 8 checks pass, several
+fail only because their pending rows no longer cover a miss (those rows are removed), and the
+rest stay open as below. It wrote the top's figures to runs/signoff.csv. The checks below are those it had reported.
 
 .. list-table::
    :header-rows: 1
@@ -47,9 +48,16 @@ had not reported yet, and their pending rows still carry the reason of the first
      - open
      - not run: the locked top-level limit gives ``macro_mw.fakeram_256x128``, and the command
        stops because that macro sits inside the partitions, not in the top's layout
-   * - exceptions, sdc
+   * - exceptions, sdc, goals, mutants
      - pass
-     -
+     - mutants 2 of 2 items; goals 4 of 4
+   * - drc
+     - open
+     - 10 of 13 rule items fail, among them 267 of M4.AUX.3 (M4 may not bend) and 250 of M4.S.1,
+       around the violations that the stopped detailed route left
+   * - levels
+     - open
+     - the partition's own run says FAIL
    * - rtl
      - open
      - 640 of 10,439 registers' next states differ from the RTL in the random runs, the first in

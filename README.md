@@ -97,8 +97,8 @@ Open, each with its figure in `signoff/pending`:
   and drop, which the command does not run with the locked macro power of a macro inside the
   partitions (a `tool:` row; no own check stands in yet); the top's RTL match, where 640
   registers differ from the RTL in random runs while the final netlist equals synthesis (not
-  analysed yet; an RTL change after freeze would have this report as its reason); drc, levels
-  and mutants of the top had not reported when this was written.
+  analysed yet; an RTL change after freeze would have this report as its reason); the top's DRC
+  around the stopped route's violations (runs/signoff_top_first.rst).
 - **Top's size** over the sign-off bar (above); the divider flop's clock slew (61 ps against 60)
   and one data pin's slew (321.7 ps against 320) in the partition.
 
