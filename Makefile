@@ -17,7 +17,7 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/synth/mtr_top.mk RESULTS_DIR=$(TOP_DIR) LO
 
 SYNTH_FILES = rtl/common/*.sv flow/synth/synth.tcl flow/synth/asap7.mk
 PEER_SOURCES = $(wildcard $(SYNTH_FILES) rtl/peer/*.sv flow/synth/mtr_peer.mk)
-TOP_SOURCES = $(wildcard $(SYNTH_FILES) rtl/top/*.sv rtl/peer/*.sv flow/synth/mtr_top.mk)
+TOP_SOURCES = $(wildcard $(SYNTH_FILES) rtl/top/*.sv rtl/peer/*.sv flow/synth/mtr_top.mk flow/synth/mtr_top_arrays.tcl)
 
 .PHONY: all model bench function synth-peer synth-top early-peer early-top ci
 all: synth-peer synth-top

@@ -12,3 +12,8 @@ export SDC_FILE = constraints/mtr_top_func.sdc
 export SYNTH_BLACKBOXES = mtr_peer
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# REGISTER ARRAYS
+# The partition's arrays are left to the shared script, so that its signed-off netlist
+# stays as it is.
+export SYNTH_CANONICALIZE_TCL = flow/synth/mtr_top_arrays.tcl
