@@ -129,6 +129,11 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 # Chain 0 of each partition is clocked by its rx_fwd, so its scan input and output pass
 # straight between the top's scan ports and the partition pins, across core_clk and that
 # clock. Functional mode holds scan_en at 0, so no partition register takes its scan
-# input, and the scan outputs are read only in shift mode, which times both on scan_clk.
-set_false_path -from [get_ports scan_in*] -to [get_clocks peer*_rx_fwd]
-set_false_path -from [get_clocks peer*_rx_fwd] -to [get_ports scan_out*]
+# input, and shift mode times both on scan_clk. Each crossing is held to two core_clk
+# periods without clock latency, and hold does not apply. The pin's budget counts from
+# the core registers' mean clock arrival, which the bound does not ignore, so one period
+# would leave the wire none.
+set_max_delay -ignore_clock_latency 1882 -from [get_ports scan_in*] -to [get_clocks peer*_rx_fwd]
+set_false_path -hold -from [get_ports scan_in*] -to [get_clocks peer*_rx_fwd]
+set_max_delay -ignore_clock_latency 1882 -from [get_clocks peer*_rx_fwd] -to [get_ports scan_out*]
+set_false_path -hold -from [get_clocks peer*_rx_fwd] -to [get_ports scan_out*]
