@@ -84,7 +84,8 @@ ci:
 
 # SIGN-OFF
 # Both levels from the committed files to GDS, the sign-off command on each in every mode,
-# and the own post-layout scripts on both levels. Every step runs; the target fails if any
+# and the own post-layout scripts on both levels; top-drop stands in for the command's power
+# and drop checks at the top, which stop on a locked macro limit. Every step runs; the target fails if any
 # step failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
@@ -97,6 +98,7 @@ signoff: pnr-peer pnr-top
 	  $(MAKE) --no-print-directory scan-shift LEVEL=$$level $$([ $$level = mtr_top ] && echo SCAN_SIMULATOR=verilator) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory layout-figures || status=1; \
+	$(MAKE) --no-print-directory top-drop || status=1; \
 	$(MAKE) --no-print-directory reset-xstate || status=1; \
 	exit $$status
 
