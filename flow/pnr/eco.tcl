@@ -3,18 +3,20 @@
 # repair before routing did not see: functional mode at the fast corner, then shift mode,
 # whose scan and reset paths the flow's functional constraints leave untimed.
 #
-# The ECO changes only the threshold voltage of cells on the failing data paths: an SLVT
-# or LVT cell becomes the RVT cell of the same size, whose footprint and pins are the same,
-# so every wire stays as routed and only the GDS is streamed again. New hold buffers would
-# need a new detailed route, which on this design stopped at DRT-1231 on pins of unchanged
-# cells (runs/route_peer_second.rst).
+# The first two rounds change only the threshold voltage of cells on the failing data
+# paths: an SLVT or LVT cell becomes the RVT cell of the same size, whose footprint and
+# pins are the same, so every wire stays as routed. The last two insert hold buffers where
+# no swap is left, chiefly at registers fed from inside a partition, legalise only the new
+# cells and route their nets again.
 #
 # Each round has two sessions: the first extracts the routed wires into a SPEF (extraction
 # drops the router's patches, so that session writes no database); the second reads the
-# SPEF and swaps.
+# SPEF and repairs.
 set rounds {
-  1 {mode func corner FF from 5_route.odb to 5_eco_1.odb}
-  2 {mode shift corner FF from 5_eco_1.odb to 5_eco.odb}
+  1 {mode func corner FF from 5_route.odb to 5_eco_1.odb action swap}
+  2 {mode shift corner FF from 5_eco_1.odb to 5_eco_2.odb action swap}
+  3 {mode func corner FF from 5_eco_2.odb to 5_eco_3.odb action buffer limit 120 reroute none}
+  4 {mode shift corner FF from 5_eco_3.odb to 5_eco.odb action buffer limit 160 reroute all}
 }
 set round $::env(PNR_ECO_ROUND)
 set plan [dict get $rounds $round]
@@ -54,6 +56,234 @@ read_spef $spef
 puts "eco round $round: [dict get $plan mode] at [dict get $plan corner]"
 report_worst_slack -min
 report_tns -min
+
+
+# ELECTRICAL REPAIR AND HOLD BUFFERS
+# Slew and capacitance are repaired first, since the fallback global route of a large level
+# can leave long wires after the last repair. The session times the fast corner alone, as
+# sign-off does, and slews there are about half the slow corner's, so the repair keeps a
+# 50% margin under the limit. Each endpoint still below the hold aim then gets a hold
+# buffer at its pin, sized by the miss, and the endpoints are read again after each pass,
+# up to six buffers deep. An endpoint is skipped while its setup slack at this corner
+# would fall below a third of the period, and where its miss exceeds the round's limit:
+# such a miss comes from clock skew between roots or branches (the register bridge in
+# shift mode), and buffers sized for it would eat the functional crossing's bound, which
+# this session does not time.
+proc hold_buffer_cell {need} {
+  foreach {limit cell} {12 HB1xp67 24 HB2xp67 36 HB3xp67} {
+    if {$need <= $limit} {
+      return ${cell}_ASAP7_75t_R
+    }
+  }
+  return HB4xp67_ASAP7_75t_R
+}
+
+proc buffer_hold_endpoints {round hold_margin setup_guard limit} {
+  global block
+  set touched_nets {}
+  set skipped [dict create]
+  set too_far [dict create]
+  set count 0
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    set plan {}
+    set ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $hold_margin]
+    foreach end $ends {
+      set pin [$end pin]
+      set name [get_full_name $pin]
+      if {[string first / $name] < 0} {
+        # An output pin's buffer goes ahead of its port buffer, which stays at the pin.
+        set port $name
+        set name ""
+        foreach path_pin [lreverse [[$end path] pins]] {
+          set path_name [get_full_name $path_pin]
+          if {[string first / $path_name] >= 0 && [get_property $path_pin direction] eq "input"} {
+            set name $path_name
+            break
+          }
+        }
+        if {$name eq ""} {
+          dict set skipped $port "no cell ahead of the port"
+          continue
+        }
+      }
+      set need [expr {$hold_margin - [$end slack] * 1e12}]
+      if {$pass == 1 && $need > $limit} {
+        dict set too_far $name [format "%.1f ps needed" $need]
+      }
+      if {[dict exists $too_far $name]} {
+        dict set skipped $name [dict get $too_far $name]
+        continue
+      }
+      lappend plan [list $name $need]
+    }
+    unset ends
+    set inserted 0
+    foreach item $plan {
+      lassign $item name need
+      set pin [get_pins $name]
+      set setup [get_property $pin slack_max]
+      if {$setup < $setup_guard + $need} {
+        dict set skipped $name [format "setup %.1f ps" $setup]
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      set location [[$iterm getInst] getLocation]
+      set x [ord::dbu_to_microns [lindex $location 0]]
+      set y [ord::dbu_to_microns [lindex $location 1]]
+      # The resizer refuses clock and dont_touch nets, such as a clock taken as data in
+      # shift mode; those endpoints are listed and left.
+      incr count
+      if {[catch {insert_buffer -buffer_cell [hold_buffer_cell $need] -load_pins $pin -location [list $x $y] \
+                    -buffer_name eco${round}_hold_$count -net_name eco${round}_hold_net_$count} message]} {
+        dict set too_far $name "no buffer allowed: $message"
+        dict set skipped $name "no buffer allowed: $message"
+        incr count -1
+        continue
+      }
+      lappend touched_nets [$net getName] eco${round}_hold_net_$count
+      incr inserted
+    }
+    puts "eco round $round, pass $pass: [llength $plan] endpoints below $hold_margin ps, $inserted hold buffers"
+    if {$inserted == 0} break
+  }
+  dict for {name reason} $skipped {
+    puts "eco round $round: no hold buffer at $name ($reason)"
+  }
+  puts "eco round $round: $count hold buffers"
+  return [lsort -unique $touched_nets]
+}
+
+# The first buffer round leaves the changed nets with their global route only; the last
+# one routes every signal net again along its global route, as the first detailed route
+# did. Routing only the changed nets again left the partition with 83 shorts that the
+# router did not clear, between the nets that electrical repair had buffered and their
+# neighbours, and stopped twice at DRT-1231 on a pin of an untouched cell. The shift
+# round's extraction then lacks the first round's changed nets, so their delays read
+# short, which errs towards more hold buffers.
+proc route_again {nets scope} {
+  global block level_dir round end_iteration
+  if {$scope eq "all"} {
+    set nets {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {SIGNAL CLOCK}} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  if {$scope eq "none"} {
+    return
+  }
+  # The router can stop on a pin of an untouched cell that has lost its access point
+  # (DRT-1231); that cell's nets are routed again too, three times at most.
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    if {![catch {detailed_route -output_drc $level_dir/reports/5_eco_${round}_drc.rpt \
+                   -droute_end_iter $end_iteration -verbose 1} message]} {
+      return
+    }
+    # The error carries only its code; the pin is read from the session's log.
+    set log $level_dir/logs/5_eco_$round.log
+    set pins {}
+    if {[string match *DRT-1231* $message] && [file readable $log]} {
+      set channel [open $log]
+      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+      close $channel
+    }
+    if {$pins eq ""} {
+      error $message
+    }
+    set pin_name [lindex $pins end]
+    set inst [$block findInst [file dirname $pin_name]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [file dirname $pin_name]]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco round $round: DRT-1231 on $pin_name, whose cell is not found"
+    }
+    # Wires of neighbouring cells' nets can cover the pin: every signal net of a cell within
+    # a micron of it is routed again.
+    set box [$inst getBBox]
+    set margin [ord::microns_to_dbu 1.0]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    set cleared 0
+    foreach neighbour [$block getInsts] {
+      set other [$neighbour getBBox]
+      if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
+      foreach iterm [$neighbour getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+    }
+    puts "eco round $round: DRT-1231 on $pin_name, $cleared nets around it to route again"
+  }
+  error "eco round $round: detailed route stopped at DRT-1231 three times"
+}
+
+if {[dict get $plan action] eq "buffer"} {
+  set_dont_use $dont_use_cells
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  set_routing_layers -signal [dict get $signal_layers $level] -clock [dict get $clock_layers $level]
+  adjust_routing_layers $level
+  set end_iteration [expr {[info exists ::env(PNR_ROUTE_END_ITER)] ? $::env(PNR_ROUTE_END_ITER) : 64}]
+
+  # Every placed cell is locked while new and resized cells are legalised, and each hold
+  # buffer keeps a site free on either side, so that no neighbour's pins lose their access.
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  global_route -start_incremental
+  repair_design -slew_margin 50
+  set nets [buffer_hold_endpoints $round $hold_margin $setup_guard [dict get $plan limit]]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -masters {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} \
+    -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Every net of a new, resized or moved cell is routed again.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  set nets [lsort -unique $nets]
+  puts "eco round $round: [llength $nets] nets changed, [dict get $plan reroute] nets routed again"
+  route_again $nets [dict get $plan reroute]
+  report_design_area
+  write_db $level_dir/[dict get $plan to]
+  exit
+}
 
 proc rvt_master {inst} {
   set name [[$inst getMaster] getName]
