@@ -91,18 +91,17 @@ proc buffer_hold_endpoints {round hold_margin setup_guard limit} {
       set pin [$end pin]
       set name [get_full_name $pin]
       if {[string first / $name] < 0} {
-        # An output pin's buffer goes ahead of its port buffer, which stays at the pin.
+        # An output pin's buffer goes ahead of its port buffer, which stays at the pin. A port
+        # driven straight from a partition pin has no such buffer and is left.
         set port $name
         set name ""
-        foreach path_pin [lreverse [[$end path] pins]] {
-          set path_name [get_full_name $path_pin]
-          if {[string first / $path_name] >= 0 && [get_property $path_pin direction] eq "input"} {
-            set name $path_name
-            break
-          }
+        lassign [lreverse [[$end path] pins]] port_pin driver_pin driver_input
+        if {$driver_input ne "" && [$driver_pin instance] eq [$driver_input instance]
+            && ![[[sta::sta_to_db_inst [$driver_pin instance]] getMaster] isBlock]} {
+          set name [get_full_name $driver_input]
         }
         if {$name eq ""} {
-          dict set skipped $port "no cell ahead of the port"
+          dict set skipped $port "no port buffer ahead of the port"
           continue
         }
       }
@@ -121,6 +120,13 @@ proc buffer_hold_endpoints {round hold_margin setup_guard limit} {
     foreach item $plan {
       lassign $item name need
       set pin [get_pins $name]
+      # A clock pin as endpoint (a partition's rx_fwd, which shift mode times against the
+      # scan clock) is never delayed: buffers there move the functional clock.
+      if {[get_property $pin is_clock] || [get_property $pin is_register_clock]} {
+        dict set too_far $name "clock pin"
+        dict set skipped $name "clock pin"
+        continue
+      }
       set setup [get_property $pin slack_max]
       if {$setup < $setup_guard + $need} {
         dict set skipped $name [format "setup %.1f ps" $setup]
