@@ -140,3 +140,37 @@ Top
 Both levels are routed with no router violation. The ECO reads the fast corner only, and the
 partition's views of the previous pass, so the sign-off runs (runs/signoff_top_second.rst and
 the partition's record in runs/signoff.csv) judge what it reached.
+
+Partition sign-off
+------------------
+
+``signoff run signoff/mtr_peer.toml --record`` (signoff 1.6d, four jobs) on the partition of this
+pass: 25 checks pass, among them routing, DRC (0 rule errors), LVS, equivalence, RTL match,
+gate-level runs, power (18.1 mW) and drop (0.30%). Open: slack and clocks. The electrical check
+failed only on its stale pending row, since the one slew miss of the second pass is repaired, and
+the row is gone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Second pass
+     - This pass
+   * - hold, func, SS (TX window)
+     - -1.7 ps, 7 lanes
+     - -1.8 ps, 7 lanes
+   * - output hold, shift, SS (TX pins)
+     - -180 ps
+     - -177 ps, 34 of 218
+   * - removal and hold, shift (RX synchronizers)
+     - -14.7 and -9.3 ps
+     - met
+   * - slew, SS
+     - 321.7 ps against 320 on one pin
+     - met
+   * - clock-pin slew, TT
+     - 61.1 ps on the divider
+     - 64.9 ps on 26 pins of the RX capture tree, after the full route of the last ECO round
+   * - worst setup, func SS
+     - -
+     - +13.6 ps
