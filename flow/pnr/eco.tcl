@@ -242,7 +242,6 @@ proc route_again {nets scope} {
 
 if {[dict get $plan action] eq "buffer"} {
   set_dont_use $dont_use_cells
-  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   set_routing_layers -signal [dict get $signal_layers $level] -clock [dict get $clock_layers $level]
   adjust_routing_layers $level
   set end_iteration [expr {[info exists ::env(PNR_ROUTE_END_ITER)] ? $::env(PNR_ROUTE_END_ITER) : 64}]
@@ -255,6 +254,9 @@ if {[dict get $plan action] eq "buffer"} {
   }
   global_route -start_incremental
   repair_design -slew_margin 50
+  # The kit's hold buffers are freed only after the electrical repair, which took HB1xp67 as
+  # a repeater on long wires (452 ps on u_regs/wire15267) while they were free.
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   set nets [buffer_hold_endpoints $round $hold_margin $setup_guard [dict get $plan limit]]
   set locked {}
   foreach inst [$block getInsts] {
