@@ -167,6 +167,26 @@ clocks and placement-estimated parasitics. A dash is a figure that the stage doe
      - see route_top_second
      - 55.2% placed
      - 55,703 at synthesis
+   * - route_third
+     - mtr_peer
+     - GDS, ECO with hold buffers
+     - +13.6 (SS, sign-off)
+     - -
+     - -177 (shift, TX pins); -1.8 (func, TX window)
+     - -
+     - 0
+     - 3,982 cells, 2,809 SRAM
+     - 24,436 placed
+   * - route_third, signoff_top_second
+     - mtr_top
+     - GDS, full route, ECO with hold buffers
+     - -1,310 (SS, sign-off)
+     - -100.5
+     - -383 (SS, RX inputs)
+     - -
+     - see signoff_top_second
+     - -
+     - -
    * - function_third
      - mtr_top
      - RTL bench, coverage, mutants
@@ -181,6 +201,7 @@ clocks and placement-estimated parasitics. A dash is a figure that the stage doe
 Records: bench_first.rst, mutants_first.rst, synth_first.rst, place_first.rst,
 function_second.rst, place_peer_second.rst, place_top_attempt.rst, place_top_local_grant.rst,
 route_peer_first.rst, signoff_peer_first.rst, route_top_first.rst, place_top_epoch.rst,
-route_peer_second.rst, signoff_peer_second.rst, route_top_second.rst, signoff_top_first.rst.
+route_peer_second.rst, signoff_peer_second.rst, route_top_second.rst, signoff_top_first.rst,
+route_third.rst, signoff_top_second.rst.
 The function_third row is the bench, coverage and mutant run of the sign-off command on the RTL of
 freeze with the bench's reset guard; its figures are in the README.

@@ -15,14 +15,16 @@ PRBS-31 lane checkers.
 ![mtr_top after detailed route](runs/mtr_top_routed.png)
 
 *mtr_top after detailed route, ECO and fill: the four partitions along the south edge, the bank
-strip of sixteen SRAMs above them (run in runs/route_top_second.rst).*
+strip of sixteen SRAMs above them (run in runs/route_third.rst).*
 
-**The design is not signed off.** Both levels are routed to GDS and have had a full `signoff run`
-in both modes, with every miss in `signoff/pending`. The partition passes 21 checks, among them
-equivalence, routing, DRC and LVS, with small timing misses left (runs/signoff_peer_second.rst).
-The top's detailed route was stopped after four passes with 4,533 router violations left, and
-it misses hold and the TX window (runs/route_top_second.rst, runs/signoff_top_first.rst). RTL
-freeze is declared below.
+**The design is not signed off.** Both levels are routed to GDS with no router violation and have
+had a sign-off run, with every miss in `signoff/pending`. The partition passes 25 checks; slack
+(the TX window by 1.8 ps and the TX pins in shift mode) and clock-pin slew stay open
+(runs/route_third.rst). The top now routes clean and passes LVS, crossings and its gate-level
+runs, but its grid drops 7.5% against 2%, its clock tree spreads 211 ps, and the third pass's ECO
+damaged its timing: hold chains on the partitions' rx_fwd pins and hold cells used as wire
+repeaters, which the flow no longer allows (runs/signoff_top_second.rst). RTL freeze is declared
+below.
 
 ## Targets and measured results
 
@@ -36,22 +38,22 @@ Figures come from the runs named; "est." marks figures from placement estimates 
 | Shortest epoch | 2,400 cycles | 2,398 (follows a 0.1% fast peer) | bench `test=workload` | met |
 | Flits per forwarded-clock cycle | 1.0 | 1.0 | bench `test=workload` | met |
 | Debit to verdict | at most 7 cycles | 7 | bench, every run | met |
-| Partition cells | about 21,000 | 20,711 at synthesis (19,424 logic cells), 24,360 routed | runs/signoff_peer_second.rst | met |
+| Partition cells | about 21,000 | 20,711 at synthesis (19,424 logic cells), 24,436 routed | runs/route_third.rst | met |
 | Top's own cells | about 16,000 (sign-off bar 48,000) | 55,703 at synthesis, 51,378 logic cells | runs/signoff_top_first.rst | open, see below |
 | Setup at placement, SS with OCV, core_clk | WNS at least -47 ps | partition +188 ps; top -24.4 ps (est.) on the earlier floorplan, -166 ps (est.) on the routability-driven one | runs/place_top_epoch.rst, runs/route_top_second.rst | met on the earlier floorplan |
-| Setup and hold, partition | no negative slack | func: setup met at every corner, hold met at FF, TX window hold -1.7 ps on 7 lanes at SS; shift: TX pins -180 ps, RX reset removal -14.7 ps, one synchronizer hold -9.3 ps | runs/signoff_peer_second.rst | open |
-| Setup and hold, top | no negative slack | func: setup -116 ps at SS (208 endpoints), hold -19 / -37 / -54.6 ps at SS / TT / FF at the partition boundary; shift: hold -465 ps, AHB output hold -219 ps | runs/signoff_top_first.rst | open |
-| Routing, partition | no violation | 0 (router and sign-off's checker); DRC 0; LVS clean | runs/signoff_peer_second.rst | met |
-| Routing, top | no violation | global route 0 overflow; detailed route stopped with 4,533 violations | runs/route_top_second.rst | open |
+| Setup and hold, partition | no negative slack | func: setup met at every corner (+13.6 ps at SS), hold met at TT and FF, TX window hold -1.8 ps on 7 lanes at SS; shift: TX pins -177 ps, everything else met | runs/route_third.rst | open |
+| Setup and hold, top | no negative slack | second pass: func setup -116 ps at SS, hold -54.6 ps at FF at the partition boundary; third pass: func setup -1.31 ns at SS, hold -383 ps at SS at the RX inputs; shift: hold -480 ps, AHB output hold -229 ps | runs/signoff_top_first.rst, runs/signoff_top_second.rst | open |
+| Routing, partition | no violation | 0 (router and sign-off's checker); DRC 0; LVS clean | runs/route_third.rst | met |
+| Routing, top | no violation | 0 router violations after the full detailed route and after the ECO's full route; DRC and LVS pass in sign-off | runs/route_third.rst, runs/signoff_top_second.rst | met |
 | SLVT share | at most 35% | 30.7% partition, 19.5% top (placed); 28.4% and 18.3% routed | own layout figures | met |
 | Utilization | 54% | 54.9% partition, 55.2% top (placed); 58.5% and 57.9% routed | own layout figures | met on the placed databases |
 | Channels between partitions | at most 12 um | 10.15 um | own layout figures | met |
 | Debit in / verdict out | 420 / 470 ps | no miss at these ports in the top's functional slack check | runs/signoff_top_first.rst | met on a layout with router violations left |
 | AHB-Lite in / out | 900 / 1,000 ps | no functional miss; shift-mode output hold -219 ps | runs/signoff_top_first.rst | open in shift mode |
-| core_clk insertion, skew | 480 to 580 ps, 100 ps | flat: 563 to 769 ps, skew 206 ps at SS (139 ps at FF) over 27,347 registers; part.: 333 to 381 ps from its pin, skew 48 ps | own clock insertion | open |
-| RX lane budget, spread, rx_fwd insertion | ±110 ps, 90 ps, 350 ps | all four placements: -65 ps at worst, spread up to 67 ps, 111 ps at SS | own lane report | met |
-| TX window | ±70 ps | all four placements: up to +125 ps at SS against ±62 ps (70 less 8 ps uncertainty); part.: -63.7 ps | own lane report | open |
-| Static IR drop | 2% top, 1% partition | partition 0.29%; top not run (the command stops on the locked power of a macro inside the partitions) | sign-off `ir` | met at the partition; open at the top |
+| core_clk insertion, skew | 480 to 580 ps, 100 ps | flat: 569 to 780 ps, skew 211 ps at SS (141 ps at FF) over 27,347 registers, SRAM clocks 541 to 602 ps; part.: 333 to 380 ps from its pin, skew 47 ps, its SRAM clocks at 296 ps | own clock insertion, third pass | open |
+| RX lane budget, spread, rx_fwd insertion | ±110 ps, 90 ps, 350 ps | second pass, all four placements: -65 ps at worst, spread up to 67 ps, 111 ps at SS; third pass: -599 ps, 66 ps, 613 ps, from the ECO's hold buffers on rx_fwd | own lane report | open (met in the second pass) |
+| TX window | ±70 ps | all four placements: up to +125 ps at SS against ±62 ps (70 less 8 ps uncertainty); part.: -63.8 ps | own lane report, third pass | open |
+| Static IR drop | 2% top, 1% partition | partition 0.30%; top 7.47% VDD, 4.07% VSS by `make top-drop` (the command stops on the locked power of a macro inside the partitions) | sign-off `ir`, own top drop | met at the partition; open at the top |
 | Mutants caught | 85% all, 70% control | 90% (27 of 30), 95% (19 of 20) | runs/function_third.rst | met |
 | Coverage (from RTL freeze) | 90% lines and branches | 98.2% lines, 97.2% branches | runs/function_third.rst | met |
 
@@ -68,39 +70,51 @@ change of the plan that needs its own review.
 Closed: the RTL of every unit at full size (frozen, see below); the reference model and the
 self-checking bench with nine runs, mutants and coverage above their bars; both Rumur models; the
 constraints of both levels and modes; the flow from synthesis to GDS for both levels, with an ECO
-stage; the partition routed clean, with equivalence, RTL match, routing, DRC, LVS, power, drop,
-crossings and structure passing in sign-off; our own post-layout scripts run at both levels,
-each seen to fail on a bad input; the scan shift simulation of the partition's four chains.
+stage that swaps threshold voltages and inserts hold buffers on the routed database; both levels
+routed with no router violation and LVS clean; the partition passing equivalence, RTL match,
+routing, DRC, LVS, power, drop, crossings and structure in sign-off; our own post-layout scripts
+run at both levels, each seen to fail on a bad input, with `make top-drop` standing in for the
+top's power and drop checks; the scan shift simulation of the partition's four chains.
 
 Open, each with its figure in `signoff/pending`:
 
-- **Top routing.** The detailed route was stopped after four passes with 4,533 violations, as a
-  full route did not fit the session; the next pass gives the router its full iterations.
-- **Top hold.** After the ECO, hold at FF misses by up to 54.6 ps, mostly at the boundary
-  registers that take the partitions' merge and snapshot outputs; their paths start inside the
-  partitions, where threshold-voltage swaps cannot reach. They need hold buffers before the
-  detailed route, repaired against the final partition views.
+- **Top power grid.** The static drop reaches 7.47% on VDD and 4.07% on VSS against 2%
+  (`make top-drop`). The worst cells sit in the strip just above the partitions, where the
+  top's M5 straps start 1.6 um above the partitions' edge, so that strip is fed only from the
+  channels across up to 90 um of M1 and M2; the partitions' supply pins see 2.95% and 4.07%.
+- **ECO side effects in the top's third pass.** The shift-mode round put four-deep hold chains
+  on each partition's rx_fwd pin, which moved rx_fwd's functional insertion from 111 ps to up
+  to 613 ps and breaks the RX lane budget; the flow now leaves clock pins alone, but the layout
+  of record still has them. The same round's setup guard reads shift-mode slack only, so scan
+  input paths that it buffered cost functional setup at SS, where sign-off times the scan
+  inputs too (our flat core_clk setup fell from -400 to -1,310 ps).
+- **Top timing.** Setup at SS misses by 1.31 ns on 537 endpoints, the worst through long-wire
+  repeaters that the ECO's electrical repair put in while the kit's hold buffers were free to it
+  (an HB1xp67 alone takes 452 ps); the flow now frees them only after that repair. Hold at SS
+  misses by 383 ps at the partitions' RX inputs, behind the rx_fwd chains above. In shift mode,
+  hold misses by 480 ps at the bridge's core synchronizer, across the two clock roots, and the
+  AHB pins by 229 ps.
+- **Merge array local reset.** Setup at SS misses on the 208 registers that take
+  ``u_merge/local_reset_n`` through the epoch restart: the path crosses the merge array through
+  six wire buffers (about 640 ps). Registering the reset per group of banks would cut it; that
+  is an RTL change, which the sign-off report gives as its reason.
 - **TX window at the top.** The lanes reach the top's pins up to 125 ps after the forwarded clock
   at SS: the top's own port buffers on the TX nets, placed away from the pins, and the derates on
-  the shared clock path from the top's pin (trunk, about 208 ps, plus the partition's part).
-  Inside the partition the window misses by 1.7 ps.
-- **Clock insertion and skew over both levels.** 563 to 769 ps and 206 ps of skew at SS: the
-  top's own tree spreads its registers over about 200 ps across clock-gate branches.
+  the shared clock path from the top's pin. Inside the partition the window misses by 1.8 ps.
+- **Clock insertion and skew over both levels.** 569 to 780 ps and 211 ps of skew at SS: the
+  top's own tree spreads its registers over about 200 ps across clock-gate branches, with clock
+  pin slews up to 124 ps at TT where gated branches run long.
 - **Partition shift mode.** The TX pins switch on the scan clock's edge through the lane mux
   select, ahead of the registers' mean arrival against which the specification counts every
-  port; two small shift-mode hold and removal misses need hold buffers.
-- **Gate-level simulation.** The partition's gate-level runs pass on both netlists since the
-  bench counts verdicts only after the first reset release (runs/signoff_peer_second.rst); the
-  top's are in runs/signoff_top_first.rst.
-- **Top sign-off, other items.** 681 slew and 2 capacitance misses after the fallback route; clock
-  slew and port skew; the partitions' scan ports in the functional constraints; the top's power
-  and drop, which the command does not run with the locked macro power of a macro inside the
-  partitions (a `tool:` row; no own check stands in yet); the top's RTL match, where 640
-  registers differ from the RTL in random runs while the final netlist equals synthesis (not
-  analysed yet; an RTL change after freeze would have this report as its reason); the top's DRC
-  around the stopped route's violations (runs/signoff_top_first.rst).
-- **Top's size** over the sign-off bar (above); the divider flop's clock slew (61 ps against 60)
-  and one data pin's slew (321.7 ps against 320) in the partition.
+  port. Holding the selects in shift mode is an RTL change.
+- **Top RTL match.** Synthesis widened register arrays and cloned a read address, so names no
+  longer pair with the RTL (runs/signoff_top_second.rst). Top synthesis now maps arrays to
+  flip-flops first, which pairs them in a trial synthesis; the top has not been laid out from
+  that netlist yet.
+- **Top constrained.** The partitions' chain 1 (the tx_div registers) has no arcs in the
+  partition's timing view, so the top's scan_out[1], [5], [9] and [13] are unconstrained.
+- **Top's size** over the sign-off bar (above); the partition's divider flop clock slew (61 ps
+  against 60).
 
 Known weaknesses: a single lost frame under steady load leaves the mirrors apart until a bucket
 reaches its cap (review table, row 12); the TX lanes are unknown for about 7 cycles after core
@@ -163,8 +177,10 @@ levels and the floorplan and scan chain check on the partition's stitched chains
 
 builds both levels from the committed files to GDS, runs `signoff run` on each in both modes, and
 runs our own post-layout scripts on both levels: clock insertion, the per-lane report and flat
-timing at SS and FF, the layout figures of the placed databases, the scan shift simulation and
-the four-state reset simulation. It fails if any of them fails. `SIGNOFF_ARGS=--record` renews
+timing at SS and FF, the layout figures of the placed databases, the top's power and static drop
+(`make top-drop`, which stands in for the command's power and drop checks at the top, since
+those stop on the locked power of a macro that sits inside the partitions), the scan shift
+simulation and the four-state reset simulation. It fails if any of them fails. `SIGNOFF_ARGS=--record` renews
 `runs/signoff.csv`.
 
 Other targets: `make bench`, `make model`, `make synth-peer`, `make synth-top`, `make pnr-peer`
@@ -177,8 +193,9 @@ own-checks-faults` and `make check-floorplan-faults` (each check against a damag
 The flow runs these stages for each level, each an OpenROAD session with a fixed thread count
 that saves its database: floorplan, power grid, scan swap, global and detailed placement, clock
 tree, scan stitch, repair at FF then SS, global route, repair at FF then SS, detailed route, ECO
-(threshold-voltage swaps on hold paths at FF in functional and then shift mode, on the extracted
-routed wires), fill and extraction, GDS, and the partition's views.
+(on the extracted routed wires at FF: threshold-voltage swaps on hold paths in functional and
+then shift mode, then slew repair and hold buffers in both modes, and a detailed route of the
+whole level again), fill and extraction, GDS, and the partition's views.
 
 `build/` is where every result goes; every target rebuilds from committed files, and a stage
 reruns when the content of its inputs changes.
