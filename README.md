@@ -113,14 +113,17 @@ Open, each with its figure in `signoff/pending`:
   that netlist yet.
 - **Top constrained.** The partitions' chain 1 (the tx_div registers) has no arcs in the
   partition's timing view, so the top's scan_out[1], [5], [9] and [13] are unconstrained.
-- **Top's size** over the sign-off bar (above); the partition's divider flop clock slew (61 ps
-  against 60).
+- **Top's size** over the sign-off bar (above); the partition's clock-pin slew, 64.9 ps against
+  60 on 26 RX capture pins since the ECO's full route (the cause in the new clock wiring is not
+  traced).
 
 Known weaknesses: a single lost frame under steady load leaves the mirrors apart until a bucket
 reaches its cap (review table, row 12); the TX lanes are unknown for about 7 cycles after core
 reset ends, because their output flops take reset only on tx_clock edges; three of 30 mutants
-survive, among them one of the write buffer's release (bank 4); the ECO cannot fix a hold path whose cells are all RVT already or lie inside a
-partition; the bank pipeline model does not model the local grant.
+survive, among them one of the write buffer's release (bank 4); the ECO times one mode and the
+fast corner at a time, so its buffers can cost the other mode's setup, and it leaves hold misses
+across the bridge's two clock roots to the trees; the bank pipeline model does not model the
+local grant.
 
 ## Layout of the repository
 
@@ -150,6 +153,11 @@ runs/route_top_second.rst):
 |---|---|---|---|---|---|---|---|
 | `mtr_peer` | 20,711 | 19,424 | 5,394 | 2,986.6 um2 at synthesis, 3,442.5 um2 after the scan swap | 2,809.0 um2 (2 x 256x128) | 80.568 x 144.990 um | 54.9% |
 | `mtr_top` | 55,703 | see runs/signoff_top_first.rst | 10,601 | 7,308.4 um2 at synthesis, 8,307.3 um2 after the scan swap | 11,235.8 um2 (16 x 256x64) | 392.256 x 218.160 um, of which the partitions take 48,693.7 um2 | 55.2% |
+
+Since freeze, top synthesis maps register arrays to flip-flops before synthesis proper, a flow
+change with the sign-off's RTL match as its reason (runs/signoff_top_second.rst). A trial
+synthesis gave 56,160 cells and 7,578.1 um2 of standard cells (+0.55%); the layouts on record
+still come from the netlist of the table above.
 
 Each core is sized so that the level's own cells after the scan swap, its macros and its tap
 cells fill 54% of the core less the partitions' footprints, at an aspect ratio of 1.8. The
