@@ -7,9 +7,12 @@ set_dont_use $dont_use_cells
 # TARGETS
 # Mean core_clk latency of each level's own registers at the slow corner, from the level's
 # clock pin. The top's trunk to the partition pins adds to the partition's share.
-# The top's target is set above the window's middle because routed insertion came out
-# about 80 ps below this placement estimate on the partition (runs/route_top_first.rst).
-set clock_latency_targets {mtr_peer 380 mtr_top 590}
+# On the third pass the top's registers came out 88 ps later when routed than this
+# placement estimate (586.6 ps estimated, 674.4 ps mean in flat timing at SS), the
+# partitions' 67 ps later (630 ps mean), so the partitions clocked their boundary
+# registers about 45 ps before the top's and the top's boundary registers missed hold at
+# FF (runs/route_third.rst). The top's target brings its routed mean to the partitions'.
+set clock_latency_targets {mtr_peer 380 mtr_top 545}
 set sram_clock_lead 45
 set sram_buffer_delay 25.0            ;# BUFx4 at SS, one macro clock pin
 set clock_wire_delay 0.1              ;# ps per um of M4 and M5 clock wire

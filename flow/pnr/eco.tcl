@@ -162,7 +162,8 @@ proc buffer_hold_endpoints {round hold_margin setup_guard limit} {
 
 # The first buffer round leaves the changed nets with their global route only; the last
 # one routes every signal net again along its global route, as the first detailed route
-# did. Routing only the changed nets again left the partition with 83 shorts that the
+# did, and keeps the clock nets' wires: routed again with the rest, 26 of the partition's
+# RX capture clock pins rose to 64.9 ps of slew at TT (runs/route_third.rst). Routing only the changed nets again left the partition with 83 shorts that the
 # router did not clear, between the nets that electrical repair had buffered and their
 # neighbours, and stopped twice at DRT-1231 on a pin of an untouched cell. The shift
 # round's extraction then lacks the first round's changed nets, so their delays read
@@ -172,7 +173,7 @@ proc route_again {nets scope} {
   if {$scope eq "all"} {
     set nets {}
     foreach net [$block getNets] {
-      if {[$net getSigType] in {SIGNAL CLOCK}} {
+      if {[$net getSigType] eq "SIGNAL"} {
         lappend nets [$net getName]
       }
     }

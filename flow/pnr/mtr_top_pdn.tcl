@@ -8,16 +8,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # STANDARD CELL GRID AND MESH
-# M8 and M9 carry the mesh under the bumps (about 40 um apart), with VDD and VSS straps
-# alternating every 20 um, and M9 holds the supply pins.
+# M8 and M9 carry the mesh under the bumps (about 40 um apart) and hold no signal wires, so
+# they are dense: straps of 1.8 um (the kit's widest is 2 um), VDD and VSS alternating
+# every 4 um. With one 1.6 um strap a rail every 40 um, the bump current ran up to 20 um
+# along a single M9 strap to the next M8 crossing, and the partitions' supply pins read
+# 2.95% of drop (runs/signoff_top_second.rst). M9 holds the supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 3.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 10.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 18.4 -pitch 40.0 -offset 10.0
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 2.2 -pitch 8.0 -offset 10.0
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 2.2 -pitch 8.0 -offset 10.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -42,5 +45,45 @@ add_pdn_connect -grid partition -layers {M5 M6}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# ROWS BELOW THE FIRST STRAPS ABOVE EACH PARTITION
+# The core grid's M5 straps stop short of a partition by its grid halo, so the rows just
+# above a partition had rails that no strap crossed; they were fed sideways from the
+# channels, and the third pass's worst drop (7.47%) sat there. Those rows take no cells.
+set block [ord::get_db_block]
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set core_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "mtr_peer"} continue
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  set top [$box yMax]
+  set strap_start {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+        if {[$wire xMax] <= $x0 || [$wire xMin] >= $x1 || [$wire yMin] < $top} continue
+        # The lowest start of any strap above the partition bounds the fed rows.
+        if {[$wire yMin] < 2 * $top} {
+          lappend strap_start [$wire yMin]
+        }
+      }
+    }
+  }
+  if {[llength $strap_start] == 0} {
+    error "no core M5 strap above [$inst getName]"
+  }
+  # A rail is fed where a strap covers it fully: block each row whose lower rail lies
+  # below the latest strap start.
+  set start [ord::dbu_to_microns [tcl::mathfunc::max {*}$strap_start]]
+  set rows [expr {int(ceil(($start + 0.009 - $core_bottom) / $row_height))}]
+  set blocked_top [expr {$core_bottom + $rows * $row_height}]
+  create_blockage -region [list [ord::dbu_to_microns $x0] [ord::dbu_to_microns $top] \
+    [ord::dbu_to_microns $x1] $blocked_top]
+  puts [format "strip above %s: straps from %.3f um, rows blocked from %.3f to %.3f um" \
+    [$inst getName] $start [ord::dbu_to_microns $top] $blocked_top]
+}
 
 write_db $level_dir/2_pdn.odb
