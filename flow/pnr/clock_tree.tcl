@@ -380,6 +380,54 @@ while {$latency < $target_latency - 12} {
 }
 puts [format "core_clk delay section: %d x %s, mean register latency %.1f ps" $sections [$section_master getName] $latency]
 
+# FABRIC ROOT SECTION
+# In shift mode both root muxes pass the scan clock, so the fabric registers, 160 ps from
+# their root, and the core registers, 630 ps from theirs, were one clock 480 ps apart:
+# shift hold missed by 480 ps at the bridge's core synchronizer and by 229 ps at the AHB
+# outputs, which shift mode times against the scan clock's mean arrival (runs/signoff_top_second.rst).
+# A section behind the fabric root mux brings the fabric registers to the core registers'
+# mean. In functional mode fab_clk's ports count from its own mean arrival and its
+# crossings carry no clock latency, so the section moves none of their margins.
+if {$level eq "mtr_top"} {
+  set fab_net [net_of u_clock_reset/u_fab_mux/clock_out_driver/Y]
+  set fab_driver [[$fab_net getFirstOutput] getInst]
+  lassign [$fab_driver getLocation] fab_x fab_y
+  set fab_target $latency
+  set fab_base [mean_clock_arrival fab_clk SS]
+  set fab_latency $fab_base
+  set fab_sections 0
+  # Buffers go in by batches of four fifths of the estimate, then the mean is measured:
+  # one buffer's delay read from the first alone came out too short (16 ps against 24).
+  set step 30.0
+  while {$fab_latency < $fab_target - 12} {
+    set batch [expr {max(1, int(0.8 * ($fab_target - $fab_latency) / $step))}]
+    for {set added 0} {$added < $batch} {incr added} {
+      set section [odb::dbInst_create $block $section_master fab_clk_delay_$fab_sections]
+      set section_net [odb::dbNet_create $block fab_clk_section_$fab_sections]
+      $section_net setSigType CLOCK
+      foreach iterm [$fab_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $section_net
+        }
+      }
+      [$section findITerm A] connect $fab_net
+      [$section findITerm Y] connect $section_net
+      $section setLocation $fab_x $fab_y
+      $section setPlacementStatus PLACED
+      incr fab_sections
+    }
+    estimate_parasitics -placement
+    set fab_latency [mean_clock_arrival fab_clk SS]
+    set step [expr {max(5.0, ($fab_latency - $fab_base) / $fab_sections)}]
+    if {$fab_sections > 40} {
+      error "fab_clk delay section has 40 buffers and the latency is still [format %.1f $fab_latency] ps"
+    }
+  }
+  puts [format "fab_clk delay section: %d x %s, mean register latency %.1f ps (core_clk %.1f ps)" \
+    $fab_sections [$section_master getName] $fab_latency $latency]
+}
+
 # MACRO CLOCKS ON THE REGISTER TREE
 # Each SRAM gets a buffer beside its clock pin, fed from the register tree at the net
 # that clocks it about 45 ps ahead of the registers, so that its 50 ps input hold needs

@@ -53,8 +53,8 @@ check_power_grid -net VSS
 set block [ord::get_db_block]
 set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set core_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "mtr_peer"} continue
+set partitions [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "mtr_peer" ? $inst : [continue]}}]
+foreach inst $partitions {
   set box [$inst getBBox]
   set x0 [$box xMin]
   set x1 [$box xMax]
@@ -82,8 +82,20 @@ foreach inst [$block getInsts] {
   set blocked_top [expr {$core_bottom + $rows * $row_height}]
   create_blockage -region [list [ord::dbu_to_microns $x0] [ord::dbu_to_microns $top] \
     [ord::dbu_to_microns $x1] $blocked_top]
-  puts [format "strip above %s: straps from %.3f um, rows blocked from %.3f to %.3f um" \
-    [$inst getName] $start [ord::dbu_to_microns $top] $blocked_top]
+  # The tap cells of those rows go too: with no cell beside them they serve nothing, and
+  # the placement check fails on a cell inside a blockage.
+  set blocked_dbu [ord::microns_to_dbu $blocked_top]
+  set removed 0
+  foreach cell [$block getInsts] {
+    if {![string match TAP* [$cell getName]]} continue
+    set cell_box [$cell getBBox]
+    if {[$cell_box xMax] <= $x0 || [$cell_box xMin] >= $x1} continue
+    if {[$cell_box yMin] >= $blocked_dbu || [$cell_box yMax] <= $top} continue
+    odb::dbInst_destroy $cell
+    incr removed
+  }
+  puts [format "strip above %s: straps from %.3f um, rows blocked from %.3f to %.3f um, %d tap cells removed" \
+    [$inst getName] $start [ord::dbu_to_microns $top] $blocked_top $removed]
 }
 
 write_db $level_dir/2_pdn.odb
