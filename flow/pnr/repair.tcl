@@ -17,9 +17,16 @@ set_dont_use $dont_use_cells
 set setup_margin 15
 set hold_margin [dict get {mtr_peer 8 mtr_top 4} $level]
 
+# At global route, repair normally runs inside an incremental route. This OpenROAD version can
+# stop inside repair with GRT-0183 (heap underflow in the 3D maze route of the incremental
+# reroute region; the top's fourth pass met it on u_boundary1/_029_ at FF). The session then
+# starts again from the same database with placement parasitics and no incremental route,
+# and routes every net afresh at its end.
+set incremental [expr {$stage eq "grt" && ![info exists ::env(PNR_REPAIR_FALLBACK)]}]
+set routed [expr {$stage eq "grt" && $incremental}]
 proc parasitics {} {
-  global stage
-  if {$stage eq "grt"} {
+  global routed
+  if {$routed} {
     estimate_parasitics -global_routing
   } else {
     estimate_parasitics -placement
@@ -29,7 +36,11 @@ proc parasitics {} {
 if {$stage eq "grt"} {
   set_routing_layers -signal [dict get $signal_layers $level] -clock [dict get $clock_layers $level]
   adjust_routing_layers $level
-  global_route -start_incremental
+  if {$incremental} {
+    global_route -start_incremental
+  } else {
+    puts "repair: fallback session with placement parasitics and a full global route at the end"
+  }
 }
 parasitics
 report_worst_slack -max
@@ -38,17 +49,29 @@ report_worst_slack -min
 # Hold repair may also use the kit's hold buffers (HB1xp67 to HB4xp67), which the list
 # of weak cells bars otherwise and which give more delay a cell than a buffer; the top's
 # pass before this change inserted 11,038 hold buffers at 2,560 endpoints.
-if {$corner eq "FF"} {
-  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-} else {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
-  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  repair_timing -hold -hold_margin $hold_margin
+if {[catch {
+  if {$corner eq "FF"} {
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  } else {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    repair_timing -hold -hold_margin $hold_margin
+  }
+} message]} {
+  if {!$incremental || ![string match *GRT-0183* $message]} {
+    error $message
+  }
+  puts "repair: GRT-0183 inside repair ($message); the session starts again without the incremental route"
+  set ::env(PNR_REPAIR_FALLBACK) 1
+  exec openroad -no_init -exit -threads 4 [info script] >@ stdout 2>@ stderr
+  exit
 }
 
-# Antennas are repaired once timing is, on the final global route.
-if {$stage eq "grt" && $corner eq "SS"} {
+# Antennas are repaired once timing is, on the final global route. The fallback session has
+# no route in memory at this point; the kit's rules carry no antenna ratios, so nothing is
+# lost there.
+if {$stage eq "grt" && $corner eq "SS" && $incremental} {
   repair_antennas -iterations 5 -ratio_margin 20
 }
 
@@ -66,15 +89,18 @@ if {$stage eq "grt"} {
   # fault of this OpenROAD version that its later releases turn into a warning; the nets
   # are then routed afresh from the same placement, with five rounds against overflow
   # (three left 110 overflowing gcell edges on the top, which the detailed router takes).
-  if {[catch {global_route -end_incremental -allow_congestion -verbose \
+  if {!$incremental || [catch {global_route -end_incremental -allow_congestion -verbose \
       -congestion_report_file $level_dir/reports/5_grt_congestion_$corner.rpt} message]} {
-    if {![string match *GRT-0183* $message]} {
+    if {$incremental && ![string match *GRT-0183* $message]} {
       error $message
     }
-    puts "repair: the incremental route stopped at GRT-0183; routing every net again"
+    if {$incremental} {
+      puts "repair: the incremental route stopped at GRT-0183; routing every net again"
+    }
     global_route -allow_congestion -congestion_iterations 5 -verbose \
       -congestion_report_file $level_dir/reports/5_grt_congestion_$corner.rpt
   }
+  set routed 1
 }
 
 parasitics
