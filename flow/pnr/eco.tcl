@@ -90,6 +90,7 @@ proc buffer_hold_endpoints {round hold_margin setup_guard limit} {
     foreach end $ends {
       set pin [$end pin]
       set name [get_full_name $pin]
+      set endpoint $name
       if {[string first / $name] < 0} {
         # An output pin's buffer goes ahead of its port buffer, which stays at the pin. A port
         # driven straight from a partition pin has no such buffer and is left.
@@ -113,12 +114,12 @@ proc buffer_hold_endpoints {round hold_margin setup_guard limit} {
         dict set skipped $name [dict get $too_far $name]
         continue
       }
-      lappend plan [list $name $need]
+      lappend plan [list $name $need $endpoint]
     }
     unset ends
     set inserted 0
     foreach item $plan {
-      lassign $item name need
+      lassign $item name need endpoint
       set pin [get_pins $name]
       # A clock pin as endpoint (a partition's rx_fwd, which shift mode times against the
       # scan clock) is never delayed: buffers there move the functional clock.
@@ -130,6 +131,16 @@ proc buffer_hold_endpoints {round hold_margin setup_guard limit} {
       set setup [get_property $pin slack_max]
       if {$setup < $setup_guard + $need} {
         dict set skipped $name [format "setup %.1f ps" $setup]
+        continue
+      }
+      # The other mode's setup, as the functional round wrote it for the shift round.
+      global other_setup
+      set other [expr {[dict exists $other_setup $endpoint] ? [dict get $other_setup $endpoint] : inf}]
+      if {[dict exists $other_setup $name]} {
+        set other [expr {min($other, [dict get $other_setup $name])}]
+      }
+      if {$other < $setup_guard + $need} {
+        dict set skipped $name [format "functional setup %.1f ps" $other]
         continue
       }
       set iterm [sta::sta_to_db_pin $pin]
@@ -258,7 +269,35 @@ if {[dict get $plan action] eq "buffer"} {
   # The kit's hold buffers are freed only after the electrical repair, which took HB1xp67 as
   # a repeater on long wires (452 ps on u_regs/wire15267) while they were free.
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  # The shift round reads shift-mode setup alone, where the scan clock's period leaves every
+  # path slack; its buffers at a register's D pin or on a scan input path then cost the
+  # functional setup that sign-off times at SS (the third pass's flat setup fell from -400 to
+  # -1,310 ps). The functional round writes its setup slack at every endpoint within 500 ps,
+  # and the shift round leaves an endpoint whose functional slack would fall below the guard.
+  set other_setup_file $level_dir/objects/eco_func_setup.txt
+  set other_setup [dict create]
+  if {[dict get $plan mode] eq "shift"} {
+    if {![file readable $other_setup_file]} {
+      error "no functional setup slack from the functional round ($other_setup_file)"
+    }
+    set channel [open $other_setup_file]
+    while {[gets $channel line] >= 0} {
+      dict set other_setup [lindex $line 0] [lindex $line 1]
+    }
+    close $channel
+    puts "eco round $round: functional setup of [dict size $other_setup] endpoints read"
+  }
   set nets [buffer_hold_endpoints $round $hold_margin $setup_guard [dict get $plan limit]]
+  if {[dict get $plan mode] eq "func"} {
+    set channel [open $other_setup_file w]
+    set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 500]
+    foreach end $ends {
+      puts $channel [list [get_full_name [$end pin]] [format %.1f [expr {[$end slack] * 1e12}]]]
+    }
+    close $channel
+    puts "eco round $round: functional setup of [llength $ends] endpoints within 500 ps written"
+    unset ends
+  }
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
