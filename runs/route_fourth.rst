@@ -1,0 +1,101 @@
+Fourth pass: the partition's ECO with clock wires kept, and the top from its new synthesis
+=========================================================================================
+
+Runs: ``flow/pnr`` at the commits of this record's changes, thread counts as in
+``flow/pnr/pnr.mk`` (four, eight for the detailed router), except where a run names its own.
+
+Changes and their causes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Miss
+     - Cause found
+     - Change
+   * - Partition: 26 RX capture clock pins at 64.9 ps of slew at TT after the third pass
+     - The ECO's last round destroyed the clock nets' wires with the rest and routed them
+       again from their guides.
+     - The last round routes every signal net again and keeps the clock wires.
+   * - Top: static drop 7.47% VDD, 4.07% VSS (own ``make top-drop``)
+     - The worst cells stood in the two rows above each partition that no M5 strap
+       crosses (the core straps stop at the partition grid's halo, 149.83 um against the
+       partitions' edge at 148.23 um); and the bump current ran up to 20 um along one
+       1.6 um M9 strap to the next M8 crossing, so the partitions' supply pins read 2.95%.
+     - Those rows are blocked and their 21 tap cells removed; M8 and M9 are dense straps of
+       1.8 um, VDD and VSS every 4 um (the kit's widest is 2 um), and carry no signals.
+   * - Top, shift mode: hold -480 ps at the bridge's core synchronizer, -229 ps at the AHB
+       outputs
+     - Both root muxes pass the scan clock in shift mode; the fabric registers sat 160 ps
+       from their root and the core registers 630 ps from theirs.
+     - A delay section behind the fabric root mux brings the fabric registers to the core
+       registers' mean (17 BUFx4 on this pass: 573.5 ps against 566.8 ps, placement
+       estimate). fab_clk's ports count from its own mean arrival and its crossings carry no
+       clock latency, so functional margins do not move.
+   * - Top: hold at FF at the boundary registers fed from the partitions
+     - Routed, the top's registers came 88 ps later than the tree's estimate, the partitions'
+       67 ps later, so the top's boundary registers were clocked about 45 ps after the
+       partitions'.
+     - The top's tree target is 545 ps in place of 590 ps.
+   * - Top: functional setup -1.31 ns at SS after the third pass's ECO
+     - The shift-mode round's setup guard read shift-mode slack only; its buffers at D pins
+       and on scan input paths cost functional setup.
+     - The functional round writes its setup slack at every endpoint within 500 ps, and the
+       shift round leaves endpoints whose functional slack would fall below the guard.
+   * - Top: repair at global route stopped with GRT-0183 inside ``repair_timing -hold``
+       (u_boundary1/_029_, then u_banks/u_bank1/_0080_)
+     - A fault of this OpenROAD version in the incremental reroute region's 3D maze route.
+     - The session starts again from the same database with placement parasitics and routes
+       every net afresh at its end; its hold repair then found 95 endpoints (1,340 with the
+       global route's parasitics), which the ECO takes on the routed wires.
+
+Partition
+---------
+
+The partition keeps its third-pass layout up to the ECO's second round (``5_eco_2.odb``); the
+stages up to global route were run again by make after a change to the shared tree script that
+leaves the partition's branch as it was. Rounds 3 and 4 ran again with the new last round:
+
+* round 3: 7 buffers on 4 nets for slew, 62 hold buffers, as before;
+* round 4: 8 hold buffers, ``u_tx_serializer/u_tx_root/_3_/Y`` left (RSZ-3017, the scan clock
+  as data); every signal net routed again with the clock wires kept: 0 violations after five
+  passes (6,030, 601, 366, 3, 0), 23.5 minutes at four threads.
+
+The LEF is unchanged byte for byte; the Liberty tables differ from the third pass's by at most
+7.4 ps (SS), 5.2 ps (TT) and 6.1 ps (FF).
+
+Sign-off, full run with ``--record`` (``signoff run signoff/mtr_peer.toml -j 3 --record``,
+2 h 15 min): SIGNOFF OPEN, 26 checks pass, open slack and clocks.
+
+* clocks: one pin over the slew limit, ``u_tx_serializer/divider_reg/CLK`` at 61.7 ps against
+  60 ps at TT (1 of 5,394); the 26 RX capture pins of the third pass are under the limit.
+* slack: functional TX window hold -1.9 ps on 7 of 216 lane endpoints at SS; shift-mode TX
+  output hold -176 ps at SS (34 of 218), -129 ps at TT, -102 ps at FF.
+* power 18.10 mW, drop 0.29% (2.06 mV), mutants 96.7% and 85% of control, setup +13.4 ps.
+
+Own checks (``make clock-insertion lane-report flat-timing scan-shift LEVEL=mtr_peer``):
+insertion 333.1 to 380.2 ps, skew 47.1 ps (SS), SRAM clocks 296.1 ps against the own window of
+330 to 430 ps; flat SS setup met on every clock, hold met but tx_fwd -1.9 ps (7 lanes); FF hold
+met; lane report at SS: RX budget -86.7 ps, spread 11.5 ps, rx_fwd insertion 110.5 ps, TX
+window -63.9 ps against +-62 ps (FAIL), at FF all pass; scan shift through four chains passes.
+
+The partition's timing view and chain 1
+---------------------------------------
+
+The top's scan_out[1], [5], [9] and [13] have no arcs, because the partition's view leaves
+the chain-1 (tx_div) registers without a clock. A trial view with tx_div created in the view's
+constraints (third-pass database, SS) still wrote no arc for scan_out[1]: the view writer keeps
+only arcs to and from the ports' own clocks, and the divided clock starts inside. The same
+trial dropped the arcs of all 34 TX pins, which then read the clock as data. One view cannot
+carry both, and the pending row stays.
+
+Top: function group
+-------------------
+
+``signoff run signoff/mtr_top.toml --only design,bench,coverage,mutants -j 3`` on the frozen
+RTL: design 14 of 14, bench 18 of 18 runs (40 minutes), coverage 98.2% of lines and 97.2% of
+branches, mutants 86.7% (26 of 30) and 90% of control (18 of 20), 72 minutes. Survivors: the
+AHB slave's reset response (``core_in_reset && !identifier``), the TX framer's item compare
+(u_peer3), the merge array's ``merge_op_step[4]``, a constant of the RX ready synchronizer
+(u_peer1), bank 7's ``update_valid`` and bank 4's write-buffer release (``available_pair``).
