@@ -104,7 +104,8 @@
    "+test=review +seed=5",
    "+test=poweron +seed=6",
    "+test=skew +seed=7",
-   "+test=early +seed=8"
+   "+test=early +seed=8",
+   "+test=banks +seed=9"
   ]
  },
  "spec": "doc/plan.rst",

@@ -256,8 +256,11 @@ module mtr_tb;
     cycle = cycle + 1;
   end
 
+  longint fab_rise_ps;
+
   always @(posedge fab_clk) begin
     fab_cycle = fab_cycle + 1;
+    fab_rise_ps = now_ps();
   end
 
   task automatic wait_cycles(longint count);
@@ -394,10 +397,12 @@ module mtr_tb;
   bit ready_seen [2];
   int next_tag [2];
   int stream_row [2];
+  int stream_macro [2];                             // meter[3:0] of a stream
   int duty_percent;
   int hot_meter;
   int avoid_bank [2];                               // spread traffic leaves this bank alone, or -1
   int hot_length;
+  int stream_length;                                // of every stream debit, or -1 for random lengths
   int busy_bank;                                    // both ports load this bank, one macro each
   int spread_reads;                                 // meters over every bank and step read at the end
   longint accepted_total;
@@ -461,7 +466,10 @@ module mtr_tb;
         end
       end
       TRAFFIC_STREAM: begin
-        meter = stream_row[port] << 4;
+        meter = (stream_row[port] << 4) | stream_macro[port];
+        if (stream_length >= 0) begin
+          length = stream_length;
+        end
         stream_row[port] = (stream_row[port] + 1) % 256;
       end
       TRAFFIC_HOT: begin
@@ -2112,6 +2120,75 @@ module mtr_tb;
     end
   endtask
 
+  // Transfers sampled at the first two fab_clk edges after core_rst_n rises must get ERROR, and one
+  // at the ninth edge is served. Each release falls 20 ps ahead of a core_clk edge, at a phase that
+  // steps through the fab_clk period, because the core side is out of reset soonest when the release
+  // comes just after a fab_clk edge.
+  task automatic core_release_edges();
+    longint release_ps;
+    longint period_start_ps;
+    longint phase;
+    longint release_fab_cycle;
+    longint phase_low;
+    logic [31:0] value;
+    bit error;
+    int edge_index;
+    int sampled_edge;
+    watchdog_ns += 8000;
+    for (int round = 0; round < 32; round++) begin
+      edge_index = 1 + round % 2;
+      phase_low = 40 + 116 * (round / 2);
+      enter_core_reset();
+      wait_cycles(32);
+
+      // core_clk edge at the wanted phase
+      for (int i = 0; i < 400; i++) begin
+        @(posedge core_clk);
+        release_ps = now_ps() + core_period_ps - 20;
+        period_start_ps = fab_rise_ps + (release_ps - fab_rise_ps) / FAB_PERIOD_PS * FAB_PERIOD_PS;
+        phase = release_ps - period_start_ps;
+        if (phase >= phase_low && phase < phase_low + 116) begin
+          break;
+        end
+      end
+
+      release_fab_cycle = -1;
+      fork
+        begin
+          #((release_ps - now_ps()) * 1ps);
+          leave_core_reset();
+          release_fab_cycle = fab_cycle;
+        end
+        begin
+          if (now_ps() < period_start_ps + FAB_PERIOD_PS * (edge_index - 1)) begin
+            #((period_start_ps + FAB_PERIOD_PS * (edge_index - 1) + 1 - now_ps()) * 1ps);
+          end
+          ahb_acquire();
+          ahb_transfer(1'b0, REG_DIE_ID, '0, value, error);
+          ahb_release();
+        end
+      join
+      sampled_edge = int'(ahb_address_fab_cycle - release_fab_cycle);
+      if (sampled_edge != edge_index) begin
+        fail($sformatf("release check placed its transfer at fab_clk edge %0d, not %0d", sampled_edge,
+                       edge_index));
+      end else if (!error) begin
+        fail($sformatf("transfer sampled at fab_clk edge %0d after core_rst_n rose (phase %0d ps) got OKAY",
+                       sampled_edge, phase));
+      end
+
+      // ninth edge
+      while (fab_cycle < release_fab_cycle + 7) @(negedge fab_clk);
+      ahb_acquire();
+      ahb_transfer(1'b0, REG_DIE_ID, '0, value, error);
+      ahb_release();
+      if (error || value[2:0] != 0) begin
+        fail($sformatf("DIE_ID read at fab_clk edge %0d after core_rst_n rose: error %0d value %0d",
+                       ahb_address_fab_cycle - release_fab_cycle, error, value[2:0]));
+      end
+    end
+  endtask
+
   // Meters are set before the links come up, so no sweep can fall between the writes.
   task automatic restart_after_core_reset(bit links);
     choose_meters(1);
@@ -2191,6 +2268,7 @@ module mtr_tb;
     for (int cycle_offset = 0; cycle_offset < 28; cycle_offset += 2) begin
       core_reset_mid_transfer(cycle_offset, 32);
     end
+    core_release_edges();
 
     // minimum-length resets at random times under random traffic
     restart_after_core_reset(1'b1);
@@ -2625,10 +2703,91 @@ module mtr_tb;
     check_counters(3, 1, 1, 0, 0, 0, 0);
   endtask
 
+  function automatic void settle_meters();
+    string failure;
+    for (int m = 0; m < METERS; m++) begin
+      failure = model.settle(m);
+      if (failure != "") begin
+        fail(failure);
+      end
+    end
+  endfunction
+
+  // The epoch length is raised at once so that no sweep starts, and each meter command then has a
+  // single place among the verdicts of its meter.
+  task automatic test_banks();
+    real rate [2];
+    longint start;
+    longint accepted_start [2];
+    meter_t value;
+    int meter;
+    logic [31:0] status;
+    watchdog_ns = 40000;
+    power_up();
+    configure_dut(0);
+    reg_write(REG_EPOCH_LENGTH, 32'hFFFF);
+    dut_epoch_length = 65535;
+
+    // both macros of a bank, one port each
+    // Zero-length debits conform on the zeroed meters, so every one writes its entry back.
+    stream_length = 0;
+    for (int target = 0; target < 16; target++) begin
+      stream_macro[0] = target;
+      stream_macro[1] = target ^ 8;
+      traffic[0] = TRAFFIC_STREAM;
+      traffic[1] = TRAFFIC_STREAM;
+      wait_cycles(40);
+      start = cycle;
+      accepted_start = accepted_port;
+      wait_cycles(400);
+      for (int port = 0; port < 2; port++) begin
+        rate[port] = real'(accepted_port[port] - accepted_start[port]) / real'(cycle - start);
+      end
+      if (rate[0] < 0.47 || rate[1] < 0.47) begin
+        fail($sformatf("bank %0d, macro %0d from port 0 and macro %0d from port 1: %0.3f and %0.3f debits per cycle",
+                       target % 8, target / 8, 1 - target / 8, rate[0], rate[1]));
+      end
+      stop_traffic();
+    end
+    stream_length = -1;
+    settle_meters();
+
+    // meter commands among random debits
+    configure_meters(2, 1);
+    duty_percent = 90;
+    traffic[0] = TRAFFIC_RANDOM;
+    traffic[1] = TRAFFIC_RANDOM;
+    wait_cycles(100);
+    for (int i = 0; i < 64; i++) begin
+      meter = favoured_meters[(i / 16) % 2 * 16 + (i * 5) % 16];
+      if (i % 3 == 0) begin
+        meter_write(meter, random_below(0, 60000), random_below(0, 4096), random_below(0, 8192), 1'b0);
+      end
+      meter_read(meter, value);
+    end
+
+    // settle with the ports quiet
+    stop_traffic();
+    foreach (favoured_meters[i]) begin
+      meter_read(favoured_meters[i], value);
+    end
+    reg_read(REG_EPOCH_STATUS, status);
+    if (status[18]) begin
+      fail("a sweep started during the bank test, so the model misses its merges");
+    end
+    settle_meters();
+    reg_expect(REG_PARITY_STATUS, 32'hFFFF_FFFF, 32'h0, "PARITY_STATUS");
+    note($sformatf("model: %0d events checked, %0d verdicts", model.events_checked, verdicts_seen));
+    if (verdicts_seen == 0) begin
+      fail("no verdict was checked");
+    end
+  endtask
+
   // Gate-level runs fill uninitialised bench variables at random, so every one is set here.
   function automatic void clear_bench_state();
     cycle = 0;
     fab_cycle = 0;
+    fab_rise_ps = 0;
     failure_count = 0;
     first_failure = "";
     ahb_taken = 1'b0;
@@ -2637,6 +2796,7 @@ module mtr_tb;
     duty_percent = 70;
     hot_meter = 0;
     hot_length = 0;
+    stream_length = -1;
     busy_bank = 0;
     spread_reads = 256;
     accepted_total = 0;
@@ -2669,6 +2829,7 @@ module mtr_tb;
       ready_seen[port] = 1'b0;
       next_tag[port] = 0;
       stream_row[port] = 0;
+      stream_macro[port] = 0;
       avoid_bank[port] = -1;
       accepted_port[port] = 0;
       traffic[port] = TRAFFIC_IDLE;
@@ -2785,6 +2946,7 @@ module mtr_tb;
       "poweron":  test_poweron();
       "skew":     test_skew();
       "early":    test_early();
+      "banks":    test_banks();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
