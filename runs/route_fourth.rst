@@ -99,3 +99,13 @@ branches, mutants 86.7% (26 of 30) and 90% of control (18 of 20), 72 minutes. Su
 AHB slave's reset response (``core_in_reset && !identifier``), the TX framer's item compare
 (u_peer3), the merge array's ``merge_op_step[4]``, a constant of the RX ready synchronizer
 (u_peer1), bank 7's ``update_valid`` and bank 4's write-buffer release (``available_pair``).
+
+After the bench's new checks (the minimum run's AHB transfers at the first fab_clk edges after
+core_rst_n rises, and the new banks run), the same command
+(``--out build/signoff/top_function5``): bench 19 of 19, coverage unchanged, mutants 90% (27 of
+30) and 100% of control (20 of 20), 52 minutes. Left: the TX framer's item compare (u_peer3),
+the merge array's ``merge_op_step[4]`` and a constant of the RX ready synchronizer (u_peer1).
+``merge_op_step`` is read by the banks' merge queues only with ``merge_op_valid``, the cycle
+after ``sum_valid``; the mutant changes the held value only in cycles with neither
+``sum_valid`` nor ``epoch_start``, and a sweep ends only once the merge array is drained, so no
+test reaches it. The other two have no new test yet.
