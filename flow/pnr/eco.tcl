@@ -151,14 +151,17 @@ proc buffer_hold_endpoints {round hold_margin setup_guard limit} {
       # The resizer refuses clock and dont_touch nets, such as a clock taken as data in
       # shift mode; those endpoints are listed and left.
       incr count
+      # insert_buffer appends a number to the names it is given, so each name ends in a
+      # separator: eco4_hold_net_6 with 16770 appended and eco4_hold_net_61 with 6770 were one
+      # net on the fourth pass, which shorted the scan_clk input buffer to a hold buffer.
       if {[catch {insert_buffer -buffer_cell [hold_buffer_cell $need] -load_pins $pin -location [list $x $y] \
-                    -buffer_name eco${round}_hold_$count -net_name eco${round}_hold_net_$count} message]} {
+                    -buffer_name eco${round}_hold_${count}_ -net_name eco${round}_hold_net_${count}_} message]} {
         dict set too_far $name "no buffer allowed: $message"
         dict set skipped $name "no buffer allowed: $message"
         incr count -1
         continue
       }
-      lappend touched_nets [$net getName] eco${round}_hold_net_$count
+      lappend touched_nets [$net getName] [[[sta::sta_to_db_pin $pin] getNet] getName]
       incr inserted
     }
     puts "eco round $round, pass $pass: [llength $plan] endpoints below $hold_margin ps, $inserted hold buffers"
