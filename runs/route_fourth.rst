@@ -109,3 +109,90 @@ the merge array's ``merge_op_step[4]`` and a constant of the RX ready synchroniz
 after ``sum_valid``; the mutant changes the held value only in cycles with neither
 ``sum_valid`` nor ``epoch_start``, and a sweep ends only once the merge array is drained, so no
 test reaches it. The other two have no new test yet.
+
+Top
+---
+
+The top was synthesized again with register arrays mapped to flip-flops first (56,160 cells,
+7,578.1 um2 of standard cells) and laid out from it, with the partition's fourth-pass views from
+the clock tree on (placement read the third pass's, whose LEF is the same).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - Grid
+     - 21 tap cells removed from the blocked rows above the partitions; bump sources unchanged
+   * - Placement
+     - 1,812 s; utilization 55.4% (placed), channels 10.15 um, SLVT 19.4% of cells
+   * - Tree
+     - tree 488.1 ps, one BUFx4 of delay section to 566.8 ps (target 545); fabric section 17
+       BUFx4 to 573.5 ps; SRAM clocks 519 to 535 ps (target 521.8)
+   * - Repair at the tree
+     - setup +14.6 ps, hold +4.3 ps at SS (estimate); 2,343 hold buffers at FF
+   * - Global route and repair
+     - 0 overflow before repair; GRT-0183 inside hold repair at FF, fallback session with
+       placement parasitics (63 hold buffers); GRT-0183 again at the end of the SS session,
+       full route with 64 overflowing edges left; setup -46.4 ps, hold -19.4 ps at SS
+   * - Detailed route
+     - 0 violations after six passes (30,309, 6,011, 4,834, 167, 16, 0), 4,105 s at eight
+       threads
+   * - ECO round 1, 2
+     - 2,305 and 16 cells to RVT; hold at FF -47.95 to -40.74 ps, 472 endpoints left
+   * - ECO round 3
+     - 228 buffers on 431 nets for slew, 651 hold buffers (971 on the third pass), two
+       endpoints left for setup; functional setup of 3,081 endpoints written
+   * - ECO round 4
+     - 28 hold buffers (246 on the third pass), none on a clock pin; scan_out[0], [4], [8]
+       and [12] left (driven straight from a partition pin); full route of the signal nets,
+       0 violations after eight passes, 4,596 s
+   * - Final
+     - 70,202 um2 of cells, 82% of the core; 3,250 kit hold buffers, 679 of them from the ECO
+
+A defect of the ECO remains in this layout: ``insert_buffer`` appends a number to the names it is
+given, and two of round 4's names came out equal (``eco4_hold_net_616770``), so the output of
+the scan_clk input buffer ``input289`` and that of a hold buffer are one net, and the hold buffer
+``eco4_hold_216767`` has an undriven input. The scan clock does not reach the registers: our scan
+shift simulation fails on all 20 chains, and sign-off's structure check fails on two drivers, one
+undriven pin and scan_clk unread. The flow's names now end in a separator; the layout was not
+built again in this session.
+
+16 cells stand in the rows above the partitions that the grid script blocks and whose taps it
+removed (sign-off placement: u_boundary3/peer_config_addr[6]_reg 94.2 um from a tap). Which
+stage placed them there was not traced.
+
+Own checks on the final netlists (``make clock-insertion lane-report flat-timing
+LEVEL=mtr_top``, ``make top-drop`` as ``scripts/top_drop.tcl``, layout figures, scan shift):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Third pass
+     - Fourth pass
+   * - Static drop, VDD / VSS
+     - 7.47% / 4.07%
+     - 2.13% / 2.37% (worst at the west edge, u_banks/u_bank0, and at a delay buffer of the
+       core tree); partitions' pins plus their own 2.34% and 2.42% (pass, 3%)
+   * - Top power at TT
+     - 65.4 mW
+     - 66.7 mW
+   * - core_clk insertion, skew (SS)
+     - 569.4 to 779.9 ps, 210.5 ps
+     - 525.5 to 738.2 ps, 212.7 ps (151.2 ps at FF); SRAM clocks 476.9 to 602.5 ps
+   * - RX: budget, spread, rx_fwd insertion (SS, worst placement)
+     - -599 ps, 66 ps, 613 ps
+     - -64.6 ps, 67.5 ps, 110.8 ps (pass)
+   * - TX window (SS / FF)
+     - +125 ps / +86.7 ps
+     - +124.4 ps / +88.3 ps, and -115.1 ps on u_peer0's valid lane at SS
+   * - Flat setup, core_clk (SS)
+     - -1,309.6 ps
+     - -893.5 ps, 176 endpoints; tx_div -285.8 ps (u_peer0, one endpoint), tx_fwd -51 to -62 ps
+   * - Flat hold, core_clk (SS)
+     - -40.9 ps
+     - +16.6 ps; tx_fwd -46 to -53 ps (the TX window)
+   * - Scan shift
+     - no record
+     - FAIL on 20 of 20 chains (the ECO's short above)

@@ -15,16 +15,16 @@ PRBS-31 lane checkers.
 ![mtr_top after detailed route](runs/mtr_top_routed.png)
 
 *mtr_top after detailed route, ECO and fill: the four partitions along the south edge, the bank
-strip of sixteen SRAMs above them (run in runs/route_third.rst).*
+strip of sixteen SRAMs above them (run in runs/route_fourth.rst).*
 
-**The design is not signed off.** Both levels are routed to GDS with no router violation and have
-had a sign-off run, with every miss in `signoff/pending`. The partition passes 25 checks; slack
-(the TX window by 1.8 ps and the TX pins in shift mode) and clock-pin slew stay open
-(runs/route_third.rst). The top now routes clean and passes LVS, crossings and its gate-level
-runs, but its grid drops 7.5% against 2%, its clock tree spreads 211 ps, and the third pass's ECO
-damaged its timing: hold chains on the partitions' rx_fwd pins and hold cells used as wire
-repeaters, which the flow no longer allows (runs/signoff_top_second.rst). RTL freeze is declared
-below.
+**The design is not signed off.** Both levels are routed to GDS with no router violation. The
+partition's full sign-off run passes 26 checks; slack (the TX window by 1.9 ps and the TX pins in
+shift mode) and one clock pin's slew (61.7 ps against 60) stay open. The top was laid out again
+from its new synthesis (runs/route_fourth.rst): its drop fell from 7.5% to 2.1% and 2.4%, the RX
+lanes pass, and flat setup improved from -1.31 ns to -0.89 ns, but its clock tree still spreads
+213 ps, the TX window misses by up to 124 ps, and the fourth pass's ECO joined the scan clock's
+input buffer to a hold buffer by a name clash, so scan shift fails at the top. The flow is
+mended; the layout was not built again. RTL freeze is declared below.
 
 ## Targets and measured results
 
@@ -39,23 +39,23 @@ Figures come from the runs named; "est." marks figures from placement estimates 
 | Flits per forwarded-clock cycle | 1.0 | 1.0 | bench `test=workload` | met |
 | Debit to verdict | at most 7 cycles | 7 | bench, every run | met |
 | Partition cells | about 21,000 | 20,711 at synthesis (19,424 logic cells), 24,436 routed | runs/route_third.rst | met |
-| Top's own cells | about 16,000 (sign-off bar 48,000) | 55,703 at synthesis, 51,378 logic cells | runs/signoff_top_first.rst | open, see below |
+| Top's own cells | about 16,000 (sign-off bar 48,000) | 56,160 at synthesis, 51,679 logic cells | runs/route_fourth.rst | open, see below |
 | Setup at placement, SS with OCV, core_clk | WNS at least -47 ps | partition +188 ps; top -24.4 ps (est.) on the earlier floorplan, -166 ps (est.) on the routability-driven one | runs/place_top_epoch.rst, runs/route_top_second.rst | met on the earlier floorplan |
-| Setup and hold, partition | no negative slack | func: setup met at every corner (+13.6 ps at SS), hold met at TT and FF, TX window hold -1.8 ps on 7 lanes at SS; shift: TX pins -177 ps, everything else met | runs/route_third.rst | open |
-| Setup and hold, top | no negative slack | second pass: func setup -116 ps at SS, hold -54.6 ps at FF at the partition boundary; third pass: func setup -1.31 ns at SS, hold -383 ps at SS at the RX inputs; shift: hold -480 ps, AHB output hold -229 ps | runs/signoff_top_first.rst, runs/signoff_top_second.rst | open |
+| Setup and hold, partition | no negative slack | func: setup met at every corner (+13.4 ps at SS), hold met at TT and FF, TX window hold -1.9 ps on 7 lanes at SS; shift: TX pins -176 ps, everything else met | runs/route_fourth.rst | open |
+| Setup and hold, top | no negative slack | fourth pass, flat at SS: core_clk setup -893.5 ps (176 endpoints), hold met (+16.6 ps), TX window paths -46 to -62 ps; third pass in sign-off: func setup -1.31 ns, shift hold -480 ps | runs/route_fourth.rst, runs/signoff_top_second.rst | open |
 | Routing, partition | no violation | 0 (router and sign-off's checker); DRC 0; LVS clean | runs/route_third.rst | met |
-| Routing, top | no violation | 0 router violations after the full detailed route and after the ECO's full route; DRC and LVS pass in sign-off | runs/route_third.rst, runs/signoff_top_second.rst | met |
+| Routing, top | no violation | 0 router violations after the full detailed route and after the ECO's full route; LVS passes (fourth pass), DRC passed on the third | runs/route_fourth.rst, runs/signoff_top_second.rst | met |
 | SLVT share | at most 35% | 30.7% partition, 19.5% top (placed); 28.4% and 18.3% routed | own layout figures | met |
-| Utilization | 54% | 54.9% partition, 55.2% top (placed); 58.5% and 57.9% routed | own layout figures | met on the placed databases |
+| Utilization | 54% | 54.9% partition, 55.4% top (placed) | own layout figures, runs/route_fourth.rst | met on the placed databases |
 | Channels between partitions | at most 12 um | 10.15 um | own layout figures | met |
 | Debit in / verdict out | 420 / 470 ps | no miss at these ports in the top's functional slack check | runs/signoff_top_first.rst | met on a layout with router violations left |
 | AHB-Lite in / out | 900 / 1,000 ps | no functional miss; shift-mode output hold -219 ps | runs/signoff_top_first.rst | open in shift mode |
-| core_clk insertion, skew | 480 to 580 ps, 100 ps | flat: 569 to 780 ps, skew 211 ps at SS (141 ps at FF) over 27,347 registers, SRAM clocks 541 to 602 ps; part.: 333 to 380 ps from its pin, skew 47 ps, its SRAM clocks at 296 ps | own clock insertion, third pass | open |
-| RX lane budget, spread, rx_fwd insertion | ±110 ps, 90 ps, 350 ps | second pass, all four placements: -65 ps at worst, spread up to 67 ps, 111 ps at SS; third pass: -599 ps, 66 ps, 613 ps, from the ECO's hold buffers on rx_fwd | own lane report | open (met in the second pass) |
-| TX window | ±70 ps | all four placements: up to +125 ps at SS against ±62 ps (70 less 8 ps uncertainty); part.: -63.8 ps | own lane report, third pass | open |
-| Static IR drop | 2% top, 1% partition | partition 0.30%; top 7.47% VDD, 4.07% VSS by `make top-drop` (the command stops on the locked power of a macro inside the partitions) | sign-off `ir`, own top drop | met at the partition; open at the top |
-| Mutants caught | 85% all, 70% control | 90% (27 of 30), 95% (19 of 20) | runs/function_third.rst | met |
-| Coverage (from RTL freeze) | 90% lines and branches | 98.2% lines, 97.2% branches | runs/function_third.rst | met |
+| core_clk insertion, skew | 480 to 580 ps, 100 ps | flat: 525 to 738 ps, skew 213 ps at SS (151 ps at FF) over 27,339 registers, SRAM clocks 477 to 603 ps; part.: 333 to 380 ps from its pin, skew 47 ps, its SRAM clocks at 296 ps | own clock insertion, runs/route_fourth.rst | open |
+| RX lane budget, spread, rx_fwd insertion | ±110 ps, 90 ps, 350 ps | all four placements at SS: -64.6 ps at worst, spread up to 67.5 ps, 110.8 ps | own lane report, runs/route_fourth.rst | met |
+| TX window | ±70 ps | all four placements: up to +124.4 ps at SS against ±62 ps (70 less 8 ps uncertainty); part.: -63.9 ps | own lane report, runs/route_fourth.rst | open |
+| Static IR drop | 2% top, 1% partition | partition 0.29%; top 2.13% VDD, 2.37% VSS by `make top-drop` (the command stops on the locked power of a macro inside the partitions) | sign-off `ir`, own top drop, runs/route_fourth.rst | met at the partition; open at the top |
+| Mutants caught | 85% all, 70% control | top: 90% (27 of 30), 100% (20 of 20); partition: 96.7%, 85% | runs/route_fourth.rst | met |
+| Coverage (from RTL freeze) | 90% lines and branches | 98.2% lines, 97.2% branches | runs/route_fourth.rst | met |
 
 Every miss and every check that cannot run yet is listed with its figure in `signoff/pending`.
 
@@ -78,49 +78,36 @@ top's power and drop checks; the scan shift simulation of the partition's four c
 
 Open, each with its figure in `signoff/pending`:
 
-- **Top power grid.** The static drop reaches 7.47% on VDD and 4.07% on VSS against 2%
-  (`make top-drop`). The worst cells sit in the strip just above the partitions, where the
-  top's M5 straps start 1.6 um above the partitions' edge, so that strip is fed only from the
-  channels across up to 90 um of M1 and M2; the partitions' supply pins see 2.95% and 4.07%.
-- **ECO side effects in the top's third pass.** The shift-mode round put four-deep hold chains
-  on each partition's rx_fwd pin, which moved rx_fwd's functional insertion from 111 ps to up
-  to 613 ps and breaks the RX lane budget; the flow now leaves clock pins alone, but the layout
-  of record still has them. The same round's setup guard reads shift-mode slack only, so scan
-  input paths that it buffered cost functional setup at SS, where sign-off times the scan
-  inputs too (our flat core_clk setup fell from -400 to -1,310 ps).
-- **Top timing.** Setup at SS misses by 1.31 ns on 537 endpoints, the worst through long-wire
-  repeaters that the ECO's electrical repair put in while the kit's hold buffers were free to it
-  (an HB1xp67 alone takes 452 ps); the flow now frees them only after that repair. Hold at SS
-  misses by 383 ps at the partitions' RX inputs, behind the rx_fwd chains above. In shift mode,
-  hold misses by 480 ps at the bridge's core synchronizer, across the two clock roots, and the
-  AHB pins by 229 ps.
-- **Merge array local reset.** Setup at SS misses on the 208 registers that take
-  ``u_merge/local_reset_n`` through the epoch restart: the path crosses the merge array through
-  six wire buffers (about 640 ps). Registering the reset per group of banks would cut it; that
-  is an RTL change, which the sign-off report gives as its reason.
-- **TX window at the top.** The lanes reach the top's pins up to 125 ps after the forwarded clock
-  at SS: the top's own port buffers on the TX nets, placed away from the pins, and the derates on
-  the shared clock path from the top's pin. Inside the partition the window misses by 1.8 ps.
-- **Clock insertion and skew over both levels.** 569 to 780 ps and 211 ps of skew at SS: the
-  top's own tree spreads its registers over about 200 ps across clock-gate branches, with clock
-  pin slews up to 124 ps at TT where gated branches run long.
-- **Partition shift mode.** The TX pins switch on the scan clock's edge through the lane mux
-  select, ahead of the registers' mean arrival against which the specification counts every
-  port. Holding the selects in shift mode is an RTL change.
-- **Top RTL match.** Synthesis widened register arrays and cloned a read address, so names no
-  longer pair with the RTL (runs/signoff_top_second.rst). Top synthesis now maps arrays to
-  flip-flops first, which pairs them in a trial synthesis; the top has not been laid out from
-  that netlist yet.
-- **Top constrained.** The partitions' chain 1 (the tx_div registers) has no arcs in the
-  partition's timing view, so the top's scan_out[1], [5], [9] and [13] are unconstrained.
-- **Top's size** over the sign-off bar (above); the partition's clock-pin slew, 64.9 ps against
-  60 on 26 RX capture pins since the ECO's full route (the cause in the new clock wiring is not
-  traced).
+- **ECO name clash in the top's fourth pass.** `insert_buffer` appends a number to the names it
+  is given, and two hold buffers of the shift round came out on one net, which joined the
+  scan_clk input buffer's output to a hold buffer's. Scan shift fails on all 20 chains and the
+  sign-off's structure check fails. The flow's names now end in a separator; the layout has not
+  been built again.
+- **Top clock tree.** Insertion 525 to 738 ps and 213 ps of skew at SS. The tree builder
+  balances the clock-gate branches against the register tree by levels only, and u_merge's gated
+  branches sit about 200 ps ahead (the flow's own SS report reads hold -123.6 ps there, which the
+  ECO, timing FF alone, does not see).
+- **Top timing.** Flat setup at SS misses by 894 ps on 176 endpoints. The TX window misses by up
+  to 124 ps at the top's pins, from the top's port buffers on the TX nets and the derates on the
+  shared clock path.
+- **Top grid.** 2.13% on VDD and 2.37% on VSS against 2%, worst at the west edge.
+- **Top placement.** 16 cells stand in the rows above the partitions that the grid script blocks,
+  up to 94 um from a tap.
+- **Merge array local reset.** Registering the reset per group of banks is an RTL change that the
+  sign-off report gives as its reason; not made.
+- **Partition.** The TX window misses by 1.9 ps and the TX pins by 176 ps in shift mode (holding
+  the lane mux selects in shift mode is an RTL change); the divider's clock pin has 61.7 ps of
+  slew against 60.
+- **Top constrained.** scan_out[1], [5], [9] and [13] have no arcs in the partition's timing
+  view. A view written with tx_div created still had none, and lost the TX pins' arcs, so one
+  view cannot carry both (runs/route_fourth.rst).
+- **Top's size** over the sign-off bar (above).
 
 Known weaknesses: a single lost frame under steady load leaves the mirrors apart until a bucket
 reaches its cap (review table, row 12); the TX lanes are unknown for about 7 cycles after core
 reset ends, because their output flops take reset only on tx_clock edges; three of 30 mutants
-survive, among them one of the write buffer's release (bank 4); the ECO times one mode and the
+survive: the TX framer's item compare and a constant of the RX ready synchronizer, which have no
+test yet, and the merge array's `merge_op_step[4]`, which changes no output; the ECO times one mode and the
 fast corner at a time, so its buffers can cost the other mode's setup, and it leaves hold misses
 across the bridge's two clock roots to the trees; the bank pipeline model does not model the
 local grant.
@@ -155,9 +142,9 @@ runs/route_top_second.rst):
 | `mtr_top` | 55,703 | see runs/signoff_top_first.rst | 10,601 | 7,308.4 um2 at synthesis, 8,307.3 um2 after the scan swap | 11,235.8 um2 (16 x 256x64) | 392.256 x 218.160 um, of which the partitions take 48,693.7 um2 | 55.2% |
 
 Since freeze, top synthesis maps register arrays to flip-flops before synthesis proper, a flow
-change with the sign-off's RTL match as its reason (runs/signoff_top_second.rst). A trial
-synthesis gave 56,160 cells and 7,578.1 um2 of standard cells (+0.55%); the layouts on record
-still come from the netlist of the table above.
+change with the sign-off's RTL match as its reason (runs/signoff_top_second.rst). It gives
+56,160 cells and 7,578.1 um2 of standard cells (+0.55%), from which the fourth pass's top layout
+comes (runs/route_fourth.rst).
 
 Each core is sized so that the level's own cells after the scan swap, its macros and its tap
 cells fill 54% of the core less the partitions' footprints, at an aspect ratio of 1.8. The
