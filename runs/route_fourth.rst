@@ -196,3 +196,17 @@ LEVEL=mtr_top``, ``make top-drop`` as ``scripts/top_drop.tcl``, layout figures, 
    * - Scan shift
      - no record
      - FAIL on 20 of 20 chains (the ECO's short above)
+
+Top sign-off
+------------
+
+``signoff run signoff/mtr_top.toml --only rtl`` on the fourth pass's layout: the RTL match
+passes (every listed register pairs with its RTL register), 536 s; its pending row is removed.
+
+``signoff run signoff/mtr_top.toml --only lock,size,equiv,rtl,structure,crossings,placement,
+macros,grid,routing,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,
+exceptions,levels,gatesim -j 4 --record`` had reported, when this record was written: lock,
+equiv, crossings, LVS and grid pass; size open (51,679 logic cells against 48,000); structure
+fails (the ECO's name clash) and placement fails (16 cells far from a tap). Slack, clocks,
+electrical, routing, gatesim and the rest had not finished, and DRC was not run on this layout;
+their rows keep the third pass's figures. runs/signoff.csv keeps the top's earlier figures.
