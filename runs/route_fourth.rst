@@ -210,3 +210,10 @@ equiv, crossings, LVS and grid pass; size open (51,679 logic cells against 48,00
 fails (the ECO's name clash) and placement fails (16 cells far from a tap). Slack, clocks,
 electrical, routing, gatesim and the rest had not finished, and DRC was not run on this layout;
 their rows keep the third pass's figures. runs/signoff.csv keeps the top's earlier figures.
+
+Slack then finished (27 of 36 items): functional setup -893 ps at SS on 162 endpoints, the worst
+from ``u_bridge/register_address[8]`` to ``u_regs/register_rdata[14]``; output setup -11.6 ps on
+18 TX pins; functional hold met at SS and TT, -4.8 ps at FF on one endpoint; shift-mode hold
+-71.8 ps at the partitions' RX inputs (132 of 136). The shift-mode misses at the bridge's core
+synchronizer (-480 ps) and the AHB outputs (-229 ps) of the third pass are gone with the fabric
+delay section.
