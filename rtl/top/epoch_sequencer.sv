@@ -179,7 +179,11 @@ module epoch_sequencer (
         end
 
         if (sweep_end) begin
-          state <= resync ? LISTEN : IDLE;
+          if (resync) begin
+            state <= LISTEN;
+          end else begin
+            state <= IDLE;
+          end
         end
       end
     end
