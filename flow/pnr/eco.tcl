@@ -121,6 +121,14 @@ proc buffer_hold_endpoints {round hold_margin setup_guard limit} {
     foreach item $plan {
       lassign $item name need endpoint
       set pin [get_pins $name]
+      # insert_buffer given a driver's output pin moves that driver onto the new net and
+      # leaves the old one undriven: on the fourth and fifth passes the shift round took
+      # input289/Y, the scan_clk input buffer, for the TX forwarded-clock ports.
+      if {[get_property $pin direction] ne "input"} {
+        dict set too_far $name "not a load pin"
+        dict set skipped $name "not a load pin"
+        continue
+      }
       # A clock pin as endpoint (a partition's rx_fwd, which shift mode times against the
       # scan clock) is never delayed: buffers there move the functional clock.
       if {[get_property $pin is_clock] || [get_property $pin is_register_clock]} {
@@ -152,8 +160,7 @@ proc buffer_hold_endpoints {round hold_margin setup_guard limit} {
       # shift mode; those endpoints are listed and left.
       incr count
       # insert_buffer appends a number to the names it is given, so each name ends in a
-      # separator: eco4_hold_net_6 with 16770 appended and eco4_hold_net_61 with 6770 were one
-      # net on the fourth pass, which shorted the scan_clk input buffer to a hold buffer.
+      # separator.
       if {[catch {insert_buffer -buffer_cell [hold_buffer_cell $need] -load_pins $pin -location [list $x $y] \
                     -buffer_name eco${round}_hold_${count}_ -net_name eco${round}_hold_net_${count}_} message]} {
         dict set too_far $name "no buffer allowed: $message"

@@ -92,8 +92,9 @@ build/$(1)/5_route.odb: build/$(1)/5_grt.odb $(call stage_inputs,$(1),route,deta
 	$$(call pnr_session,$(1),detail_route,5_route,,$(PNR_ROUTE_THREADS))
 
 # The ECO rounds: threshold swaps and then hold buffers, each for functional and then
-# shift mode at the fast corner, each from the routed wires' extraction.
-build/$(1)/5_eco.odb: build/$(1)/5_route.odb $(call stage_inputs,$(1),eco,eco,flow/pnr/repair_scope.tcl constraints/$(1)_func.sdc constraints/$(1)_shift.sdc)
+# shift mode at the fast corner, each from the routed wires' extraction. A last session
+# mends any net that a hold buffer left with two drivers.
+build/$(1)/5_eco.odb: build/$(1)/5_route.odb $(call stage_inputs,$(1),eco,eco,flow/pnr/eco_mend.tcl flow/pnr/repair_scope.tcl constraints/$(1)_func.sdc constraints/$(1)_shift.sdc)
 	$$(call pnr_session,$(1),eco,5_eco_1_extract,PNR_ECO_ROUND=1 PNR_ECO_STEP=extract)
 	$$(call pnr_session,$(1),eco,5_eco_1,PNR_ECO_ROUND=1 PNR_ECO_STEP=repair,$(PNR_ROUTE_THREADS))
 	$$(call pnr_session,$(1),eco,5_eco_2_extract,PNR_ECO_ROUND=2 PNR_ECO_STEP=extract)
@@ -102,6 +103,7 @@ build/$(1)/5_eco.odb: build/$(1)/5_route.odb $(call stage_inputs,$(1),eco,eco,fl
 	$$(call pnr_session,$(1),eco,5_eco_3,PNR_ECO_ROUND=3 PNR_ECO_STEP=repair,$(PNR_ROUTE_THREADS))
 	$$(call pnr_session,$(1),eco,5_eco_4_extract,PNR_ECO_ROUND=4 PNR_ECO_STEP=extract)
 	$$(call pnr_session,$(1),eco,5_eco_4,PNR_ECO_ROUND=4 PNR_ECO_STEP=repair,$(PNR_ROUTE_THREADS))
+	$$(call pnr_session,$(1),eco_mend,5_eco_mend,,$(PNR_ROUTE_THREADS))
 
 build/$(1)/6_final.odb: build/$(1)/5_eco.odb $(call stage_inputs,$(1),final,finish,$(PNR_SDC_$(1)))
 	$$(call pnr_session,$(1),finish,6_final)
