@@ -100,9 +100,7 @@ set_propagated_clock [all_clocks]
 
 # PARASITICS
 if {$database ne ""} {
-  source $platform/setRC.tcl
-  # Clock nets are routed on M4 and M5, as the clock tree stage assumes.
-  set_wire_rc -clock -layer M5
+  source [need_file $root/flow/pnr/layer_rc.tcl]
   estimate_parasitics -placement
 } elseif {$level eq "mtr_peer"} {
   read_spef [need_file $peer_spef]

@@ -14,7 +14,7 @@ if {$::env(PNR_VIEW) eq "lef"} {
 set ::env(TIMING_VIEW) 1
 set ::clock_tree_built [expr {$start_db ne "3_dpl.odb"}]
 read_sdc $::env(PNR_SDC)
-source $platform/setRC.tcl
+source $flow_dir/layer_rc.tcl
 if {$start_db eq "6_final.odb"} {
   read_spef $level_dir/6_final.spef
   set_propagated_clock [all_clocks]

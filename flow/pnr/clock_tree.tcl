@@ -1,7 +1,7 @@
 set start_db 3_dpl.odb
 source [file join [file dirname [info script]] load.tcl]
 read_sdc $::env(PNR_SDC)
-source $platform/setRC.tcl
+source $flow_dir/layer_rc.tcl
 set_dont_use $dont_use_cells
 
 # TARGETS
@@ -18,10 +18,6 @@ set sram_buffer_delay 25.0            ;# BUFx4 at SS, one macro clock pin
 set clock_wire_delay 0.1              ;# ps per um of M4 and M5 clock wire
 set trunk_step 100.0                 ;# BUFx16f every 60 um gave 36 to 45 ps a stage
 set trunk_band_offset 4.0
-
-# Clock wires are routed on M4 and M5, whose resistance is far below the platform's
-# default clock estimate.
-set_wire_rc -clock -layer M5
 
 set db [ord::get_db]
 set clock_vt [flop_vt $block]

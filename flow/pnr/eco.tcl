@@ -37,7 +37,7 @@ read_sdc constraints/${level}_[dict get $plan mode].sdc
 # Transmit pins stay out of the ECO, as out of repair before routing: their window is
 # judged against the forwarded clock, one corner at a time.
 source [file join [file dirname [info script]] repair_scope.tcl]
-source $platform/setRC.tcl
+source $flow_dir/layer_rc.tcl
 set_propagated_clock [all_clocks]
 
 if {$::env(PNR_ECO_STEP) eq "extract"} {

@@ -133,7 +133,7 @@ write_verilog $level_dir/6_final.v
 # EXTRACTION AND TIMING AT THE SLOW CORNER
 set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
-source $platform/setRC.tcl
+source $flow_dir/layer_rc.tcl
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $level_dir/6_final.spef

@@ -1,7 +1,7 @@
 set start_db 3_scan.odb
 source [file join [file dirname [info script]] load.tcl]
 read_sdc $::env(PNR_SDC)
-source $platform/setRC.tcl
+source $flow_dir/layer_rc.tcl
 set_dont_use $dont_use_cells
 
 # TIES AND PORT BUFFERS

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
 source [file join [file dirname [info script]] repair_scope.tcl]
-source $platform/setRC.tcl
+source $flow_dir/layer_rc.tcl
 set_dont_use $dont_use_cells
 
 # ROUTING RESOURCES

@@ -7,8 +7,7 @@ source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
 source [file join [file dirname [info script]] repair_scope.tcl]
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+source $flow_dir/layer_rc.tcl
 set_dont_use $dont_use_cells
 
 # Flat timing of both levels reads hold inside a partition a few ps worse than the

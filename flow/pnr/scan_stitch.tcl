@@ -2,8 +2,7 @@ set start_db 4_1_tree.odb
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+source $flow_dir/layer_rc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
