@@ -56,8 +56,10 @@ module register_file (
   localparam logic [31:0] COMMAND_READ  = 32'd1;
   localparam logic [31:0] COMMAND_WRITE = 32'd2;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
+    READ,
+    RESPOND,
     METER,
     CONFIG
   } state_t;
@@ -71,6 +73,9 @@ module register_file (
   logic [11:0] parity_last_meter;
   logic        parity_clear;
   logic [31:0] local_rdata;
+  logic [1:0]  read_peer;     // peer of the accepted request
+  logic [3:0]  read_address;  // local address of the accepted request
+  logic [31:0] read_data;
 
   assign peer_access   = register_address[10];
   assign peer          = register_address[9:8];
@@ -78,7 +83,7 @@ module register_file (
 
   // LOCAL READ MUX
   always_comb begin
-    case (local_address)
+    case (read_address)
       ADDRESS_ID:            local_rdata = IDENTIFIER;
       ADDRESS_DIE_ID:        local_rdata = {29'd0, die_id};
       ADDRESS_EPOCH_LENGTH:  local_rdata = {16'd0, epoch_length};
@@ -117,11 +122,23 @@ module register_file (
               state           <= METER;
               meter_cmd_valid <= 1'b1;
               meter_cmd_write <= register_wdata == COMMAND_WRITE;
-            end else begin
+            end else if (register_write) begin
               register_done  <= 1'b1;
-              register_rdata <= register_write ? 32'd0 : local_rdata;
+              register_rdata <= '0;
+            end else begin
+              state <= READ;
             end
           end
+        end
+
+        READ: begin
+          state <= RESPOND;
+        end
+
+        RESPOND: begin
+          state          <= IDLE;
+          register_done  <= 1'b1;
+          register_rdata <= read_data;
         end
 
         METER: begin
@@ -136,7 +153,7 @@ module register_file (
           if (|config_ack) begin
             state          <= IDLE;
             register_done  <= 1'b1;
-            register_rdata <= config_write ? 32'd0 : config_rdata[32*peer +: 32];
+            register_rdata <= config_write ? 32'd0 : config_rdata[32*read_peer +: 32];
           end
         end
 
@@ -144,6 +161,19 @@ module register_file (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // READ PIPELINE
+  // The address, and later the local mux output, are registered so that neither the bridge's
+  // address nor the read sources reach register_rdata in one cycle.
+  always_ff @(posedge clk) begin
+    if (state == IDLE && register_valid) begin
+      read_peer    <= peer;
+      read_address <= local_address;
+    end
+    if (state == READ) begin
+      read_data <= local_rdata;
     end
   end
 
