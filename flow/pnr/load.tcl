@@ -40,12 +40,33 @@ proc read_corner_liberty {file} {
     read_liberty -corner $view_corner $corner_file
   }
 }
+# The kit's clock gates carry their clock arc only "when (ENA) + (!ENA * SE)", which the
+# timer evaluates under shift mode's case analysis and then loses the clock behind the gates:
+# the ECO's shift round saw no hold path behind a clock gate where sign-off, which reads the
+# arc without the condition, read -100 ps at FF (runs/route_fifth.rst). The flow reads
+# copies without it.
+proc unconditioned_liberty {file} {
+  global level_dir
+  file mkdir $level_dir/objects
+  set copy $level_dir/objects/[file tail $file]
+  set in [open $file]
+  set text [read $in]
+  close $in
+  regsub -all {(timing_type : combinational_(?:rise|fall);)\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
+  set out [open $copy w]
+  puts -nonewline $out $text
+  close $out
+  return $copy
+}
 set library_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
 foreach vt {RVT LVT SLVT} {
   foreach {family date} $library_dates {
     read_corner_liberty $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_@_nldm_$date.lib.gz
   }
-  read_corner_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_@_nldm_220123.lib
+  foreach view_corner $corners {
+    unconditioned_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${view_corner}_nldm_220123.lib
+  }
+  read_corner_liberty $level_dir/objects/asap7sc7p5t_SEQ_${vt}_@_nldm_220123.lib
 }
 foreach sram {fakeram_256x128 fakeram_256x64} {
   read_corner_liberty $platform/lib/NLDM/$sram.lib
