@@ -197,11 +197,31 @@ clocks and placement-estimated parasitics. A dash is a figure that the stage doe
      - -
      - -
      - -
+   * - route_fourth
+     - mtr_top
+     - GDS, ECO with hold buffers (scan clock cut by the ECO)
+     - -893 (SS, sign-off)
+     - -18.3
+     - -4.8 (func, FF); shift not timed with the scan clock cut
+     - 64 edges (fallback route)
+     - not run
+     - -
+     - 56,160 at synthesis
+   * - route_fifth
+     - mtr_top
+     - GDS, ECO again with the mend, full sign-off
+     - -893 (SS, sign-off)
+     - -18.3
+     - -101 (shift, SS); -392 (shift, scan outputs)
+     - -
+     - 0
+     - 10,000
+     - 66,189 placed
 
 Records: bench_first.rst, mutants_first.rst, synth_first.rst, place_first.rst,
 function_second.rst, place_peer_second.rst, place_top_attempt.rst, place_top_local_grant.rst,
 route_peer_first.rst, signoff_peer_first.rst, route_top_first.rst, place_top_epoch.rst,
 route_peer_second.rst, signoff_peer_second.rst, route_top_second.rst, signoff_top_first.rst,
-route_third.rst, signoff_top_second.rst.
+route_third.rst, signoff_top_second.rst, route_fourth.rst, route_fifth.rst.
 The function_third row is the bench, coverage and mutant run of the sign-off command on the RTL of
 freeze with the bench's reset guard; its figures are in the README.

@@ -150,6 +150,10 @@ the clock tree on (placement read the third pass's, whose LEF is the same).
    * - Final
      - 70,202 um2 of cells, 82% of the core; 3,250 kit hold buffers, 679 of them from the ECO
 
+Correction (runs/route_fifth.rst): the cause below was misread. The round's buffers for the TX
+forwarded-clock ports were put at the scan_clk input buffer's output pin, which moved that driver
+onto the first buffer's net; equal names played no part. As first recorded:
+
 A defect of the ECO remains in this layout: ``insert_buffer`` appends a number to the names it is
 given, and two of round 4's names came out equal (``eco4_hold_net_616770``), so the output of
 the scan_clk input buffer ``input289`` and that of a hold buffer are one net, and the hold buffer

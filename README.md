@@ -15,16 +15,19 @@ PRBS-31 lane checkers.
 ![mtr_top after detailed route](runs/mtr_top_routed.png)
 
 *mtr_top after detailed route, ECO and fill: the four partitions along the south edge, the bank
-strip of sixteen SRAMs above them (run in runs/route_fourth.rst).*
+strip of sixteen SRAMs above them (run in runs/route_fifth.rst).*
 
 **The design is not signed off.** Both levels are routed to GDS with no router violation. The
 partition's full sign-off run passes 26 checks; slack (the TX window by 1.9 ps and the TX pins in
 shift mode) and one clock pin's slew (61.7 ps against 60) stay open. The top was laid out again
 from its new synthesis (runs/route_fourth.rst): its drop fell from 7.5% to 2.1% and 2.4%, the RX
-lanes pass, and flat setup improved from -1.31 ns to -0.89 ns, but its clock tree still spreads
-213 ps, the TX window misses by up to 124 ps, and the fourth pass's ECO joined the scan clock's
-input buffer to a hold buffer by a name clash, so scan shift fails at the top. The flow is
-mended; the layout was not built again. RTL freeze is declared below.
+lanes pass, and flat setup improved from -1.31 ns to -0.89 ns. Its fifth pass
+(runs/route_fifth.rst) mended the scan clock, which the ECO had cut, and had the top's first full
+sign-off run: scan shift passes through all 20 chains, and structure, placement, DRC, LVS,
+equivalence, RTL match, routing, grid and gate-level simulation pass. Open at the top: setup (-893 ps at
+SS, on the register read path that the RTL now pipelines), shift-mode hold behind the clock gates
+and at the partitions' scan outputs, a clock tree that spreads 213 ps, slew on long wires, the TX
+window (+124 ps) and the drop (2.1% and 2.4%). RTL freeze is declared below.
 
 ## Targets and measured results
 
@@ -42,20 +45,20 @@ Figures come from the runs named; "est." marks figures from placement estimates 
 | Top's own cells | about 16,000 (sign-off bar 48,000) | 56,160 at synthesis, 51,679 logic cells | runs/route_fourth.rst | open, see below |
 | Setup at placement, SS with OCV, core_clk | WNS at least -47 ps | partition +188 ps; top -24.4 ps (est.) on the earlier floorplan, -166 ps (est.) on the routability-driven one | runs/place_top_epoch.rst, runs/route_top_second.rst | met on the earlier floorplan |
 | Setup and hold, partition | no negative slack | func: setup met at every corner (+13.4 ps at SS), hold met at TT and FF, TX window hold -1.9 ps on 7 lanes at SS; shift: TX pins -176 ps, everything else met | runs/route_fourth.rst | open |
-| Setup and hold, top | no negative slack | fourth pass, flat at SS: core_clk setup -893.5 ps (176 endpoints), hold met (+16.6 ps), TX window paths -46 to -62 ps; third pass in sign-off: func setup -1.31 ns, shift hold -480 ps | runs/route_fourth.rst, runs/signoff_top_second.rst | open |
+| Setup and hold, top | no negative slack | fifth pass in sign-off: func setup -893 ps at SS (162 endpoints), output setup -11.6 ps on 18 TX pins, func hold -4.8 ps at FF (one endpoint); shift hold -101 ps at SS (50 endpoints), shift output hold -392 ps (125 ports); flat at SS: core_clk setup -893.5 ps, hold met | runs/route_fifth.rst | open |
 | Routing, partition | no violation | 0 (router and sign-off's checker); DRC 0; LVS clean | runs/route_third.rst | met |
-| Routing, top | no violation | 0 router violations after the full detailed route and after the ECO's full route; LVS passes (fourth pass), DRC passed on the third | runs/route_fourth.rst, runs/signoff_top_second.rst | met |
+| Routing, top | no violation | 0 router violations after the ECO's full route and its mend; sign-off routing, DRC (258 rules) and LVS pass on the fifth pass | runs/route_fifth.rst | met |
 | SLVT share | at most 35% | 30.7% partition, 19.5% top (placed); 28.4% and 18.3% routed | own layout figures | met |
 | Utilization | 54% | 54.9% partition, 55.4% top (placed) | own layout figures, runs/route_fourth.rst | met on the placed databases |
 | Channels between partitions | at most 12 um | 10.15 um | own layout figures | met |
 | Debit in / verdict out | 420 / 470 ps | no miss at these ports in the top's functional slack check | runs/signoff_top_first.rst | met on a layout with router violations left |
-| AHB-Lite in / out | 900 / 1,000 ps | no functional miss; shift-mode output hold -219 ps | runs/signoff_top_first.rst | open in shift mode |
-| core_clk insertion, skew | 480 to 580 ps, 100 ps | flat: 525 to 738 ps, skew 213 ps at SS (151 ps at FF) over 27,339 registers, SRAM clocks 477 to 603 ps; part.: 333 to 380 ps from its pin, skew 47 ps, its SRAM clocks at 296 ps | own clock insertion, runs/route_fourth.rst | open |
+| AHB-Lite in / out | 900 / 1,000 ps | no miss at these ports in either mode (fifth pass; the third pass's shift-mode output hold of -219 ps is gone with the fabric delay section) | runs/route_fifth.rst | met |
+| core_clk insertion, skew | 480 to 580 ps, 100 ps | flat: 525 to 738 ps, skew 213 ps at SS (151 ps at FF) over 27,339 registers, SRAM clocks 477 to 603 ps; part.: 333 to 380 ps from its pin, skew 47 ps, its SRAM clocks at 296 ps | own clock insertion, runs/route_fifth.rst | open |
 | RX lane budget, spread, rx_fwd insertion | ±110 ps, 90 ps, 350 ps | all four placements at SS: -64.6 ps at worst, spread up to 67.5 ps, 110.8 ps | own lane report, runs/route_fourth.rst | met |
-| TX window | ±70 ps | all four placements: up to +124.4 ps at SS against ±62 ps (70 less 8 ps uncertainty); part.: -63.9 ps | own lane report, runs/route_fourth.rst | open |
-| Static IR drop | 2% top, 1% partition | partition 0.29%; top 2.13% VDD, 2.37% VSS by `make top-drop` (the command stops on the locked power of a macro inside the partitions) | sign-off `ir`, own top drop, runs/route_fourth.rst | met at the partition; open at the top |
-| Mutants caught | 85% all, 70% control | top: 90% (27 of 30), 100% (20 of 20); partition: 96.7%, 85% | runs/route_fourth.rst | met |
-| Coverage (from RTL freeze) | 90% lines and branches | 98.2% lines, 97.2% branches | runs/route_fourth.rst | met |
+| TX window | ±70 ps | all four placements: up to +124.4 ps at SS against ±62 ps (70 less 8 ps uncertainty), 65 ps of it the derate of the shared clock path; part.: -63.9 ps | own lane report, runs/route_fifth.rst | open |
+| Static IR drop | 2% top, 1% partition | partition 0.29%; top 2.13% VDD, 2.37% VSS by `make top-drop` (the command stops on the locked power of a macro inside the partitions) | sign-off `ir`, own top drop, runs/route_fifth.rst | met at the partition; open at the top |
+| Mutants caught | 85% all, 70% control | top: 90% (27 of 30), 100% (20 of 20), also on the pipelined register file; partition: 96.7%, 85% | runs/route_fifth.rst, runs/route_fourth.rst | met |
+| Coverage (from RTL freeze) | 90% lines and branches | 98.2% lines, 97.2% branches | runs/route_fifth.rst | met |
 
 Every miss and every check that cannot run yet is listed with its figure in `signoff/pending`.
 
@@ -72,32 +75,40 @@ self-checking bench with nine runs, mutants and coverage above their bars; both 
 constraints of both levels and modes; the flow from synthesis to GDS for both levels, with an ECO
 stage that swaps threshold voltages and inserts hold buffers on the routed database; both levels
 routed with no router violation and LVS clean; the partition passing equivalence, RTL match,
-routing, DRC, LVS, power, drop, crossings and structure in sign-off; our own post-layout scripts
+routing, DRC, LVS, power, drop, crossings and structure in sign-off; the top passing
+equivalence, RTL match, structure, placement, DRC, LVS, routing, grid, crossings, macros and
+gate-level simulation in its first full sign-off run (runs/route_fifth.rst); our own post-layout scripts
 run at both levels, each seen to fail on a bad input, with `make top-drop` standing in for the
-top's power and drop checks; the scan shift simulation of the partition's four chains.
+top's power and drop checks; the scan shift simulation through the partition's four chains and
+the top's 20.
 
 Open, each with its figure in `signoff/pending`:
 
-- **ECO name clash in the top's fourth pass.** `insert_buffer` appends a number to the names it
-  is given, and two hold buffers of the shift round came out on one net, which joined the
-  scan_clk input buffer's output to a hold buffer's. Scan shift fails on all 20 chains and the
-  sign-off's structure check fails. The flow's names now end in a separator; the layout has not
-  been built again.
-- **Top clock tree.** Insertion 525 to 738 ps and 213 ps of skew at SS. The tree builder
-  balances the clock-gate branches against the register tree by levels only, and u_merge's gated
-  branches sit about 200 ps ahead (the flow's own SS report reads hold -123.6 ps there, which the
-  ECO, timing FF alone, does not see).
-- **Top timing.** Flat setup at SS misses by 894 ps on 176 endpoints. The TX window misses by up
-  to 124 ps at the top's pins, from the top's port buffers on the TX nets and the derates on the
-  shared clock path.
+- **Top setup.** -893 ps at SS on the register read path from `u_bridge/register_address` to
+  `u_regs/register_rdata`. The RTL now registers the read in two more stages (a change after
+  freeze, below), which is not laid out yet. The path's nets are routed two to four times their
+  Steiner length in the band between the partitions and the bank strip, which the flow's
+  estimates did not see; the flow now uses layer values fitted to the sign-off extraction.
+- **Top shift mode.** Hold -101 ps at SS on 50 endpoints behind the bridge's clock gates: the
+  flow's timing read the kit's clock-gate arcs, which lose the clock behind the gates under shift
+  mode's case analysis, so the ECO never saw them (the flow now reads the arcs as sign-off
+  does). Output hold -392 ps at the four partitions' first scan outputs, whose timing views clock
+  those registers on rx_fwd, and -17 to -48 ps at the TX pins (the partition's own shift-mode
+  miss below).
+- **Top clock tree.** Insertion 525 to 738 ps and 213 ps of skew at SS; clock-pin slew up to
+  145 ps at TT on 141 pins; port skew 76.8 ps against 47 ps.
+- **Top electrical.** Slew over the limit on 321 pins at SS, long wires in the bands around the
+  bank strip.
+- **TX window.** Up to +124 ps at the top's pins. The shared clock path from the core_clk port is
+  derated both ways with no common-path credit (65 ps of the window at SS), and the top's TX port
+  buffers stand in the channels beside the partitions, up to 130 um of wire from the western
+  lanes' pins (runs/route_fifth.rst).
 - **Top grid.** 2.13% on VDD and 2.37% on VSS against 2%, worst at the west edge.
-- **Top placement.** 16 cells stand in the rows above the partitions that the grid script blocks,
-  up to 94 um from a tap.
 - **Merge array local reset.** Registering the reset per group of banks is an RTL change that the
   sign-off report gives as its reason; not made.
-- **Partition.** The TX window misses by 1.9 ps and the TX pins by 176 ps in shift mode (holding
-  the lane mux selects in shift mode is an RTL change); the divider's clock pin has 61.7 ps of
-  slew against 60.
+- **Partition.** The TX window misses by 1.9 ps and the TX pins by 176 ps in shift mode; the
+  divider's clock pin has 61.7 ps of slew against 60. Two trial fixes of the shift-mode miss are
+  recorded in runs/route_fifth.rst; neither is taken.
 - **Top constrained.** scan_out[1], [5], [9] and [13] have no arcs in the partition's timing
   view. A view written with tx_div created still had none, and lost the TX pins' arcs, so one
   view cannot carry both (runs/route_fourth.rst).
@@ -110,7 +121,11 @@ survive: the TX framer's item compare and a constant of the RX ready synchronize
 test yet, and the merge array's `merge_op_step[4]`, which changes no output; the ECO times one mode and the
 fast corner at a time, so its buffers can cost the other mode's setup, and it leaves hold misses
 across the bridge's two clock roots to the trees; the bank pipeline model does not model the
-local grant.
+local grant; the partition's timing view clocks its receive registers on rx_fwd, which in shift
+mode they do not use, so the top's shift-mode timing of the first scan outputs and the RX inputs
+follows the view, not the silicon; the fifth pass's layout was mended by the ECO's mend session
+after an ECO whose shift round the load-pin rule now changes, so a rebuild by make gives a layout
+routed differently from the one signed off.
 
 ## Layout of the repository
 
@@ -145,6 +160,17 @@ Since freeze, top synthesis maps register arrays to flip-flops before synthesis 
 change with the sign-off's RTL match as its reason (runs/signoff_top_second.rst). It gives
 56,160 cells and 7,578.1 um2 of standard cells (+0.55%), from which the fourth pass's top layout
 comes (runs/route_fourth.rst).
+
+Two RTL changes followed freeze, each with its reason:
+
+- `epoch_sequencer.sv` picks the state after a sweep by an if statement in place of a conditional
+  expression of enum values, which Icarus 13.0 rejects, so `make reset-xstate` did not compile.
+  The logic is unchanged; the fifth pass's equivalence and RTL match ran on it.
+- `register_file.sv` registers a local read in two more stages (the address fields when the
+  request is taken, then the read mux's output), so a local read takes two more core_clk cycles;
+  the reason is the sign-off setup miss of -893 ps at SS on that path (runs/route_fifth.rst). The
+  bench, coverage and mutants pass on it; it is not laid out yet, so the fifth pass's layout
+  matches the RTL before this change.
 
 Each core is sized so that the level's own cells after the scan swap, its macros and its tap
 cells fill 54% of the core less the partitions' footprints, at an aspect ratio of 1.8. The
