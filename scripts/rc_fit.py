@@ -311,12 +311,12 @@ def write_rc_file(path, command, vias, resistance, capacitance, wires, levels):
 
 def main():
     parser = argparse.ArgumentParser(description="Fit the estimate RC to the sign-off extraction of the routed levels.")
-    parser.add_argument("--top-odb", default="/var/cache/mtr/top4_final/6_final.odb")
-    parser.add_argument("--top-spef", default="/var/cache/mtr/build/signoff/mtr_top4/parasitics/SS.spef")
+    parser.add_argument("--top-odb", default=os.path.join(REPO, "build/mtr_top/6_final.odb"))
+    parser.add_argument("--top-spef", default=os.path.join(REPO, "build/signoff/mtr_top/parasitics/SS.spef"))
     parser.add_argument("--peer-odb", default=os.path.join(REPO, "build/mtr_peer/6_final.odb"))
-    parser.add_argument("--peer-spef", default="/var/cache/mtr/build/signoff/mtr_peer4/parasitics/SS.spef")
+    parser.add_argument("--peer-spef", default=os.path.join(REPO, "build/signoff/mtr_peer/parasitics/SS.spef"))
     parser.add_argument("--peer-lib", default=os.path.join(REPO, "build/mtr_peer/mtr_peer_SS.lib"))
-    parser.add_argument("--work", default="/var/cache/mtr/rc_fit")
+    parser.add_argument("--work", default=os.path.join(REPO, "build/rc_fit"))
     parser.add_argument("--out", default=os.path.join(REPO, "flow/pnr/layer_rc.tcl"))
     parser.add_argument("--validate", action="store_true",
                         help="estimate each level with the written file and compare with sign-off")
