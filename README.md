@@ -182,7 +182,8 @@ narrower than the row of four partitions with their 10 um channels.
 The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-scripts with the
 ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog and KLayout. `make
 model` also needs Debian's `rumur`, and `scripts/rc_fit.py`, which writes the flow's fitted wire
-values from a routed layout and its sign-off extraction, needs Python's numpy. No check of the sign-off command is replaced by one of ours.
+values from a routed layout and its sign-off extraction, needs Python's numpy. No check of the
+sign-off command is replaced by one of ours.
 
 ## Use
 
