@@ -134,6 +134,80 @@ proc balance_delay {leaf_name count} {
   $input connect $source
 }
 
+# CLOCK PIN SLEW
+# Sign-off holds every register's and clock gate's clock pin to 60 ps at TT. On the fifth
+# pass 141 of them were over, up to 145 ps, and the sixth pass's routed tree, read at TT,
+# had 203 over 55 ps: drivers of the clock gates' own trees (BUFx8 and BUFx12f) over a few
+# registers or gates spread 50 um and more apart, whose wire sets the slew (runs/route_sixth.rst).
+# Each net with a clock pin over the aim at the slow corner gets its loads split in two
+# along its longer side, each half behind a new buffer at its centre, before the balance
+# measures the leaves and again after it. The aim at SS, 60 ps, is about 48 ps at TT.
+set slew_aim 60.0
+set slew_split_count 0
+proc clock_slew_split {label} {
+  global block slew_aim slew_split_count balance_roots
+  estimate_parasitics -placement
+  set balance_roots [dict create]
+  set over [dict create]
+  set pins 0
+  set worst 0.0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [balance_root $net] ne "core"} continue
+    set slew [get_property [get_pins [$inst getName]/CLK] slew_max]
+    if {$slew > $slew_aim} {
+      dict set over [$net getName] 1
+      incr pins
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  set split 0
+  foreach name [dict keys $over] {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+    if {[llength $loads] < 2} continue
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set loads [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set half [expr {[llength $loads] / 2}]
+    foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+      set buffer [odb::dbInst_create $block [clock_master BUFx8] core_clk_slew_$slew_split_count]
+      set output [odb::dbNet_create $block core_clk_slew_net_$slew_split_count]
+      $output setSigType CLOCK
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load iterm x y
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      incr slew_split_count
+    }
+    incr split
+  }
+  puts [format "clock pin slew %s: %d pins over %.0f ps at SS on %d nets (worst %.1f ps), %d nets split" \
+    $label $pins $slew_aim [dict size $over] $worst $split]
+}
+
+clock_slew_split "after the tree"
 estimate_parasitics -placement
 set leaves [balance_leaves]
 balance_report $leaves "after the tree"
@@ -180,3 +254,5 @@ for {set round 1} {$round <= 5} {incr round} {
 }
 puts [format "branch balance: %d buffers on %d leaves, target %.1f ps, %d of them split from a driver that also drives buffers" \
   $balance_count [dict size $added] $target $skipped]
+clock_slew_split "after the balance"
+clock_slew_split "after the second split"

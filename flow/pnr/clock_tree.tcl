@@ -38,39 +38,49 @@ proc net_of {pin_name} {
   $iterm getNet
 }
 
-# Moves the loads of a net that match a pattern behind a new buffer at their centre. A new
-# net never takes the name of a cell, since the parasitics reader then drops the net.
-proc split_branch {net pattern buffer_size name} {
+# Moves the loads of a net that match a pattern behind new buffers at their centres, one
+# buffer for each of `parts` groups of loads taken west to east. A new net never takes the
+# name of a cell, since the parasitics reader then drops the net.
+proc split_branch {net pattern buffer_size name {parts 1}} {
   set block [ord::get_db_block]
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       if {[string match $pattern [[$iterm getInst] getName]]} {
-        lappend loads $iterm
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        lappend loads [list $iterm $load_x $load_y]
       }
     }
   }
   if {[llength $loads] == 0} {
     error "no load of [$net getName] matches $pattern"
   }
-  set buffer [odb::dbInst_create $block [clock_master $buffer_size] ${name}_buffer]
-  set branch [odb::dbNet_create $block $name]
-  $branch setSigType CLOCK
-  set x 0
-  set y 0
-  foreach iterm $loads {
-    lassign [[$iterm getInst] getLocation] load_x load_y
-    incr x $load_x
-    incr y $load_y
-    $iterm disconnect
-    $iterm connect $branch
+  set loads [lsort -integer -index 1 $loads]
+  set count [llength $loads]
+  set buffers {}
+  for {set part 0} {$part < $parts} {incr part} {
+    set group [lrange $loads [expr {$part * $count / $parts}] [expr {($part + 1) * $count / $parts - 1}]]
+    set suffix [expr {$parts == 1 ? "" : "_$part"}]
+    set buffer [odb::dbInst_create $block [clock_master $buffer_size] ${name}${suffix}_buffer]
+    set branch [odb::dbNet_create $block ${name}${suffix}]
+    $branch setSigType CLOCK
+    set x 0
+    set y 0
+    foreach load $group {
+      lassign $load iterm load_x load_y
+      incr x $load_x
+      incr y $load_y
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    puts [format "branch %-24s %4d loads behind %s" ${name}${suffix} [llength $group] [[$buffer getMaster] getName]]
+    lappend buffers $buffer
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $branch
-  $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
-  $buffer setPlacementStatus PLACED
-  puts [format "branch %-24s %4d loads behind %s" $name [llength $loads] [[$buffer getMaster] getName]]
-  return $buffer
+  return $buffers
 }
 
 # MACRO CLOCKS OFF THE TREE
@@ -110,7 +120,10 @@ if {$level eq "mtr_peer"} {
   }
 
   set rx_net [net_of u_rx_root/clock_out_driver/Y]
-  split_branch $rx_net u_rx_capture/* BUFx12f rx_fwd_capture
+  # Two capture branches, west and east of the forwarded clock's pin: with one BUFx12f over
+  # all 66 capture flops the outer lanes' clock pins read 60.3 to 62.8 ps of slew at TT
+  # against 60 ps on the sixth pass (runs/route_sixth.rst).
+  set rx_capture_buffers [split_branch $rx_net u_rx_capture/* BUFx12f rx_fwd_capture 2]
   set tx_net [net_of u_tx_serializer/u_tx_root/clock_out_driver/Y]
   split_branch $tx_net u_tx_serializer/g_lane*u_lane_mux/* BUFx16f tx_select
   foreach iterm [$tx_net getITerms] {
@@ -222,6 +235,26 @@ if {$level eq "mtr_peer"} {
       lappend transmit_cells $inst
     }
   }
+  # The divider and its inverter stand beside the core_clk pin, west of the delay section,
+  # so that the pin's net, which the port's driver alone drives, stays a few um long. Where
+  # placement put them, 100 um from the pin, the divider's clock pin read 61.7 ps of slew at
+  # TT against 60 ps (runs/route_fourth.rst). The inverter's output then carries the divided
+  # clock to the root mux beside the lanes.
+  set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+  set divider_x [expr {[$pin_box xMin] - [[$divider getMaster] getWidth] - [ord::microns_to_dbu 1.0]}]
+  set divider_y [expr {[$pin_box yMin] - [ord::microns_to_dbu 4.0]}]
+  $divider setLocation $divider_x $divider_y
+  $divider setPlacementStatus PLACED
+  foreach iterm [[[$divider findITerm QN] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [lsearch -exact $transmit_cells $inst] >= 0} {
+      $inst setLocation [expr {$divider_x - [[$inst getMaster] getWidth]}] $divider_y
+      $inst setPlacementStatus PLACED
+      # The root mux's input is kept from repair, so the divided clock's wire keeps no
+      # repeater that the lanes' shared path would have to carry.
+      [[$inst findITerm Y] getNet] setDoNotTouch 1
+    }
+  }
   puts "transmit lanes: $lanes ports with their muxes at the pins, select buffer over $loads loads"
 }
 
@@ -260,7 +293,7 @@ foreach iterm $divider_inputs {
   lappend hidden [list $iterm $core_net]
   $iterm disconnect
 }
-foreach name {rx_fwd_capture_buffer tx_select_buffer} {
+foreach name {rx_fwd_capture_0_buffer rx_fwd_capture_1_buffer tx_select_buffer} {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} continue
   set input [$inst findITerm A]
@@ -523,6 +556,21 @@ proc tree_nets {net} {
   return $nets
 }
 set all_tree_nets [tree_nets $core_net]
+
+# The transmit root mux takes core_clk in shift mode only, where the lanes are held low and
+# its registers' chain is entered and left through lockup latches. Its input leaves the pin's
+# net for the nearest leaf of the register tree, so that the pin's net ends at the divider.
+if {$level eq "mtr_peer"} {
+  foreach iterm $divider_inputs {
+    set inst [$iterm getInst]
+    if {![string match u_tx_serializer/u_tx_root/* [$inst getName]]} continue
+    lassign [$inst getLocation] mux_x mux_y
+    set leaf [lindex [nearest_leaf $core_net $mux_x $mux_y] 1]
+    $iterm disconnect
+    $iterm connect $leaf
+    puts "transmit root mux [$inst getName] takes core_clk from [$leaf getName]"
+  }
+}
 
 # Candidates of every macro, with their predicted arrival, before any netlist change.
 set macro_candidates {}

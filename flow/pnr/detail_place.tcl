@@ -19,7 +19,8 @@ set_case_analysis 0 $scan_controls
 # DETAILED PLACEMENT
 set start [clock seconds]
 detailed_placement
-optimize_mirroring
+# No mirroring: optimize_mirroring gave 7,994 and 7,995 mirrored cells in two runs of the
+# partition at the same thread count (see the repair stage).
 check_placement -verbose
 puts "detailed placement: [expr {[clock seconds] - $start}] s"
 

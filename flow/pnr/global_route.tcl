@@ -10,14 +10,6 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal [dict get $signal_layers $level] -clock [dict get $clock_layers $level]
 adjust_routing_layers $level
 
-# The partition's core_clk pin net runs about 100 um to the divider, driven by the port's
-# driver alone; at single width its slew at the divider's clock pin was 61.7 ps against
-# 60 ps at TT (runs/route_fourth.rst). Double width halves its resistance.
-if {$level eq "mtr_peer"} {
-  create_ndr -name core_clk_double -width {M4 0.048 M5 0.048} -spacing {M4 0.048 M5 0.048}
-  assign_ndr -ndr core_clk_double -net core_clk
-}
-
 # GLOBAL ROUTE
 set start [clock seconds]
 global_route -verbose -congestion_iterations 100 -congestion_report_file $level_dir/reports/5_grt_congestion.rpt

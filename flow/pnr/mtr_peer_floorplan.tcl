@@ -84,19 +84,6 @@ if {$north_start < $core_margin} {
 }
 place_pin_row $north_pins north $north_start $north_pitch $peer_pin_layer
 
-# core_clk's pin takes the double width of its net's wire (see the global route stage), so
-# that the wire meets the pin as one rectangle.
-set clock_pin [lindex [[$block findBTerm core_clk] getBPins] 0]
-set clock_pin_box [lindex [$clock_pin getBoxes] 0]
-set clock_pin_layer [$clock_pin_box getTechLayer]
-set clock_pin_x [expr {([$clock_pin_box xMin] + [$clock_pin_box xMax]) / 2}]
-set clock_pin_top [$clock_pin_box yMax]
-set clock_pin_bottom [expr {min([$clock_pin_box yMin], $clock_pin_top - [ord::microns_to_dbu 0.096])}]
-set half_width [ord::microns_to_dbu 0.024]
-odb::dbBox_destroy $clock_pin_box
-odb::dbBox_create $clock_pin $clock_pin_layer [expr {$clock_pin_x - $half_width}] $clock_pin_bottom \
-  [expr {$clock_pin_x + $half_width}] $clock_pin_top
-
 # ROUTING LAYERS
 set_routing_layers -signal [dict get $signal_layers mtr_peer] -clock [dict get $clock_layers mtr_peer]
 

@@ -63,6 +63,11 @@ if {[catch {
     repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
   } else {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
+    # Setup repair removes buffers it finds no use for on its paths, the repeaters of long
+    # wires among them: on the top's sixth pass it took out those on the scan inputs of the
+    # western partitions, 372 um from their port buffers at 1.23 ns of slew, which the repair
+    # before it had buffered (runs/route_sixth.rst). Electrical repair has the last word.
+    repair_design -max_wire_length 100
     unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
     repair_timing -hold -hold_margin $hold_margin
   }
@@ -83,12 +88,9 @@ if {$stage eq "grt" && $corner eq "SS" && $incremental} {
   repair_antennas -iterations 5 -ratio_margin 20
 }
 
-# Mirroring moves the pins of thousands of cells, which a routed design would pay for
-# with a new route of most nets, so it runs only before routing.
+# Mirroring is left out: it mirrored 7,994 cells in one run of the partition and 7,995 in
+# another at the same thread count, so every stage after it could differ between two runs.
 detailed_placement
-if {$stage eq "cts"} {
-  optimize_mirroring
-}
 check_placement -verbose
 if {$stage eq "grt"} {
   # The incremental route may leave a little overflow where repair crowded a few cells;
