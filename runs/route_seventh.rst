@@ -97,8 +97,18 @@ min): 27 checks pass, among them routing (no marker), clocks in every item (cloc
 28.5 ps at worst, port skew 19.8 ps), slack in every item (setup 0.000 ns, hold +1.9 ps at SS,
 +9.2 ps at FF), electrical, power (17.98 mW), ir (0.31%), DRC, LVS, equivalence, gate-level
 simulation and mutants. The verdict was FAIL on one item only: the pending row for the
-partition's clocks, which nothing failed under any more. The row is removed, and the run is
-repeated on that commit for a clean verdict (below).
+partition's clocks, which nothing failed under any more. The row is removed (commit 6d1eb7f),
+and the run was repeated on that commit, with the same databases:
+
+.. code-block:: text
+
+   signoff run signoff/mtr_peer.toml -j 6 --record      (clean checkout of 6d1eb7f, 1 h 10 min)
+   figures: ... synth_cells=20746 die_area_um2=12173 cell_area_um2=3992 wire_length_um=1.3846e+05
+            power_mw=17.982 period_ns=0.941 setup_slack_ns=0 hold_slack_ns=0.001878 ...
+   SIGNOFF PASS mtr_peer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The partition is signed off on this pass. Its hold margin at SS is 1.9 ps (the TX window's
+output hold at the pins), and its setup slack is 0.000 ns, the TX window's output setup.
 
 .. code-block:: text
 
