@@ -125,3 +125,83 @@ checkout of d6d3f47, at the same thread counts, gave the same synthesized and st
 final netlist, scan chain list and LEF byte for byte, the same DEF, SPEF and three Liberty views
 but for their date lines, and a GDS of identical geometry (klayout's layout comparison; the
 files differ only in the stream's time stamps). The top's repeatability was not run.
+
+Top, seventh pass
+-----------------
+
+From floorplan to the ECO by ``make pnr-top`` on the seventh pass's partition views (flow of
+commit d6d3f47). Global placement took 24 minutes; after the placement repair the estimate reads
+-164.7 ps at SS.
+
+Clock tree (placement estimates at SS):
+
+.. code-block:: text
+
+   clock pin slew after the tree: 271 pins over 60 ps at SS on 35 nets (worst 156.5 ps), 35 nets split
+   branch balance after the tree: 1266 leaves, means 395.6 to 551.8 ps
+   branch balance: 2729 buffers on 1088 leaves, target 532.5 ps
+   clock pin slew after the balance: 1 pins over 60 ps at SS on 1 nets (worst 66.1 ps), 1 nets split
+   partition clock u_peer3/core_clk 238.4 ps ... u_peer0/core_clk 240.3 ps
+   core_clk delay section: 4 x BUFx12f_ASAP7_75t_L, mean register latency 559.4 ps
+
+After the clock tree's repair: -40.5 ps at SS, hold +3.8 ps. Both repair sessions after the
+global route stopped in the incremental route at GRT-0183 (heap underflow in the 3D maze route)
+and fell back to placement parasitics and a full global route with five rounds against
+overflow, which left 102 overflowing gcell edges (M2, M4, M5, M6) and read -114.6 ps of setup
+and -76.7 ps of hold at SS on the new routes. The worst hold path is a clock-gated branch of
+the merge queue in bank 0 (``u_banks/u_bank0/u_merge_queue/_274_``), whose registers the routed
+tree clocks about 100 ps after their launching registers in the merge array: the tree
+builder's own delay buffers on that branch (``delaybuf_95`` to ``delaybuf_100``) stand up to 87
+ps apart once placed.
+
+The detailed route took 116 minutes and ended at its 64th iteration with 2 violations on M4;
+its 58th iteration ran 28 minutes in one thread. The ECO swapped 3,056 cells in the functional
+round and 263 in the shift round, and its functional buffer round inserted 1,718 hold buffers
+(1,116, 522, 78 and 2 in four passes) for misses down to -70.9 ps at FF. Its last round, a
+detailed route of every signal net, was still running when this record was written.
+
+Trial sign-off before the ECO
+-----------------------------
+
+To read the top's sign-off on this pass before the ECO ends, the detailed route's database was
+finished by hand (``flow/pnr/finish.tcl`` on a copy of ``5_route.odb``, and the GDS merge of the
+flow's make rule) in a separate build folder with the same partition, and signed off and timed
+there. This layout is not a make result and carries no ECO, so its hold figures are the routed
+database's before repair.
+
+Own checks on that layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Fifth pass (after its ECO)
+     - Seventh pass before its ECO
+   * - core_clk insertion, flat at SS
+     - 525.5 to 738.2 ps
+     - 530.3 to 687.6 ps: the partitions' registers 530.3 to 600.7 ps (``u_peer0`` 28 ps
+       earlier than the other three), the top's own 535.2 to 687.6 ps (mean 597.1 ps), the
+       latest in bank 2's clock-gated branches
+   * - core_clk skew, flat, SS / FF
+     - 212.7 / 151.2 ps
+     - 157.3 / 122.9 ps
+   * - SRAM clocks, flat at SS
+     - 476.9 to 602.5 ps
+     - 483.3 to 579.4 ps (banks 4 to 7 about 110 ps ahead of their registers' mean)
+   * - TX window at the top's pins, all four placements, SS / FF, with credit
+     - +124.4 / +88.3 ps without credit
+     - -33.9 / +24.3 ps (credit 65.7 to 70.4 ps at SS at each ``tx_select_buffer/Y``); without
+       credit -104.3 / +71.7 ps
+   * - RX lane budget, spread, rx_fwd insertion at SS, all four placements
+     - -64.6 ps, 67.5 ps, 110.8 ps (fourth pass)
+     - -72.6 ps, 12.0 ps, 109.6 ps
+   * - Flat setup at SS
+     - -893.5 ps
+     - -344.3 ps (70 endpoints): the worst are the western partitions' scan entry latches
+       (``u_peer0/scan_entry_latch_1/D`` -344.3 ps, ``u_peer1`` -207.0 ps), reached in
+       functional mode from the east edge's scan ports over about 372 um, through a latch that
+       closes half a cycle after its clock; then ``u_banks/meter_cmd_entry[63]`` -147.2 ps,
+       ``u_banks/u_ingress0/verdict_exceed`` -103.0 ps, ``u_epoch/pair_number[16]`` -94.0 ps
+   * - Flat hold at SS
+     - met (+16.6 ps)
+     - -86.3 ps on 526 endpoints, before the ECO

@@ -17,18 +17,14 @@ PRBS-31 lane checkers.
 *mtr_top after detailed route, ECO and fill: the four partitions along the south edge, the bank
 strip of sixteen SRAMs above them (run in runs/route_fifth.rst).*
 
-**The design is not signed off.** The partition was rebuilt on the sixth pass
-(runs/route_sixth.rst) with its TX pins held low in shift mode, its scan chains entered and left
-through lockup latches, its pins in the specified order and a wider clock pin net. Its full
-sign-off run passes 25 checks and every timing item in both modes at every corner, the TX window
-and the TX pins in shift mode among them; open are one spacing marker and the divider's
-clock-pin slew, both from the wider clock pin net, and 12 RX capture clock pins at up to 62.8 ps
-against 60.
-The top's sixth pass, with these partition views, PHY pin buffers straight below the partition
-pins, a balanced clock tree and a denser M7 grid, was started from the same commit and was still
-running when this README was written; its figures below are still the fifth pass's
-(runs/route_fifth.rst), with the fixes each one has had since. Every open item is in
-`signoff/pending` with its figure.
+**The partition is signed off; the top is not.** The partition `mtr_peer` passes sign-off on
+its seventh pass (SIGNOFF PASS, 28 checks, runs/route_seventh.rst): the divider now stands beside
+the core_clk pin and the RX capture clock has two branches, which closed its last clock-pin slew
+and routing misses. The top's seventh pass, on those partition views, was in the last round of
+its ECO (a detailed route of every net) at the time of this README; a trial sign-off and our
+own checks ran on its routed database before the ECO (finished by hand, not a make result), and
+their figures are below where they are the latest. Every open item is in `signoff/pending` with
+its figure. Release 1.0 waits for the top's sign-off on its final database.
 
 ## Targets and measured results
 
@@ -42,22 +38,22 @@ Figures come from the runs named; "est." marks figures from placement estimates 
 | Shortest epoch | 2,400 cycles | 2,398 (follows a 0.1% fast peer) | bench `test=workload` | met |
 | Flits per forwarded-clock cycle | 1.0 | 1.0 | bench `test=workload` | met |
 | Debit to verdict | at most 7 cycles | 7 | bench, every run | met |
-| Partition cells | about 21,000 (sign-off ceiling 42,000) | 20,711 at synthesis; 19,459 logic cells by sign-off on the sixth pass | runs/route_sixth.rst | met |
+| Partition cells | about 21,000 (sign-off ceiling 42,000) | 20,746 at synthesis; 19,459 logic cells by sign-off on the seventh pass | runs/route_seventh.rst | met |
 | Top's own cells | about 52,000 logic cells since RTL freeze (first estimate 16,000; sign-off ceiling 104,000) | 56,160 at synthesis, 51,679 logic cells | runs/route_fourth.rst | met against the ceiling locked at freeze |
 | Setup at placement, SS with OCV, core_clk | WNS at least -47 ps | partition +188 ps; top -24.4 ps (est.) on the earlier floorplan, -166 ps (est.) on the routability-driven one | runs/place_top_epoch.rst, runs/route_top_second.rst | met on the earlier floorplan |
-| Setup and hold, partition | no negative slack | sixth pass in sign-off: every item met in both modes at SS, TT and FF (setup 0.000 ns, hold +2.5 ps at worst), the TX window at the pins included; the TX pins are held low in shift mode | runs/route_sixth.rst | met |
-| Setup and hold, top | no negative slack | fifth pass in sign-off: func setup -893 ps at SS (162 endpoints), output setup -11.6 ps on 18 TX pins, func hold -4.8 ps at FF (one endpoint); shift hold -101 ps at SS (50 endpoints), shift output hold -392 ps (125 ports); flat at SS: core_clk setup -893.5 ps, hold met | runs/route_fifth.rst | open |
-| Routing, partition | no violation | sixth pass: 0 router violations, DRC and LVS pass; sign-off's checker finds one M4 spacing marker at the double-width core_clk wire | runs/route_sixth.rst | open |
-| Routing, top | no violation | 0 router violations after the ECO's full route and its mend; sign-off routing, DRC (258 rules) and LVS pass on the fifth pass | runs/route_fifth.rst | met |
+| Setup and hold, partition | no negative slack | seventh pass in sign-off: every item met in both modes at SS, TT and FF (setup 0.000 ns, hold +1.9 ps at SS, the TX window's output hold); the TX pins are held low in shift mode | runs/route_seventh.rst | met |
+| Setup and hold, top | no negative slack | seventh pass before its ECO, flat at SS: core_clk setup -344.3 ps on 70 endpoints (the western partitions' scan entry latches from the east edge's scan ports, then the bank router's command entry at -147.2 ps), hold -86.3 ps on 526 endpoints before the hold repair; fifth pass in sign-off: setup -893 ps at SS | own flat timing, runs/route_seventh.rst, runs/route_fifth.rst | open |
+| Routing, partition | no violation | seventh pass: 0 router violations; sign-off routing, DRC and LVS pass | runs/route_seventh.rst | met |
+| Routing, top | no violation | seventh pass: the detailed route ended with 2 M4 violations, and the ECO routes every net again; fifth pass: sign-off routing, DRC and LVS pass | runs/route_seventh.rst, runs/route_fifth.rst | open on the seventh pass |
 | SLVT share | at most 35% | 30.7% partition, 19.5% top (placed); 28.4% and 18.3% routed | own layout figures | met |
 | Utilization | 54% | 54.9% partition, 55.4% top (placed) | own layout figures, runs/route_fourth.rst | met on the placed databases |
 | Channels between partitions | at most 12 um | 10.15 um | own layout figures | met |
 | Debit in / verdict out | 420 / 470 ps | no miss at these ports in the top's functional slack check | runs/signoff_top_first.rst | met on a layout with router violations left |
 | AHB-Lite in / out | 900 / 1,000 ps | no miss at these ports in either mode (fifth pass; the third pass's shift-mode output hold of -219 ps is gone with the fabric delay section) | runs/route_fifth.rst | met |
-| core_clk insertion, skew | 480 to 580 ps, 100 ps | flat, fifth pass: 525 to 738 ps, skew 213 ps at SS (151 ps at FF) over 27,339 registers; part., sixth pass: 266 to 318 ps from its pin, skew 51 ps, SRAM clocks 47 ps ahead; top, sixth pass after the branch balance (estimate): leaf means 507.5 to 572.7 ps, partition pins at 248 ps | own clock insertion, runs/route_fifth.rst, runs/route_sixth.rst | open at the top |
-| RX lane budget, spread, rx_fwd insertion | ±110 ps, 90 ps, 350 ps | all four placements at SS: -64.6 ps at worst, spread up to 67.5 ps, 110.8 ps | own lane report, runs/route_fourth.rst | met |
-| TX window | ±70 ps | part., sixth pass: -30.6 ps at SS and +23.0 ps at FF with common-path credit (-59.5 and +40.7 ps without), against ±62 ps (70 less 8 ps uncertainty); all four placements, fifth pass without credit: up to +124.4 ps | own lane report, runs/route_sixth.rst, runs/route_fifth.rst | met at the partition; open at the top |
-| Static IR drop | 2% top, 1% partition | partition passes (sixth pass, sign-off); top 2.09% VDD, 2.17% VSS by sign-off on the fifth pass's layout, at the partitions' supply pins (the top's own cells 1.35%); M7 straps doubled since | sign-off `ir`, runs/route_sixth.rst | met at the partition; open at the top |
+| core_clk insertion, skew | 480 to 580 ps, 100 ps | flat, seventh pass before its ECO: 530.3 to 687.6 ps, skew 157.3 ps at SS (122.9 ps at FF) over 27,386 registers; fifth pass 525 to 738 ps, 213 ps; part. alone, seventh pass: 243.6 to 282.6 ps from its pin, skew 39.1 ps | own clock insertion, runs/route_seventh.rst | open at the top |
+| RX lane budget, spread, rx_fwd insertion | ±110 ps, 90 ps, 350 ps | all four placements at SS, seventh pass before its ECO: -72.6 ps at worst, spread 12.0 ps, 109.6 ps | own lane report, runs/route_seventh.rst | met |
+| TX window | ±70 ps | all four placements, seventh pass before its ECO: -33.9 ps at SS and +24.3 ps at FF with common-path credit at each `tx_select_buffer/Y` (-104.3 and +71.7 ps without), against ±62 ps (70 less 8 ps uncertainty); part. alone: -30.6 and +23.1 ps, and sign-off's TX items pass | own lane report, runs/route_seventh.rst | met with credit; the top's sign-off to follow |
+| Static IR drop | 2% top, 1% partition | partition 0.31% (seventh pass, sign-off); top 2.09% VDD, 2.17% VSS by sign-off on the fifth pass's layout, at the partitions' supply pins; M7 straps doubled since | sign-off `ir`, runs/route_seventh.rst, runs/route_sixth.rst | met at the partition; open at the top |
 | Mutants caught | 85% all, 70% control | top: 90% (27 of 30), 100% (20 of 20) on the RTL with the TX pin gates and the bench's shift run; partition: passes in its sixth pass's sign-off | runs/route_sixth.rst | met |
 | Coverage (from RTL freeze) | 90% lines and branches | 98.2% lines, 97.3% branches | runs/route_sixth.rst | met |
 
@@ -83,25 +79,26 @@ and the top's 20 chains; the hand-off views of the partition, read back clean.
 
 Open, each with its figure in `signoff/pending`:
 
-- **Partition clocks and routing.** The divider's clock pin has 118.8 ps of slew at TT against
-  60, and sign-off finds one M4 spacing marker at the core_clk pin's net: both come from giving
-  that net a double-width wire, which on a net driven by the port's weak driver adds capacitance
-  and worsens the slew. Twelve RX capture clock pins of the outer lanes reach 62.8 ps. The next
-  pass drops the wide wire, places the divider beside the core_clk pin and splits the RX capture
-  branch.
-- **Top, sixth pass.** Built on the sixth pass's partition views, it stands at -51.4 ps at SS
-  after the global route's repair, with no overflow; the detailed route, the ECO and sign-off
-  are to follow. Its fifth pass's misses (setup -893 ps on the register read that the RTL now
-  pipelines, shift hold behind the bridge's clock gates, the partitions' scan outputs, the clock
-  tree, slew on long wires, the TX window, the drop) each have their fix in this pass, recorded
-  in runs/route_sixth.rst.
-- **Top electrical.** Repair does not take the nets from a port buffer to a port or a partition
-  pin, so the long scan nets between the east edge and the western partitions keep slews over
-  1 ns, and so does the scan enable net of a cloned merge register.
+- **Top, seventh pass.** Built by make on the signed-off partition's views; its ECO's last round
+  was still running. Before the ECO, flat timing at SS reads -344.3 ps of setup: the western
+  partitions' scan entry latches, reached in functional mode from the east edge's scan ports
+  over about 372 um through a latch that closes half a cycle after its clock, then the bank
+  router's command entry (-147.2 ps), an ingress verdict (-103.0 ps) and the epoch sequencer
+  (-94.0 ps). Hold before the ECO: -86.3 ps on 526 endpoints, chiefly from skew.
+- **Top clock tree.** Flat insertion 530.3 to 687.6 ps and skew 157.3 ps at SS: the top's own
+  registers come out about 40 ps later routed than the tree's estimate (mean 597.1 ps), bank 2's
+  clock-gated branches are the latest, and ``u_peer0`` is clocked 28 ps before the other
+  partitions. The clock pins' slew is split where it passed 60 ps at SS (271 pins on 35 nets
+  after the tree, one after the balance).
+- **Top electrical.** Electrical repair now runs after each setup repair, which had removed the
+  repeaters of the western partitions' scan inputs. The scan enable pin of a clock gate cloned
+  by the tree builder (`clone_1_u_merge/_11123_/SE`) stays at 556 ps of slew on the global route:
+  its net is constant under both modes' case analysis, so repair leaves it.
 - **Top drop.** 2.09% and 2.17% by sign-off on the fifth pass, at the partitions' supply pins;
-  the sixth pass doubles the M7 straps.
-- **Repeatability.** The detailed placement's mirroring gave 7,994 and 7,995 mirrored cells in
-  two runs of the same stage, so a rebuild can differ from there on.
+  the sixth pass doubled the M7 straps, not yet measured by sign-off.
+- **Repeatability.** The partition's build from an empty folder repeats exactly (netlists, DEF,
+  SPEF and views; GDS of identical geometry) now that mirroring is left out; the top's has not
+  been run twice.
 
 Known weaknesses: a single lost frame under steady load leaves the mirrors apart until a bucket
 reaches its cap (review table, row 12; doc/integration.rst states the exposure and what the host
@@ -112,7 +109,7 @@ compare and a constant of the RX ready synchronizer, which have no test yet, and
 so its buffers can cost the other mode's setup; the bank pipeline model does not model the local
 grant; the TX window is judged by our lane report with common-path credit at the last pin shared
 with tx_fwd, while the partition's sign-off, which gives no credit where the clock is the data,
-judges it without and passes with 2.5 ps to spare.
+judges it without and passes with 1.9 ps to spare.
 
 ## Layout of the repository
 
