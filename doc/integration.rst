@@ -21,17 +21,17 @@ Specification, section Top level ports. Every top output is driven by a flop, ex
 ``scan_out`` and the peer TX pins. The block is timed with a BUFx4 driving each input and 10 fF
 on each output, and the chip's drivers and loads must be no weaker than that.
 
-The design is not signed off yet. Every figure in these notes names the run that made it. The
-partition's figures are its sixth pass's (runs/route_sixth.rst); the top's are its fifth pass's
-(runs/route_fifth.rst) until its sixth pass, built on the new partition, completes. "Own" marks
+The partition is signed off on its seventh pass; the top is not signed off yet. Every figure in
+these notes names the run that made it. The partition's figures are its seventh pass's
+(runs/route_seventh.rst); the top's are its seventh pass's routed database before the ECO where
+we have measured them, and its fifth pass's (runs/route_fifth.rst) otherwise. "Own" marks
 our own post-layout checks and "sign-off" the sign-off command.
 
 PHY boundary
 ============
 
 The link pins of each partition face its PHY on the partition's south edge, RX in the west half
-and TX in the east half, with the forwarded clock in the middle of its group (from the sixth
-pass; the fifth pass's layout still has it at the east end of the group). The pin order is
+and TX in the east half, with the forwarded clock in the middle of its group. The pin order is
 given in the Krennerite-MTR Specification, section PHY boundary view, and the top's ``peerN_``
 pins lie on the die's south edge directly below the matching pins of partition ``N``, in the
 same order. The PHY of link ``N`` is therefore placed below ``u_peerN``, with its lanes in that
@@ -54,24 +54,26 @@ Known weaknesses).
      - Run
    * - RX lane budget, SS
      - ±110 ps
-     - -64.6 ps at worst
-     - fourth pass, own lane report (fifth pass the same)
+     - -72.6 ps at worst
+     - seventh pass before the top's ECO, own lane report
    * - RX lane spread, SS
      - 90 ps
-     - 67.5 ps
-     - fourth pass, own lane report
+     - 12.0 ps
+     - seventh pass before the top's ECO, own lane report
    * - rx_fwd insertion, SS
      - 350 ps
-     - 110.8 ps
-     - fourth pass, own lane report
+     - 109.6 ps
+     - seventh pass before the top's ECO, own lane report
    * - TX window at the partition's pins, SS / FF
      - ±62 ps (70 ps less 8 ps uncertainty)
-     - -30.6 ps / +23.0 ps with the common-path credit, -59.5 ps / +40.7 ps without
-     - sixth pass, own lane report
+     - -30.6 ps / +23.1 ps with the common-path credit, -60.1 ps / +41.3 ps without; sign-off's
+       output setup and hold at the TX pins pass with +2.5 and +1.9 ps
+     - seventh pass, own lane report and sign-off
    * - TX window at the top's pins, SS / FF
      - ±62 ps
-     - +124.4 ps / +88.3 ps without credit, and -115.1 ps on ``u_peer0``'s valid lane at SS
-     - fifth pass, own lane report (TX port buffers in the channels then)
+     - -33.9 ps / +24.3 ps with the credit at each ``tx_select_buffer/Y``, -104.3 ps / +71.7 ps
+       without
+     - seventh pass before its ECO, own lane report
 
 Clocks
 ======
@@ -125,37 +127,41 @@ The Krennerite-MTR Specification, section Clock insertion stack, balances it to 
      - SS
      - FF
      - Run
-   * - Every core_clk register (27,339), earliest to latest
-     - 525.5 to 738.2 ps
-     - 314.0 to 465.2 ps
-     - fifth pass, own clock insertion
+   * - Every core_clk register (27,386), earliest to latest
+     - 530.3 to 687.6 ps
+     - 323.6 to 446.5 ps
+     - seventh pass before its ECO, own clock insertion
    * - Skew
-     - 212.7 ps
-     - 151.2 ps
-     - fifth pass, own clock insertion
+     - 157.3 ps
+     - 122.9 ps
+     - seventh pass before its ECO, own clock insertion
    * - Top's own registers, mean
-     - 635.6 ps
-     - 386.7 ps
-     - fifth pass, own clock insertion
+     - 597.1 ps
+     - 372.7 ps
+     - seventh pass before its ECO, own clock insertion
    * - Partition registers, mean per copy
-     - 647.6 to 667.1 ps
-     - 409.2 to 429.0 ps
-     - fifth pass, own clock insertion
+     - 550.1 to 581.5 ps
+     - 360.5 to 388.9 ps
+     - seventh pass before its ECO, own clock insertion
    * - Port registers (263), farthest from the top's mean, limit 47 ps
      - 76.8 ps
      - 39.2 ps
      - fifth pass, sign-off clocks
    * - SRAM clock pins
-     - 476.9 to 602.5 ps
-     - 294.4 to 385.9 ps
-     - fifth pass, own clock insertion
+     - 483.3 to 579.4 ps
+     - 292.2 to 373.3 ps
+     - seventh pass before its ECO, own clock insertion
+
+The seventh pass's figures come from its routed database before the ECO, which the ECO does not
+change on the clock tree; the top's final database and its sign-off are still to come
+(runs/route_seventh.rst).
 
 The debit and verdict budgets (420 ps before an input, 470 ps after an output) count from a
 register at the mean clock arrival of the top's own registers, which the constraints take as
 their reference. They hold only when the switch pipelines' flops that drive ``debitP_*`` and
 take ``debitP_ready`` and ``verdictP_*`` are clocked at that same time. The chip's clock tree
-must therefore treat the block's ``core_clk`` pin as a sink with that insertion (635.6 ps at SS
-and 386.7 ps at FF on the fifth pass) and tap the pin that much ahead of the pipelines' leaves.
+must therefore treat the block's ``core_clk`` pin as a sink with that insertion (597.1 ps at SS
+and 372.7 ps at FF on the seventh pass before its ECO) and tap the pin that much ahead of the pipelines' leaves.
 The block's Liberty views carry this insertion in their arcs at each corner, so a chip timer
 that reads them sees it. Note that the insertion shrinks by about 40% from SS to FF. A chip tree
 segment built of the same cells tracks it, but any mismatch between the tap and the pipelines at
@@ -163,8 +169,8 @@ either corner comes straight off the port budgets. Pipelines clocked late cost s
 inputs and hold at the verdict outputs, and pipelines clocked early the reverse.
 
 The four tx_div dividers take core_clk straight from their partition pins, ahead of the
-partition's delay section, and sit outside the window by design (323.3 to 342.3 ps at SS,
-fifth pass, own clock insertion). They launch only tx_div.
+partition's delay section, and sit outside the window by design (289.6 to 320.2 ps at SS,
+seventh pass before its ECO, own clock insertion). They launch only tx_div.
 
 The AHB-Lite budgets (900 ps and 1,000 ps) count the same way from fab_clk's mean arrival,
 591 ps at SS and 344 ps at FF, and its 81 port registers lie within 7.3 ps of it (fifth pass,
@@ -444,19 +450,22 @@ Other weaknesses
        frames enabled and on a header with its marker and inverted copy.
    * - TX window at the top
      - On the fifth pass the lanes switched up to +124.4 ps from their tx_fwd edge at SS
-       (+88.3 ps at FF) against ±62 ps, judged without common-path credit, with the TX port
-       buffers in the channels. The sixth pass puts them straight below the partition pins
-       and judges the window with the credit; the partition alone reads -30.6 ps at SS.
-     - The receiving PHY must absorb the skew until the top's sixth pass is signed off.
-       Training at the far end measures the link with this skew in its lane counts.
+       against ±62 ps, with the TX port buffers in the channels. On the seventh pass, with the
+       buffers straight below the partition pins, every lane of all four placements lies
+       within -33.9 ps at SS and +24.3 ps at FF with the common-path credit (-104.3 and
+       +71.7 ps without), on the routed database before the ECO.
+     - The receiving PHY must absorb the skew until the top is signed off. Training at the far
+       end measures the link with this skew in its lane counts.
    * - Top setup
-     - -893 ps at SS on the register read path (fifth pass, sign-off). The register file now
-       reads in two more stages, which is not laid out yet.
-     - Nothing at the chip until the next layout. A local register read then takes two more
-       core_clk cycles, which the AHB port sees only as more wait states.
+     - -893 ps at SS on the register read path (fifth pass, sign-off); the seventh pass lays
+       out the pipelined read, and flat timing before its ECO reads -344.3 ps at SS, the worst
+       at the western partitions' scan entry latches in functional mode and -147.2 ps inside
+       the top.
+     - Nothing at the chip until the top is signed off. A local register read takes two more
+       core_clk cycles than at first, which the AHB port sees only as more wait states.
    * - core_clk spread
-     - 212.7 ps of skew at SS over the block's registers and 76.8 ps over its port registers
-       against 47 ps (fifth pass)
+     - 157.3 ps of skew at SS over the block's registers (seventh pass before its ECO; 212.7 ps
+       on the fifth pass) and 76.8 ps over its port registers against 47 ps (fifth pass)
      - Take the port timing from the block's Liberty views, not from the nominal budgets.
    * - Shift-mode hold in the register bridge
      - -101 ps at SS on 50 endpoints behind the bridge's clock gates (fifth pass, sign-off)

@@ -247,11 +247,42 @@ clocks and placement-estimated parasitics. A dash is a figure that the stage doe
      - -
      - 86,898 die
      - -
+   * - route_seventh
+     - mtr_peer
+     - GDS and views, full sign-off (SIGNOFF PASS)
+     - 0.0 (sign-off, every corner and mode met)
+     - 0
+     - +1.9 (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 12,173 die
+     - 19,459 logic
+   * - route_seventh
+     - mtr_top
+     - detailed route, ECO running
+     - -114.6 (SS, global route after the GRT-0183 fallback)
+     - -0.99
+     - -76.7 (SS, global route, before the ECO)
+     - 102 gcell edges
+     - 2 (router, M4)
+     - 86,898 die
+     - -
+   * - route_seventh (trial)
+     - mtr_top
+     - routed database before the ECO, finished by hand; own checks and sign-off
+     - -344.3 (flat, SS)
+     - -3.12 (flat)
+     - -86.3 (flat, SS)
+     - -
+     - 2 (router, M4)
+     - -
+     - -
 
 Records: bench_first.rst, mutants_first.rst, synth_first.rst, place_first.rst,
 function_second.rst, place_peer_second.rst, place_top_attempt.rst, place_top_local_grant.rst,
 route_peer_first.rst, signoff_peer_first.rst, route_top_first.rst, place_top_epoch.rst,
 route_peer_second.rst, signoff_peer_second.rst, route_top_second.rst, signoff_top_first.rst,
-route_third.rst, signoff_top_second.rst, route_fourth.rst, route_fifth.rst, route_sixth.rst.
+route_third.rst, signoff_top_second.rst, route_fourth.rst, route_fifth.rst, route_sixth.rst,
+route_seventh.rst.
 The function_third row is the bench, coverage and mutant run of the sign-off command on the RTL of
 freeze with the bench's reset guard; its figures are in the README.
