@@ -205,3 +205,6 @@ Own checks on that layout:
    * - Flat hold at SS
      - met (+16.6 ps)
      - -86.3 ps on 526 endpoints, before the ECO
+
+The top's picture in runs/mtr_top_routed.png is drawn by scripts/layout_picture.py from this
+trial's finished database, the partition's in runs/mtr_peer_routed.png from its final database.

@@ -14,8 +14,9 @@ PRBS-31 lane checkers.
 
 ![mtr_top after detailed route](runs/mtr_top_routed.png)
 
-*mtr_top after detailed route, ECO and fill: the four partitions along the south edge, the bank
-strip of sixteen SRAMs above them (run in runs/route_fifth.rst).*
+*mtr_top's seventh pass after detailed route, before its ECO, with fill: the four partitions
+along the south edge, the bank strip of sixteen SRAMs above them (drawn by
+scripts/layout_picture.py from the trial finish in runs/route_seventh.rst).*
 
 **The partition is signed off; the top is not.** The partition `mtr_peer` passes sign-off on
 its seventh pass (SIGNOFF PASS, 28 checks, runs/route_seventh.rst): the divider now stands beside
