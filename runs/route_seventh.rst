@@ -208,3 +208,17 @@ Own checks on that layout:
 
 The top's picture in runs/mtr_top_routed.png is drawn by scripts/layout_picture.py from this
 trial's finished database, the partition's in runs/mtr_peer_routed.png from its final database.
+
+Trial sign-off results so far (``signoff run signoff/mtr_top.toml -j 6`` in the trial's build
+folder, commit 088d674's configuration): lock, design, size, structure, equivalence, grid, bench,
+placement, coverage and LVS pass. Crossings fails on one item:
+
+.. code-block:: text
+
+   FAIL  crossings    5 of 6 items passed, 3374 s
+         fail static/scan_in: u_peer0.scan_out, u_peer1.scan_out, u_peer2.scan_out, u_peer3.scan_out:
+         matches no crossing that an earlier entry has not taken
+
+The partitions' scan outputs leave core_clk flops since the sixth pass, so at the top they are no
+crossing any more, and the configuration's static entry named them still. The entry now names
+the top's scan inputs alone; the next sign-off of the top is to confirm it.

@@ -80,6 +80,6 @@ reason = "the bridge's held address, write data and read data, taken by the othe
 
 [[crossing]]
 scheme = "static"
-from = ["scan_in", "u_peer0.scan_out", "u_peer1.scan_out", "u_peer2.scan_out", "u_peer3.scan_out"]
+from = ["scan_in"]
 modes = ["func"]
-reason = "scan ports of the partitions; chains shift only in shift mode, and in functional mode no register reads them"
+reason = "the top's scan inputs to the partitions' chains; chains shift only in shift mode, and in functional mode no register reads them. The partitions' scan outputs leave core_clk flops since their chains end on core_clk elements, so they are no crossing at the top"
