@@ -210,7 +210,7 @@ The top's picture in runs/mtr_top_routed.png is drawn by scripts/layout_picture.
 trial's finished database, the partition's in runs/mtr_peer_routed.png from its final database.
 
 Trial sign-off results so far (``signoff run signoff/mtr_top.toml -j 6`` in the trial's build
-folder, commit 088d674's configuration): lock, design, size, structure, equivalence, grid, bench,
+folder, configuration of commit d721928): lock, design, size, structure, equivalence, grid, bench,
 placement, coverage and LVS pass. Crossings fails on one item:
 
 .. code-block:: text
