@@ -222,3 +222,47 @@ placement, coverage and LVS pass. Crossings fails on one item:
 The partitions' scan outputs leave core_clk flops since the sixth pass, so at the top they are no
 crossing any more, and the configuration's static entry named them still. The entry now names
 the top's scan inputs alone; the next sign-off of the top is to confirm it.
+
+Further results of the same run (it was still running DRC, clocks and the rest when this record
+was written):
+
+.. code-block:: text
+
+   PASS  macros, power, gatesim, parasitics, corners
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 188 pins over; worst u_boundary2/merge_data[109]_reg/D 0.4744 ns (at most 0.32),
+              hold18822/Y 0.4718 ns
+         fail slew/func/TT: 1 pins over; worst clone_1_u_merge/_11123_/SE 0.3692 ns (at most 0.32)
+   OPEN  slack        31 of 42 items passed
+         fail setup/func/SS: -0.14696 ns, u_banks/u_bank1/command_entry[60]_reg/QN to
+              u_banks/meter_cmd_entry[63]_reg/D; 61 of 23412 endpoints miss
+         fail output_setup/func/SS: -0.005078 ns, u_peer3/tx_data[0] to peer3_tx_data[0]; 76 of 208
+         fail hold/func/SS: -0.086071 ns, u_merge/merge_op_sum[3]_reg/QN to
+              u_banks/u_bank0/u_merge_queue/entry_sum[1][3]_reg/D; 442 of 23364 endpoints miss
+         fail hold/func/FF: -0.080681 ns; 1099 of 23364 endpoints miss
+         fail hold/shift/SS: -0.1127 ns, u_bridge/acknowledge_reg/QN to u_bridge/u_fab_sync/stage[0][1]_reg/D
+         fail output_hold/shift/SS: -0.026073 ns, u_peer0/tx_fwd to peer0_tx_fwd; 36 of 212 endpoints miss
+   FAIL  ir           2 of 3 items passed
+         fail pending/*: nothing fails under the pending row mtr_top:ir: remove the row
+         (VDD 1.97%, VSS 1.93% against 2%)
+
+What these say:
+
+- Setup inside the top is down from -893 ps (fifth pass) to -147.0 ps at SS, on 61 endpoints;
+  the register read's pipeline removed the old worst path. The worst now run from the banks'
+  command entries to the bank router and from the boundaries to the epoch sequencer, over long
+  wires (three BUFx16f repeaters and about 230 ps of wire on the global route's worst path).
+- The TX pins' output setup at the top misses by 5.1 ps at SS: sign-off judges the window at
+  the top's pins without common-path credit on the shared path from the core_clk pin to each
+  partition's select buffer, while our lane report gives that credit.
+- Hold before the ECO: the misses come from the clock-gated branches of the banks' merge queues,
+  which the routed tree clocks about 100 ps after the merge array's registers (see above), and in
+  shift mode from the bridge's synchronizer, whose two clocks are both the scan clock there.
+- Shift-mode output hold at the forwarded clock pins: the partition's pin gates hold every TX pin
+  low in shift mode, but its timing view carries the arcs to them without that condition, so the
+  top times them as switching (-26.1 ps at SS).
+- Slew: the worst pins are hold buffers (HB cells) put on long nets by the global route's hold
+  repair, and the cloned clock gate's scan enable.
+- The static drop now passes at the top, with 0.03 and 0.07 points to spare: the M7 straps every
+  5.4 um took it from 2.09% and 2.17% (fifth pass) to 1.97% and 1.93%. The pending row is
+  removed; the ECO's hold buffers add a little current.
