@@ -147,14 +147,6 @@ set_max_delay -ignore_clock_latency 941 -from [get_clocks core_clk] -to [get_clo
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 
 # PARTITION SCAN PORTS
-# Chain 0 of each partition is clocked by its rx_fwd, so its scan input and output pass
-# straight between the top's scan ports and the partition pins, across core_clk and that
-# clock. Functional mode holds scan_en at 0, so no partition register takes its scan
-# input, and shift mode times both on scan_clk. Each crossing is held to two core_clk
-# periods without clock latency, and hold does not apply. The pin's budget counts from
-# the core registers' mean clock arrival, which the bound does not ignore, so one period
-# would leave the wire none.
-set_max_delay -ignore_clock_latency 1882 -from [get_ports scan_in*] -to [get_clocks peer*_rx_fwd]
-set_false_path -hold -from [get_ports scan_in*] -to [get_clocks peer*_rx_fwd]
-set_max_delay -ignore_clock_latency 1882 -from [get_clocks peer*_rx_fwd] -to [get_ports scan_out*]
-set_false_path -hold -from [get_clocks peer*_rx_fwd] -to [get_ports scan_out*]
+# Every scan port of a partition begins or ends at a core_clk element since the sixth pass
+# (lockup latches at the rx_fwd and tx_div segments), so the top's scan ports meet the
+# partitions on core_clk alone and need no exception.

@@ -266,3 +266,28 @@ What these say:
 - The static drop now passes at the top, with 0.03 and 0.07 points to spare: the M7 straps every
   5.4 um took it from 2.09% and 2.17% (fifth pass) to 1.97% and 1.93%. The pending row is
   removed; the ECO's hold buffers add a little current.
+
+The trial run's last groups before it was stopped (to leave the cores to the sign-off of the
+top's final database):
+
+.. code-block:: text
+
+   FAIL  exceptions   2 of 3 items passed
+         fail paths: 4 of 20 exceptions match no path in any mode: set_max_delay at
+              constraints/mtr_top_func.sdc:157, set_false_path at :158, set_max_delay at :159,
+              set_false_path at :160
+   FAIL  constrained  19 of 20 items passed
+         fail pending/*: nothing fails under the pending row mtr_top:constrained: remove the row
+   OPEN  clocks       9 of 13 items passed
+         fail port_skew/func/SS/core_clk: 0.077092 ns (at most 0.04705),
+              u_banks/u_bank1/update_macro_reg/CLK at 0.6736, mean 0.5965; 1 of 263 port registers over
+         fail slew/func/TT: 79.221 ps (at most 60), u_banks/u_bank4/command_entry[25]_reg/CLK;
+              71 of 10608 pins over
+   PASS  rtl, sdc
+
+The four exceptions held the partitions' chain-0 scan ports to two periods against each
+rx_fwd; since the sixth pass those ports meet core_clk, so they match nothing and are removed
+from the top's functional constraints, and with them the constrained row of the pending list,
+under which nothing failed. The clock pins over 60 ps at TT fell from 141 (up to 145 ps, fifth
+pass) to 71 (up to 79.2 ps), and one port register of 263 is beyond the 47 ps port skew, the
+bank 1 update register clocked 77 ps after the mean.
