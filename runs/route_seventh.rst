@@ -291,3 +291,42 @@ from the top's functional constraints, and with them the constrained row of the 
 under which nothing failed. The clock pins over 60 ps at TT fell from 141 (up to 145 ps, fifth
 pass) to 71 (up to 79.2 ps), and one port register of 263 is beyond the 47 ps port skew, the
 bank 1 update register clocked 77 ps after the mean.
+
+Top, final database of the seventh pass
+---------------------------------------
+
+The ECO's last round, a detailed route of every signal net, took 91 minutes and left one
+violation, which its mend session cleared; the finish and GDS followed (``make pnr-top`` at
+d6d3f47 complete). Own checks on the final netlist and SPEF (the top's constraints of commit
+9cd97d8, whose change matches no path):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before the ECO (trial)
+     - Final
+   * - core_clk insertion, flat at SS
+     - 530.3 to 687.6 ps
+     - 532.3 to 691.5 ps; SRAM clocks 484.5 to 582.0 ps (bank 2's first macro 2 ps past 580)
+   * - core_clk skew, flat, SS / FF
+     - 157.3 / 122.9 ps
+     - 159.2 / 124.6 ps
+   * - TX window, all four placements, SS, with credit
+     - -33.9 ps
+     - -33.9 ps (lane report passes at SS and FF; doc/lane_report.rst)
+   * - Flat setup at SS
+     - -344.3 ps (70 endpoints)
+     - -565.8 ps (302 endpoints)
+   * - Flat hold at SS / FF
+     - -86.3 ps (526 endpoints) / not run
+     - +7.8 ps / -2.2 ps (4 endpoints)
+
+The ECO repaired hold at SS and all but four endpoints at FF, and cost setup at SS: its Vt swaps
+on hold paths are guarded by the setup slack at FF alone. The worst path is now
+``u_banks/u_bank1/command_entry[32]`` to ``u_banks/meter_cmd_entry[63]`` (-565.8 ps): the ECO swapped
+the launching register to RVT (SDFHx1_ASAP7_75t_R), whose QN drives 45 fF over a long net with a
+706 ps slew at SS, 369 ps of clock-to-output, then an INVx1 in RVT at 374 ps of slew; next come
+bank 2's SRAM address inputs (-471.9 ps) and the merge array (-407.0 ps). An ECO that guards its
+swaps with the slow corner's setup, or only swaps cells that drive little, is the fix for the next
+pass; the pre-ECO database was 222 ps better.
