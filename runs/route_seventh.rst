@@ -295,8 +295,9 @@ bank 1 update register clocked 77 ps after the mean.
 Top, final database of the seventh pass
 ---------------------------------------
 
-The ECO's last round, a detailed route of every signal net, took 91 minutes and left one
-violation, which its mend session cleared; the finish and GDS followed (``make pnr-top`` at
+The ECO's last round, a detailed route of every signal net, took 91 minutes and ended with one
+router violation (its mend session found no double-driven net and routed nothing); the top's
+final netlist holds 4,845 kit hold buffers. The finish and GDS followed (``make pnr-top`` at
 d6d3f47 complete). Own checks on the final netlist and SPEF (the top's constraints of commit
 9cd97d8, whose change matches no path):
 
