@@ -331,3 +331,7 @@ the launching register to RVT (SDFHx1_ASAP7_75t_R), whose QN drives 45 fF over a
 bank 2's SRAM address inputs (-471.9 ps) and the merge array (-407.0 ps). An ECO that guards its
 swaps with the slow corner's setup, or only swaps cells that drive little, is the fix for the next
 pass; the pre-ECO database was 222 ps better.
+
+The scan shift simulation of the top's final netlist (``make scan-shift LEVEL=mtr_top
+SCAN_SIMULATOR=verilator``, the partitions' final netlists inside) passes through all 20 chains,
+every element in place.
