@@ -335,3 +335,34 @@ pass; the pre-ECO database was 222 ps better.
 The scan shift simulation of the top's final netlist (``make scan-shift LEVEL=mtr_top
 SCAN_SIMULATOR=verilator``, the partitions' final netlists inside) passes through all 20 chains,
 every element in place.
+
+Sign-off of the top's final database (``signoff run signoff/mtr_top.toml -j 8 --record``, clean
+checkout of 0e3bc92, whose flow and constraints are d6d3f47's with the crossing entry fixed; the
+run was still in its clocks, DRC and mutant groups at the end of this record):
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, equiv, crossings, placement, lvs, bench, coverage, grid,
+         parasitics, corners, power, macros
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 243 pins over; worst u_banks/u_bank1/_3129_/A2 0.7188 ns (at most 0.32)
+         fail slew/func/TT: 52 pins over; worst u_merge/_10695_/B2 0.6367 ns
+         fail slew/func/FF: 28 pins over; worst u_merge/_10695_/B2 0.5991 ns
+   OPEN  slack        34 of 42 items passed
+         fail setup/func/SS: -0.56451 ns, u_banks/u_bank1/command_entry[32]_reg/QN to
+              u_banks/meter_cmd_entry[63]_reg/D; 291 of 23412 endpoints miss
+         fail output_setup/func/SS: -0.005078 ns, u_peer3/tx_data[0] to peer3_tx_data[0]; 76 of 208
+         fail setup/func/TT: -0.10175 ns, same path; 4 of 23412 endpoints miss
+         fail hold/func/FF: -0.002259 ns, u_merge/pair_sum_low[54]_reg/QN to
+              u_merge/merge_op_sum[57]_reg/D; 4 of 23364 endpoints miss
+         fail output_hold/shift/SS: -0.025549 ns, u_peer0/tx_fwd to peer0_tx_fwd; 35 of 212 miss
+   FAIL  ir           2 of 3 items passed
+         fail pending/*: nothing fails under the pending row mtr_top:ir: remove the row
+         (VDD 1.97%, VSS 1.93%; the row is already removed at HEAD)
+
+Against the trial before the ECO, the ECO cleared the shift-mode hold at the bridge's
+synchronizer and all functional hold but four endpoints by 2.3 ps at FF, and made setup at SS
+worse (-147.0 to -564.5 ps, 61 to 291 endpoints) and slew too (188 to 243 pins at SS): its
+threshold-voltage swaps to RVT on hold paths, guarded by the setup at FF alone, slowed drivers of
+long nets at SS. The TX output setup (-5.1 ps without credit) and the forwarded clock pins'
+shift-mode output hold (-25.5 ps) are unchanged by the ECO, which leaves the TX pins alone.
