@@ -43,7 +43,7 @@ Figures come from the runs named; "est." marks figures from placement estimates 
 | Top's own cells | about 52,000 logic cells since RTL freeze (first estimate 16,000; sign-off ceiling 104,000) | 56,160 at synthesis, 51,679 logic cells | runs/route_fourth.rst | met against the ceiling locked at freeze |
 | Setup at placement, SS with OCV, core_clk | WNS at least -47 ps | partition +188 ps; top -24.4 ps (est.) on the earlier floorplan, -166 ps (est.) on the routability-driven one | runs/place_top_epoch.rst, runs/route_top_second.rst | met on the earlier floorplan |
 | Setup and hold, partition | no negative slack | seventh pass in sign-off: every item met in both modes at SS, TT and FF (setup 0.000 ns, hold +1.9 ps at SS, the TX window's output hold); the TX pins are held low in shift mode | runs/route_seventh.rst | met |
-| Setup and hold, top | no negative slack | seventh pass, final database, flat at SS: core_clk setup -565.8 ps on 302 endpoints (the ECO's Vt swaps, guarded at FF alone, slowed a long-net launch at SS; -344.3 ps before the ECO), hold +7.8 ps at SS and -2.2 ps at FF on 4 endpoints; trial sign-off before the ECO: setup -147.0 ps at SS, TX output setup -5.1 ps without credit, shift hold -112.7 ps at the bridge's synchronizer, -26.1 ps at the forwarded clock pins; fifth pass in sign-off: setup -893 ps at SS | own flat timing, sign-off, runs/route_seventh.rst | open |
+| Setup and hold, top | no negative slack | seventh pass's final database by sign-off: func setup -564.5 ps at SS on 291 endpoints and -101.8 ps at TT on 4 (the ECO's Vt swaps, guarded at FF alone, slowed long-net launches at SS; -147.0 ps before the ECO), TX output setup -5.1 ps judged without credit, hold -2.3 ps at FF on 4 endpoints, shift output hold -25.5 ps at the forwarded clock pins; flat at SS: -565.8 ps; fifth pass -893 ps | sign-off, own flat timing, runs/route_seventh.rst | open |
 | Routing, partition | no violation | seventh pass: 0 router violations; sign-off routing, DRC and LVS pass | runs/route_seventh.rst | met |
 | Routing, top | no violation | seventh pass: one router violation left after the ECO's detailed route of every net; fifth pass: sign-off routing, DRC and LVS pass | runs/route_seventh.rst, runs/route_fifth.rst | open on the seventh pass |
 | SLVT share | at most 35% | 30.7% partition, 19.5% top (placed); 28.4% and 18.3% routed | own layout figures | met |
@@ -54,7 +54,7 @@ Figures come from the runs named; "est." marks figures from placement estimates 
 | core_clk insertion, skew | 480 to 580 ps, 100 ps | flat, seventh pass's final database: 532.3 to 691.5 ps, skew 159.2 ps at SS (124.6 ps at FF) over 27,386 registers; fifth pass 525 to 738 ps, 213 ps; part. alone, seventh pass: 243.6 to 282.6 ps from its pin, skew 39.1 ps | own clock insertion, runs/route_seventh.rst | open at the top |
 | RX lane budget, spread, rx_fwd insertion | ±110 ps, 90 ps, 350 ps | all four placements at SS, seventh pass before its ECO: -72.6 ps at worst, spread 12.0 ps, 109.6 ps | own lane report, runs/route_seventh.rst | met |
 | TX window | ±70 ps | all four placements, seventh pass before its ECO: -33.9 ps at SS and +24.3 ps at FF with common-path credit at each `tx_select_buffer/Y` (-104.3 and +71.7 ps without), against ±62 ps (70 less 8 ps uncertainty); part. alone: -30.6 and +23.1 ps, and sign-off's TX items pass | own lane report, runs/route_seventh.rst | met with credit; the top's sign-off to follow |
-| Static IR drop | 2% top, 1% partition | partition 0.31% (seventh pass, sign-off); top 1.97% VDD, 1.93% VSS by sign-off on the seventh pass's trial layout before its ECO (2.09% and 2.17% on the fifth pass; M7 straps doubled since) | sign-off `ir`, runs/route_seventh.rst | met on the trial layout; the top's final layout to confirm |
+| Static IR drop | 2% top, 1% partition | partition 0.31% (seventh pass, sign-off); top 1.97% VDD, 1.93% VSS by sign-off on the seventh pass's final layout (2.09% and 2.17% on the fifth pass; M7 straps doubled since) | sign-off `ir`, runs/route_seventh.rst | met |
 | Mutants caught | 85% all, 70% control | top: 90% (27 of 30), 100% (20 of 20) on the RTL with the TX pin gates and the bench's shift run; partition: passes in its sixth pass's sign-off | runs/route_sixth.rst | met |
 | Coverage (from RTL freeze) | 90% lines and branches | 98.2% lines, 97.3% branches | runs/route_sixth.rst | met |
 
@@ -81,7 +81,9 @@ and the top's 20 chains; the hand-off views of the partition, read back clean.
 Open, each with its figure in `signoff/pending`:
 
 - **Top, seventh pass.** Built by make on the signed-off partition's views, through its ECO to
-  GDS; its sign-off was running at the time of this README. Flat timing of the final database at
+  GDS; its sign-off (runs/route_seventh.rst) passes equivalence, crossings, LVS, grid, power and
+  the drop (1.97% and 1.93%), and was still in its clock, DRC and mutant groups at the time of
+  this README. Flat timing of the final database at
   SS reads -565.8 ps of setup on 302 endpoints: the ECO's threshold-voltage swaps on hold paths are
   guarded by the fast corner's setup alone and slowed long-net launches at SS (the routed database
   before the ECO read -344.3 ps, the worst at the western partitions' scan entry latches, reached
@@ -96,8 +98,8 @@ Open, each with its figure in `signoff/pending`:
   repeaters of the western partitions' scan inputs. The scan enable pin of a clock gate cloned
   by the tree builder (`clone_1_u_merge/_11123_/SE`) stays at 556 ps of slew on the global route:
   its net is constant under both modes' case analysis, so repair leaves it.
-- **Top drop.** Now within 2% by sign-off on the seventh pass's trial layout (1.97% and 1.93%),
-  to be confirmed on the final layout with the ECO's hold buffers.
+- **Top drop.** Within 2% by sign-off on the seventh pass's final layout (1.97% and 1.93%), with
+  little to spare.
 - **Repeatability.** The partition's build from an empty folder repeats exactly (netlists, DEF,
   SPEF and views; GDS of identical geometry) now that mirroring is left out; the top's has not
   been run twice.
