@@ -366,3 +366,26 @@ worse (-147.0 to -564.5 ps, 61 to 291 endpoints) and slew too (188 to 243 pins a
 threshold-voltage swaps to RVT on hold paths, guarded by the setup at FF alone, slowed drivers of
 long nets at SS. The TX output setup (-5.1 ps without credit) and the forwarded clock pins'
 shift-mode output hold (-25.5 ps) are unchanged by the ECO, which leaves the TX pins alone.
+
+The rest of that run:
+
+.. code-block:: text
+
+   OPEN  clocks       9 of 13 items passed
+         fail port_skew/func/SS/core_clk: 0.074251 ns (at most 0.04705), u_banks/u_bank1/update_macro_reg/CLK
+              at 0.6722, mean 0.5979; 1 of 263 port registers over
+         fail slew/func/TT: 79.855 ps (at most 60), u_banks/u_bank4/command_entry[25]_reg/CLK; 72 of 10608 pins over
+   FAIL  routing      4 of 5 items passed
+         fail rules/Metal_Spacing/M4: 1 ... inst:u_banks/u_bank5/u_sram0/u_macro and net16781 at 251.394 187.692 um
+   FAIL  constrained  fail pending/*: nothing fails under the pending row mtr_top:constrained
+   FAIL  exceptions   fail paths: 4 of 20 exceptions match no path (constraints/mtr_top_func.sdc:157 to 160)
+   FAIL  levels       fail pending/*: nothing fails under the pending row mtr_top:levels
+   PASS  mutants, drc, goals, rtl, sdc, gatesim
+   SIGNOFF FAIL mtr_top (not signed off): 21 passed; failed: routing, ir, constrained, exceptions, levels;
+         open: slack, clocks, electrical
+
+Of the five failed groups, four fail only on entries that the commits after 0e3bc92 already
+remove (the ir and constrained pending rows, the four scan exceptions) or that this run shows
+stale: levels now passes on the signed-off partition, so its pending row is removed. The fifth is
+the one M4 spacing marker at a bank 5 SRAM, listed as ``mtr_top:routing``. Open are slack,
+clocks and electrical, each with its figure in the pending list.
