@@ -81,9 +81,11 @@ and the top's 20 chains; the hand-off views of the partition, read back clean.
 Open, each with its figure in `signoff/pending`:
 
 - **Top, seventh pass.** Built by make on the signed-off partition's views, through its ECO to
-  GDS; its sign-off (runs/route_seventh.rst) passes equivalence, crossings, LVS, grid, power and
-  the drop (1.97% and 1.93%), and was still in its clock, DRC and mutant groups at the time of
-  this README. Flat timing of the final database at
+  GDS; its sign-off (runs/route_seventh.rst) says SIGNOFF FAIL with 21 checks passing, among them
+  equivalence, crossings, LVS, DRC, grid, power, mutants and gate-level simulation; levels passes
+  on the signed-off partition, and the drop is within 2% (1.97% and 1.93%). Open are slack,
+  clocks, electrical and one M4 spacing marker at a bank 5 SRAM; its other failures are entries
+  that the commits after that run remove. Flat timing of the final database at
   SS reads -565.8 ps of setup on 302 endpoints: the ECO's threshold-voltage swaps on hold paths are
   guarded by the fast corner's setup alone and slowed long-net launches at SS (the routed database
   before the ECO read -344.3 ps, the worst at the western partitions' scan entry latches, reached
