@@ -7,6 +7,17 @@
 # than the tolerance gets delay buffers ahead of its driver. Leaves later than the target are
 # left as they are, and the delay section after the tree brings the mean to the target.
 set balance_tolerance 25.0
+
+# THE TOP'S TARGET
+# On the seventh pass the routed trunk reached the partition pins at about 340 ps, not the
+# 240 ps estimated, so the partitions' registers sat at 552 to 602 ps in flat timing at SS,
+# and the top's own registers came out 40 ps later than their estimate (mean 598.4 ps
+# against 559.4 ps). The top's registers were then clocked after the partitions', and in
+# shift mode the forwarded-clock pins, timed from the top's mean arrival, missed output hold
+# by 25.5 ps at FF (runs/route_seventh.rst). The top's target is 35 ps below the common
+# figure that the tree's settings give both levels, so that its routed mean meets the
+# partitions' instead.
+dict set clock_latency_targets mtr_top [expr {[dict get $clock_latency_targets mtr_top] - 35}]
 set balance_master [clock_master BUFx4]
 
 proc balance_root {net} {

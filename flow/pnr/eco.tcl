@@ -9,9 +9,21 @@
 # no swap is left, chiefly at registers fed from inside a partition, legalise only the new
 # cells and route their nets again.
 #
-# Each round has two sessions: the first extracts the routed wires into a SPEF (extraction
-# drops the router's patches, so that session writes no database); the second reads the
-# SPEF and repairs.
+# Each round has three sessions: the first extracts the routed wires into a SPEF
+# (extraction drops the router's patches, so that session writes no database); the repair
+# session reads the SPEF and repairs at the fast corner; the slow session reads the same
+# SPEF at SS in functional mode, the corner and mode where sign-off reads setup. After a
+# swap round it undoes every swap that left the cell's setup slack at SS below the guard;
+# ahead of a buffer round it writes the setup slack at SS of every endpoint, which the
+# repair session keeps. Each session loads one corner, as sign-off does: with the slow and
+# fast views loaded together the timer maps the RVT XOR, XNOR and half-adder arcs of one
+# corner onto the other's (STA-1111), and the two views of the kit split those arcs
+# differently.
+#
+# On the seventh pass the only setup guard was the slack at FF (a third of the period):
+# the swaps put RVT cells on long nets whose delay at SS the fast corner does not show,
+# and the top's setup at SS fell from -147.0 ps before the ECO to -564.5 ps after it
+# (runs/route_seventh.rst).
 set rounds {
   1 {mode func corner FF from 5_route.odb to 5_eco_1.odb action swap}
   2 {mode shift corner FF from 5_eco_1.odb to 5_eco_2.odb action swap}
@@ -20,27 +32,58 @@ set rounds {
 }
 set round $::env(PNR_ECO_ROUND)
 set plan [dict get $rounds $round]
-set ::env(PNR_CORNER) [dict get $plan corner]
+set step $::env(PNR_ECO_STEP)
+set mode [dict get $plan mode]
 set start_db [dict get $plan from]
+set ::env(PNR_CORNER) [dict get $plan corner]
+if {$step in {slow final}} {
+  set ::env(PNR_CORNER) SS
+  set mode func
+  if {[dict get $plan action] eq "swap"} {
+    set start_db [dict get $plan to]
+  }
+}
+# The final sessions follow the last round, whose buffers and routing load the nets of
+# cells swapped before: they extract its database and undo the swaps that now cost setup
+# or slew at SS.
+if {$step in {final_extract final}} {
+  set start_db [dict get $plan to]
+}
 source [file join [file dirname [info script]] load.tcl]
-set spef $level_dir/objects/eco_$round.spef
+set spef $level_dir/objects/eco_[expr {$step in {final_extract final} ? "final" : $round}].spef
+set swap_file $level_dir/objects/eco_${round}_swaps.txt
+set swap_files [list $swap_file]
+if {$step eq "final"} {
+  set swap_files {}
+  dict for {swap_round swap_plan} $rounds {
+    if {[dict get $swap_plan action] eq "swap"} {
+      lappend swap_files $level_dir/objects/eco_${swap_round}_swaps.txt
+    }
+  }
+}
+set slow_file $level_dir/objects/eco_${round}_slow_setup.txt
 
 # Sign-off read a hold miss of 4.5 ps at the fast corner on a path that repair before
 # routing had given 8 ps of margin, so the ECO aims at 10. A cell is swapped only while the
-# worst setup slack through its output, at this corner, is at least a third of the period,
-# which leaves the slow corner its setup.
+# worst setup slack through its output at the fast corner is at least a third of the period
+# (fast_setup_guard); the slow session then keeps the swap only where that slack at SS is
+# at least setup_guard. A hold buffer goes in only where the endpoint's setup slack at SS
+# covers setup_guard and the buffer's delay there, taken as setup_scale times the hold that
+# it is sized to add at the fast corner (the kit's delays at SS are about twice those at FF).
 set hold_margin 10.0
-set setup_guard 314.0
+set fast_setup_guard 314.0
+set setup_guard 25.0
+set setup_scale 2.5
 
 set ::clock_tree_built 1
-read_sdc constraints/${level}_[dict get $plan mode].sdc
+read_sdc constraints/${level}_$mode.sdc
 # Transmit pins stay out of the ECO, as out of repair before routing: their window is
 # judged against the forwarded clock, one corner at a time.
 source [file join [file dirname [info script]] repair_scope.tcl]
 source $flow_dir/layer_rc.tcl
 set_propagated_clock [all_clocks]
 
-if {$::env(PNR_ECO_STEP) eq "extract"} {
+if {$step in {extract final_extract}} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   file mkdir [file dirname $spef]
   file delete $spef
@@ -53,7 +96,100 @@ if {$::env(PNR_ECO_STEP) eq "extract"} {
 }
 
 read_spef $spef
-puts "eco round $round: [dict get $plan mode] at [dict get $plan corner]"
+
+# SLOW SESSION
+if {$step in {slow final}} {
+  puts "eco round $round: functional setup at SS"
+  report_worst_slack -max
+  report_tns -max
+  if {$step eq "slow" && [dict get $plan action] eq "buffer"} {
+    set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 500]
+    set channel [open $slow_file w]
+    foreach end $ends {
+      puts $channel [list [get_full_name [$end pin]] [format %.1f [expr {[$end slack] * 1e12}]]]
+    }
+    close $channel
+    puts "eco round $round: setup slack at SS of [llength $ends] endpoints within 500 ps written"
+    exit
+  }
+  # Every swap whose cell's outputs read below the setup guard goes back; undoing one can lift
+  # another on the same path, so the swaps are read again until none is below.
+  # A cell swapped in two rounds keeps the master that it had before the first.
+  set originals [dict create]
+  foreach file $swap_files {
+    if {![file readable $file]} {
+      error "no swap list from the repair session ($file)"
+    }
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+      lassign $line name original
+      if {![dict exists $originals $name]} {
+        dict set originals $name $original
+      }
+    }
+    close $channel
+  }
+  set swaps {}
+  dict for {name original} $originals {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "swapped cell $name not found"
+    }
+    lappend swaps [list $inst [[ord::get_db] findMaster $original]]
+  }
+  # A swapped cell also goes back where its output's slew at SS comes within 12% of the
+  # limit of 320 ps: on the seventh pass an RVT driver of a 45 fF net had 719 ps.
+  set slew_guard 280.0
+  proc output_fails {inst} {
+    global setup_guard slew_guard
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} continue
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack < $setup_guard} {
+        return 1
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set load_pin [get_pins -quiet [[$load getInst] getName]/[[$load getMTerm] getName]]
+        if {$load_pin eq ""} continue
+        set slew [get_property $load_pin slew_max]
+        if {$slew ne "" && $slew > $slew_guard} {
+          return 1
+        }
+      }
+    }
+    return 0
+  }
+  set undone 0
+  for {set pass 1} {$pass <= 5} {incr pass} {
+    set below {}
+    foreach swap $swaps {
+      lassign $swap inst original
+      if {[$inst getMaster] eq $original} continue
+      if {[output_fails $inst]} {
+        lappend below $swap
+      }
+    }
+    foreach swap $below {
+      lassign $swap inst original
+      $inst swapMaster $original
+    }
+    incr undone [llength $below]
+    puts "eco round $round, slow pass $pass: [llength $below] swaps undone"
+    if {[llength $below] == 0} break
+  }
+  puts "eco round $round ($step): [expr {[llength $swaps] - $undone}] of [llength $swaps] swaps kept, $undone undone for setup or slew at SS"
+  report_worst_slack -max
+  report_tns -max
+  write_db $level_dir/[dict get $plan to]
+  exit
+}
+
+puts "eco round $round: $mode at [dict get $plan corner]"
 report_worst_slack -min
 report_tns -min
 
@@ -61,8 +197,9 @@ report_tns -min
 # ELECTRICAL REPAIR AND HOLD BUFFERS
 # Slew and capacitance are repaired first, since the fallback global route of a large level
 # can leave long wires after the last repair. The session times the fast corner alone, as
-# sign-off does, and slews there are about half the slow corner's, so the repair keeps a
-# 50% margin under the limit. Each endpoint still below the hold aim then gets a hold
+# sign-off does, and slews there are about half the slow corner's: with a 50% margin under
+# the limit 188 pins were still over it at SS before the seventh pass's ECO, so the repair
+# keeps 60%, and splits wires over 100 um as repair before routing does. Each endpoint still below the hold aim then gets a hold
 # buffer at its pin, sized by the miss, and the endpoints are read again after each pass,
 # up to six buffers deep. An endpoint is skipped while its setup slack at this corner
 # would fall below a third of the period, and where its miss exceeds the round's limit:
@@ -79,7 +216,7 @@ proc hold_buffer_cell {need} {
 }
 
 proc buffer_hold_endpoints {round hold_margin setup_guard limit} {
-  global block
+  global block setup_scale
   set touched_nets {}
   set skipped [dict create]
   set too_far [dict create]
@@ -136,26 +273,28 @@ proc buffer_hold_endpoints {round hold_margin setup_guard limit} {
         dict set skipped $name "clock pin"
         continue
       }
-      set setup [get_property $pin slack_max]
-      if {$setup < $setup_guard + $need} {
-        dict set skipped $name [format "setup %.1f ps" $setup]
-        continue
+      # The functional setup at SS, as the slow session wrote it for this round.
+      global slow_setup
+      set slow [expr {[dict exists $slow_setup $endpoint] ? [dict get $slow_setup $endpoint] : inf}]
+      if {[dict exists $slow_setup $name]} {
+        set slow [expr {min($slow, [dict get $slow_setup $name])}]
       }
-      # The other mode's setup, as the functional round wrote it for the shift round.
-      global other_setup
-      set other [expr {[dict exists $other_setup $endpoint] ? [dict get $other_setup $endpoint] : inf}]
-      if {[dict exists $other_setup $name]} {
-        set other [expr {min($other, [dict get $other_setup $name])}]
-      }
-      if {$other < $setup_guard + $need} {
-        dict set skipped $name [format "functional setup %.1f ps" $other]
+      if {$slow < $setup_guard + $setup_scale * $need} {
+        dict set skipped $name [format "functional setup %.1f ps at SS" $slow]
         continue
       }
       set iterm [sta::sta_to_db_pin $pin]
       set net [$iterm getNet]
-      set location [[$iterm getInst] getLocation]
-      set x [ord::dbu_to_microns [lindex $location 0]]
-      set y [ord::dbu_to_microns [lindex $location 1]]
+      # The buffer stands at the pin itself. At the cell's origin, a buffer for an SRAM's
+      # input stood at the macro's lower corner, 40 um below its address pins at the top of
+      # its left edge: on the seventh pass such buffers drove 20 fF at 474 ps of slew and
+      # cost bank 2's address pins up to 438 ps of setup at SS.
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] pin_x pin_y
+      }
+      set x [ord::dbu_to_microns $pin_x]
+      set y [ord::dbu_to_microns $pin_y]
       # The resizer refuses clock and dont_touch nets, such as a clock taken as data in
       # shift mode; those endpoints are listed and left.
       incr count
@@ -169,6 +308,8 @@ proc buffer_hold_endpoints {round hold_margin setup_guard limit} {
         continue
       }
       lappend touched_nets [$net getName] [[[sta::sta_to_db_pin $pin] getNet] getName]
+      # The buffer's delay at SS comes off the endpoint's slack for its next pass.
+      dict set slow_setup $endpoint [expr {$slow - $setup_scale * $need}]
       incr inserted
     }
     puts "eco round $round, pass $pass: [llength $plan] endpoints below $hold_margin ps, $inserted hold buffers"
@@ -275,39 +416,32 @@ if {[dict get $plan action] eq "buffer"} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
-  repair_design -slew_margin 50
+  # Repair leaves a net that case analysis holds constant, such as the scan enable of the
+  # clock gate that the tree builder cloned (clone_1_u_merge/_11123_/SE, 637 ps at TT on the
+  # seventh pass), whose slew sign-off still reads: the case values are lifted for it.
+  set case_ports [get_ports {scan_mode scan_en}]
+  unset_case_analysis $case_ports
+  repair_design -slew_margin 60 -max_wire_length 100
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] $case_ports
   # The kit's hold buffers are freed only after the electrical repair, which took HB1xp67 as
   # a repeater on long wires (452 ps on u_regs/wire15267) while they were free.
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  # The shift round reads shift-mode setup alone, where the scan clock's period leaves every
-  # path slack; its buffers at a register's D pin or on a scan input path then cost the
-  # functional setup that sign-off times at SS (the third pass's flat setup fell from -400 to
-  # -1,310 ps). The functional round writes its setup slack at every endpoint within 500 ps,
-  # and the shift round leaves an endpoint whose functional slack would fall below the guard.
-  set other_setup_file $level_dir/objects/eco_func_setup.txt
-  set other_setup [dict create]
-  if {[dict get $plan mode] eq "shift"} {
-    if {![file readable $other_setup_file]} {
-      error "no functional setup slack from the functional round ($other_setup_file)"
-    }
-    set channel [open $other_setup_file]
-    while {[gets $channel line] >= 0} {
-      dict set other_setup [lindex $line 0] [lindex $line 1]
-    }
-    close $channel
-    puts "eco round $round: functional setup of [dict size $other_setup] endpoints read"
+  # The shift round times shift mode, where the scan clock's period leaves every path slack;
+  # its buffers at a register's D pin or on a scan input path then cost the functional setup
+  # that sign-off times at SS (the third pass's flat setup fell from -400 to -1,310 ps). Both
+  # buffer rounds therefore keep the functional setup at SS that the slow session wrote for
+  # the round, of every endpoint within 500 ps; an endpoint not listed has more.
+  if {![file readable $slow_file]} {
+    error "no setup slack at SS from the slow session ($slow_file)"
   }
+  set slow_setup [dict create]
+  set channel [open $slow_file]
+  while {[gets $channel line] >= 0} {
+    dict set slow_setup [lindex $line 0] [lindex $line 1]
+  }
+  close $channel
+  puts "eco round $round: functional setup at SS of [dict size $slow_setup] endpoints read"
   set nets [buffer_hold_endpoints $round $hold_margin $setup_guard [dict get $plan limit]]
-  if {[dict get $plan mode] eq "func"} {
-    set channel [open $other_setup_file w]
-    set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 500]
-    foreach end $ends {
-      puts $channel [list [get_full_name [$end pin]] [format %.1f [expr {[$end slack] * 1e12}]]]
-    }
-    close $channel
-    puts "eco round $round: functional setup of [llength $ends] endpoints within 500 ps written"
-    unset ends
-  }
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -355,6 +489,7 @@ proc rvt_master {inst} {
 # that register included; the capturing register and the clock tree stay as they are. Each
 # pass reads every failing path first and swaps after, since a swap invalidates the paths.
 set swapped {}
+set originals [dict create]
 for {set pass 1} {$pass <= 10} {incr pass} {
   set unfixable {}
   set chosen [dict create]
@@ -388,7 +523,7 @@ for {set pass 1} {$pass <= 10} {incr pass} {
         set done 1
         break
       }
-      if {[get_property [get_pins $pin_name] slack_max] < $setup_guard} continue
+      if {[get_property [get_pins $pin_name] slack_max] < $fast_setup_guard} continue
       dict set chosen [$inst getName] [list $inst $slower]
       set done 1
       break
@@ -399,6 +534,9 @@ for {set pass 1} {$pass <= 10} {incr pass} {
   }
   dict for {name item} $chosen {
     lassign $item inst slower
+    if {![dict exists $originals $name]} {
+      dict set originals $name [[$inst getMaster] getName]
+    }
     $inst swapMaster $slower
     lappend swapped $name
   }
@@ -412,4 +550,10 @@ dict for {pin slack} $unfixable {
 report_worst_slack -min
 report_tns -min
 report_checks -path_delay min -format full_clock_expanded -digits 1
+# The swaps and each cell's former master, for the slow session.
+set channel [open $swap_file w]
+dict for {name original} $originals {
+  puts $channel [list $name $original]
+}
+close $channel
 write_db $level_dir/[dict get $plan to]

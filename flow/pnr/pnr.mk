@@ -4,6 +4,10 @@
 # global placement and the detailed router.
 PNR_THREADS = 4
 PNR_ROUTE_THREADS = 8
+# The top's detailed route and ECO routing take twelve: their first iterations ran 17
+# minutes each at eight, with the cores busy 7.4 times the elapsed time (runs/route_seventh.rst).
+PNR_DETAIL_THREADS_mtr_peer = $(PNR_ROUTE_THREADS)
+PNR_DETAIL_THREADS_mtr_top = 12
 PNR_OPENROAD = openroad -no_init -exit
 # The detailed router's last iteration; the top's second pass ran with 2 (see runs/).
 PNR_ROUTE_END_ITER ?= 64
@@ -91,21 +95,30 @@ build/$(1)/5_grt.odb: build/$(1)/5_1_route.odb $(call stage_inputs,$(1),grt-repa
 	$$(call pnr_session,$(1),repair,5_grt,PNR_REPAIR_STAGE=grt PNR_CORNER=SS)
 
 build/$(1)/5_route.odb: build/$(1)/5_grt.odb $(call stage_inputs,$(1),route,detail_route)
-	$$(call pnr_session,$(1),detail_route,5_route,,$(PNR_ROUTE_THREADS))
+	$$(call pnr_session,$(1),detail_route,5_route,,$(PNR_DETAIL_THREADS_$(1)))
 
 # The ECO rounds: threshold swaps and then hold buffers, each for functional and then
-# shift mode at the fast corner, each from the routed wires' extraction. A last session
-# mends any net that a hold buffer left with two drivers.
+# shift mode at the fast corner, each from the routed wires' extraction, and each with a
+# session at SS that undoes the swaps that cost setup there or gives the buffer round the
+# setup slack at SS. Two final sessions extract the last round's database and undo, at SS,
+# the swaps whose nets its buffers and routing have loaded since. A last session mends any
+# net that a hold buffer left with two drivers.
 build/$(1)/5_eco.odb: build/$(1)/5_route.odb $(call stage_inputs,$(1),eco,eco,flow/pnr/eco_mend.tcl flow/pnr/repair_scope.tcl constraints/$(1)_func.sdc constraints/$(1)_shift.sdc)
 	$$(call pnr_session,$(1),eco,5_eco_1_extract,PNR_ECO_ROUND=1 PNR_ECO_STEP=extract)
-	$$(call pnr_session,$(1),eco,5_eco_1,PNR_ECO_ROUND=1 PNR_ECO_STEP=repair,$(PNR_ROUTE_THREADS))
+	$$(call pnr_session,$(1),eco,5_eco_1,PNR_ECO_ROUND=1 PNR_ECO_STEP=repair,$(PNR_DETAIL_THREADS_$(1)))
+	$$(call pnr_session,$(1),eco,5_eco_1_slow,PNR_ECO_ROUND=1 PNR_ECO_STEP=slow)
 	$$(call pnr_session,$(1),eco,5_eco_2_extract,PNR_ECO_ROUND=2 PNR_ECO_STEP=extract)
-	$$(call pnr_session,$(1),eco,5_eco_2,PNR_ECO_ROUND=2 PNR_ECO_STEP=repair,$(PNR_ROUTE_THREADS))
+	$$(call pnr_session,$(1),eco,5_eco_2,PNR_ECO_ROUND=2 PNR_ECO_STEP=repair,$(PNR_DETAIL_THREADS_$(1)))
+	$$(call pnr_session,$(1),eco,5_eco_2_slow,PNR_ECO_ROUND=2 PNR_ECO_STEP=slow)
 	$$(call pnr_session,$(1),eco,5_eco_3_extract,PNR_ECO_ROUND=3 PNR_ECO_STEP=extract)
-	$$(call pnr_session,$(1),eco,5_eco_3,PNR_ECO_ROUND=3 PNR_ECO_STEP=repair,$(PNR_ROUTE_THREADS))
+	$$(call pnr_session,$(1),eco,5_eco_3_slow,PNR_ECO_ROUND=3 PNR_ECO_STEP=slow)
+	$$(call pnr_session,$(1),eco,5_eco_3,PNR_ECO_ROUND=3 PNR_ECO_STEP=repair,$(PNR_DETAIL_THREADS_$(1)))
 	$$(call pnr_session,$(1),eco,5_eco_4_extract,PNR_ECO_ROUND=4 PNR_ECO_STEP=extract)
-	$$(call pnr_session,$(1),eco,5_eco_4,PNR_ECO_ROUND=4 PNR_ECO_STEP=repair,$(PNR_ROUTE_THREADS))
-	$$(call pnr_session,$(1),eco_mend,5_eco_mend,,$(PNR_ROUTE_THREADS))
+	$$(call pnr_session,$(1),eco,5_eco_4_slow,PNR_ECO_ROUND=4 PNR_ECO_STEP=slow)
+	$$(call pnr_session,$(1),eco,5_eco_4,PNR_ECO_ROUND=4 PNR_ECO_STEP=repair,$(PNR_DETAIL_THREADS_$(1)))
+	$$(call pnr_session,$(1),eco,5_eco_final_extract,PNR_ECO_ROUND=4 PNR_ECO_STEP=final_extract)
+	$$(call pnr_session,$(1),eco,5_eco_final,PNR_ECO_ROUND=4 PNR_ECO_STEP=final)
+	$$(call pnr_session,$(1),eco_mend,5_eco_mend,,$(PNR_DETAIL_THREADS_$(1)))
 
 build/$(1)/6_final.odb: build/$(1)/5_eco.odb $(call stage_inputs,$(1),final,finish,$(PNR_SDC_$(1)))
 	$$(call pnr_session,$(1),finish,6_final)
