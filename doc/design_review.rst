@@ -130,7 +130,12 @@ finding was shown with a worked case, and the Krennerite-MTR Specification carri
        clocks reach the macros 47.3 and 48.0 ps ahead of their registers' mean at SS, and no
        hold buffer drives any of the 278 macro input pins (1,734 hold buffers in all). On the
        fifth pass's top none drives any of its 1,200 macro input pins (3,246 in all)
-       (runs/route_sixth.rst).
+       (runs/route_sixth.rst). On the eighth pass's final databases the partition's SRAM
+       clocks reach the macros 235.6 to 240.7 ps from its pin, against its registers' 243.3 to
+       282.6 ps, and two of its 1,748 hold buffers drive an SRAM input pin; the top's SRAM
+       clocks reach 452.7 to 522.0 ps in flat timing at SS against its own registers' mean of
+       580.0 ps, and none of its 3,734 hold buffers drives a macro input pin
+       (runs/route_eighth.rst).
    * - 15
      - The bank grant was decided once in the middle of the die and crossed the 390 um bank
        strip twice in one cycle, so the top missed 941 ps by 260 ps at placement.

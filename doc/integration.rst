@@ -21,10 +21,10 @@ Specification, section Top level ports. Every top output is driven by a flop, ex
 ``scan_out`` and the peer TX pins. The block is timed with a BUFx4 driving each input and 10 fF
 on each output, and the chip's drivers and loads must be no weaker than that.
 
-The partition is signed off on its seventh pass; the top is not signed off yet. Every figure in
-these notes names the run that made it. The partition's figures are its seventh pass's
-(runs/route_seventh.rst); the top's are its seventh pass's routed database before the ECO where
-we have measured them, and its fifth pass's (runs/route_fifth.rst) otherwise. "Own" marks
+The partition is signed off on its eighth pass, the release's layout; the top is not signed off.
+Every figure in these notes names the run that made it. The partition's figures are its eighth
+pass's (runs/route_eighth.rst); the top's are its eighth pass's final database where we have
+measured them, and earlier passes' otherwise, each named. "Own" marks
 our own post-layout checks and "sign-off" the sign-off command.
 
 PHY boundary
@@ -54,26 +54,26 @@ Known weaknesses).
      - Run
    * - RX lane budget, SS
      - ±110 ps
-     - -72.6 ps at worst
-     - seventh pass before the top's ECO, own lane report
+     - -72.5 ps at worst
+     - eighth pass, final databases, own lane report
    * - RX lane spread, SS
      - 90 ps
      - 12.0 ps
-     - seventh pass before the top's ECO, own lane report
+     - eighth pass, final databases, own lane report
    * - rx_fwd insertion, SS
      - 350 ps
-     - 109.6 ps
-     - seventh pass before the top's ECO, own lane report
+     - 109.5 ps
+     - eighth pass, final databases, own lane report
    * - TX window at the partition's pins, SS / FF
      - ±62 ps (70 ps less 8 ps uncertainty)
-     - -30.6 ps / +23.1 ps with the common-path credit, -60.1 ps / +41.3 ps without; sign-off's
-       output setup and hold at the TX pins pass with +2.5 and +1.9 ps
-     - seventh pass, own lane report and sign-off
+     - -30.6 ps / +23.1 ps with the common-path credit, -60.3 ps / +41.5 ps without; sign-off's
+       output setup and hold at the TX pins pass (hold +1.7 ps at SS)
+     - eighth pass, own lane report and sign-off
    * - TX window at the top's pins, SS / FF
      - ±62 ps
-     - -33.9 ps / +24.3 ps with the credit at each ``tx_select_buffer/Y``, -104.3 ps / +71.7 ps
+     - -33.9 ps / +24.3 ps with the credit at each ``tx_select_buffer/Y``, -100.1 ps / +67.8 ps
        without
-     - seventh pass before its ECO, own lane report
+     - eighth pass, final database, own lane report
 
 Clocks
 ======
@@ -128,40 +128,40 @@ The Krennerite-MTR Specification, section Clock insertion stack, balances it to 
      - FF
      - Run
    * - Every core_clk register (27,386), earliest to latest
-     - 530.3 to 687.6 ps
-     - 323.6 to 446.5 ps
-     - seventh pass before its ECO, own clock insertion
+     - 485.6 to 671.9 ps
+     - 305.7 to 436.3 ps
+     - eighth pass, final database, own clock insertion
    * - Skew
-     - 157.3 ps
-     - 122.9 ps
-     - seventh pass before its ECO, own clock insertion
+     - 186.3 ps
+     - 130.6 ps
+     - eighth pass, final database, own clock insertion
    * - Top's own registers, mean
-     - 597.1 ps
-     - 372.7 ps
-     - seventh pass before its ECO, own clock insertion
+     - 580.0 ps
+     - 364.6 ps
+     - eighth pass, final database, own clock insertion
    * - Partition registers, mean per copy
-     - 550.1 to 581.5 ps
-     - 360.5 to 388.9 ps
-     - seventh pass before its ECO, own clock insertion
+     - 505.6 to 544.6 ps
+     - 318.2 to 354.2 ps
+     - eighth pass, final database, own clock insertion
    * - Port registers (263), farthest from the top's mean, limit 47 ps
      - 76.8 ps
      - 39.2 ps
      - fifth pass, sign-off clocks
    * - SRAM clock pins
-     - 483.3 to 579.4 ps
-     - 292.2 to 373.3 ps
-     - seventh pass before its ECO, own clock insertion
+     - 452.7 to 522.0 ps
+     - 272.4 to 338.4 ps
+     - eighth pass, final database, own clock insertion
 
-The seventh pass's figures come from its routed database before the ECO, which the ECO does not
-change on the clock tree; the top's final database and its sign-off are still to come
-(runs/route_seventh.rst).
+The eighth pass's figures are from its final database (runs/route_eighth.rst), which is the
+release's layout.
 
 The debit and verdict budgets (420 ps before an input, 470 ps after an output) count from a
 register at the mean clock arrival of the top's own registers, which the constraints take as
 their reference. They hold only when the switch pipelines' flops that drive ``debitP_*`` and
 take ``debitP_ready`` and ``verdictP_*`` are clocked at that same time. The chip's clock tree
-must therefore treat the block's ``core_clk`` pin as a sink with that insertion (597.1 ps at SS
-and 372.7 ps at FF on the seventh pass before its ECO) and tap the pin that much ahead of the pipelines' leaves.
+must therefore treat the block's ``core_clk`` pin as a sink with that insertion (580.0 ps at SS
+and 364.6 ps at FF on the eighth pass's final database) and tap the pin that much ahead of the
+pipelines' leaves.
 The block's Liberty views carry this insertion in their arcs at each corner, so a chip timer
 that reads them sees it. Note that the insertion shrinks by about 40% from SS to FF. A chip tree
 segment built of the same cells tracks it, but any mismatch between the tap and the pipelines at
@@ -169,8 +169,8 @@ either corner comes straight off the port budgets. Pipelines clocked late cost s
 inputs and hold at the verdict outputs, and pipelines clocked early the reverse.
 
 The four tx_div dividers take core_clk straight from their partition pins, ahead of the
-partition's delay section, and sit outside the window by design (289.6 to 320.2 ps at SS,
-seventh pass before its ECO, own clock insertion). They launch only tx_div.
+partition's delay section, and sit outside the window by design (246.2 to 284.0 ps at SS,
+eighth pass, own clock insertion). They launch only tx_div.
 
 The AHB-Lite budgets (900 ps and 1,000 ps) count the same way from fab_clk's mean arrival,
 591 ps at SS and 344 ps at FF, and its 81 port registers lie within 7.3 ps of it (fifth pass,
@@ -452,20 +452,22 @@ Other weaknesses
      - On the fifth pass the lanes switched up to +124.4 ps from their tx_fwd edge at SS
        against ±62 ps, with the TX port buffers in the channels. On the seventh pass, with the
        buffers straight below the partition pins, every lane of all four placements lies
-       within -33.9 ps at SS and +24.3 ps at FF with the common-path credit (-104.3 and
-       +71.7 ps without), on the routed database before the ECO.
+       within -33.9 ps at SS and +24.3 ps at FF with the common-path credit (-100.1 and
+       +67.8 ps without) on the eighth pass's final database.
      - The receiving PHY must absorb the skew until the top is signed off. Training at the far
        end measures the link with this skew in its lane counts.
    * - Top setup
-     - -893 ps at SS on the register read path (fifth pass, sign-off); the seventh pass lays
-       out the pipelined read, and flat timing before its ECO reads -344.3 ps at SS, the worst
-       at the western partitions' scan entry latches in functional mode and -147.2 ps inside
-       the top.
+     - -893 ps at SS on the register read path (fifth pass, sign-off); from the sixth pass the
+       read is pipelined. On the eighth pass the routed top read -185.0 ps at SS before its ECO
+       (the ECO's session at SS), and its final database reads -1,322.8 ps in flat timing at
+       SS, in the merge array, on nets that the ECO's electrical repair at FF rebuilt
+       (runs/route_eighth.rst). The block does not run at 1.0625 GHz at SS as released.
      - Nothing at the chip until the top is signed off. A local register read takes two more
        core_clk cycles than at first, which the AHB port sees only as more wait states.
    * - core_clk spread
-     - 157.3 ps of skew at SS over the block's registers (seventh pass before its ECO; 212.7 ps
-       on the fifth pass) and 76.8 ps over its port registers against 47 ps (fifth pass)
+     - 186.3 ps of skew at SS over the block's registers (eighth pass, final database; 159.2 ps
+       on the seventh pass, 212.7 ps on the fifth) and 76.8 ps over its port registers against
+       47 ps (fifth pass)
      - Take the port timing from the block's Liberty views, not from the nominal budgets.
    * - Shift-mode hold in the register bridge
      - -101 ps at SS on 50 endpoints behind the bridge's clock gates (fifth pass, sign-off)

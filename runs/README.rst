@@ -277,12 +277,32 @@ clocks and placement-estimated parasitics. A dash is a figure that the stage doe
      - 2 (router, M4)
      - -
      - -
+   * - route_eighth
+     - mtr_peer
+     - GDS and views, full sign-off (SIGNOFF PASS)
+     - 0.0 (sign-off, every corner and mode met)
+     - 0
+     - +1.7 (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 12,173 die
+     - 19,459 logic
+   * - route_eighth
+     - mtr_top
+     - GDS and views, sign-off (SIGNOFF FAIL)
+     - -1,320.6 (sign-off, SS; -185.0 before the ECO)
+     - -128.7
+     - met in func at every corner; -13.5 in shift (sign-off, SS)
+     - 81 gcell edges (global route after the GRT-0183 fallback)
+     - 1 (router, after the ECO's route)
+     - 86,898 die
+     - -
 
 Records: bench_first.rst, mutants_first.rst, synth_first.rst, place_first.rst,
 function_second.rst, place_peer_second.rst, place_top_attempt.rst, place_top_local_grant.rst,
 route_peer_first.rst, signoff_peer_first.rst, route_top_first.rst, place_top_epoch.rst,
 route_peer_second.rst, signoff_peer_second.rst, route_top_second.rst, signoff_top_first.rst,
 route_third.rst, signoff_top_second.rst, route_fourth.rst, route_fifth.rst, route_sixth.rst,
-route_seventh.rst.
+route_seventh.rst, route_eighth.rst.
 The function_third row is the bench, coverage and mutant run of the sign-off command on the RTL of
 freeze with the bench's reset guard; its figures are in the README.

@@ -12,20 +12,34 @@ the merge array, the epoch sequencer and an AHB-Lite register port. The peer cha
 `fakeram_256x128` macros, DDR capture and transmit, clock-crossing FIFOs, CRC-32 framing and 33
 PRBS-31 lane checkers.
 
-![mtr_top after detailed route](runs/mtr_top_routed.png)
+![mtr_top, final layout of release 1.0](runs/mtr_top_routed.png)
 
-*mtr_top's seventh pass after detailed route, before its ECO, with fill: the four partitions
-along the south edge, the bank strip of sixteen SRAMs above them (drawn by
-scripts/layout_picture.py from the trial finish in runs/route_seventh.rst).*
+*mtr_top's final layout on its eighth pass, the layout of release 1.0: the four partitions along
+the south edge, the bank strip of sixteen SRAMs above them (drawn by scripts/layout_picture.py
+from the final database in runs/route_eighth.rst).*
 
-**The partition is signed off; the top is not.** The partition `mtr_peer` passes sign-off on
-its seventh pass (SIGNOFF PASS, 28 checks, runs/route_seventh.rst): the divider now stands beside
-the core_clk pin and the RX capture clock has two branches, which closed its last clock-pin slew
-and routing misses. The top's seventh pass, on those partition views, was in the last round of
-its ECO (a detailed route of every net) at the time of this README; a trial sign-off and our
-own checks ran on its routed database before the ECO (finished by hand, not a make result), and
-their figures are below where they are the latest. Every open item is in `signoff/pending` with
-its figure. Release 1.0 waits for the top's sign-off on its final database.
+## Release 1.0
+
+**Release 1.0 is declared at the commit that carries this README. It is not signed off at the
+top.** Its layouts are those of the eighth pass, built by `make pnr-peer pnr-top` from the flow
+of commit c7b711a on a clean checkout; no file that a layout stage or the sign-off reads has
+changed since that commit, and the sign-off configuration differs from it only in the pending
+list, so `make signoff` on the release commit rebuilds them (runs/route_eighth.rst).
+
+- **`mtr_peer` is signed off**: SIGNOFF PASS on the eighth pass, 28 checks (setup 0.000 ns,
+  hold +1.7 ps at SS, clock-pin slew 28.4 ps, power 17.98 mW, static drop 0.31%).
+- **`mtr_top` is not signed off.** Its sign-off on the eighth pass reads SIGNOFF FAIL: setup
+  misses by 1,320.6 ps at SS, 862.8 ps at TT and 600.2 ps at FF, slew and capacitance limits are
+  broken on 730 and 26 pins at SS, and the clock tree is outside its window and skew. These come
+  chiefly from the last stage of the flow, the ECO on the routed top: its electrical repair, timed
+  at the fast corner, rebuilt nets of the merge array that read up to 137 fF once routed
+  again. The top's routed database before the ECO read -185.0 ps at SS, and the seventh pass's
+  final database (flow of commit d6d3f47) -564.5 ps. The block does not run at 1.0625 GHz at
+  SS as released.
+- Every open item is a row of `signoff/pending` with its figure, listed below under What is
+  closed and what is open.
+- `make handoff` builds and reads back the hand-off views of both levels from these layouts;
+  doc/integration.rst and doc/lane_report.rst describe them.
 
 ## Targets and measured results
 
@@ -39,21 +53,21 @@ Figures come from the runs named; "est." marks figures from placement estimates 
 | Shortest epoch | 2,400 cycles | 2,398 (follows a 0.1% fast peer) | bench `test=workload` | met |
 | Flits per forwarded-clock cycle | 1.0 | 1.0 | bench `test=workload` | met |
 | Debit to verdict | at most 7 cycles | 7 | bench, every run | met |
-| Partition cells | about 21,000 (sign-off ceiling 42,000) | 20,746 at synthesis; 19,459 logic cells by sign-off on the seventh pass | runs/route_seventh.rst | met |
+| Partition cells | about 21,000 (sign-off ceiling 42,000) | 20,746 at synthesis; 19,459 logic cells by sign-off on the eighth pass | runs/route_eighth.rst | met |
 | Top's own cells | about 52,000 logic cells since RTL freeze (first estimate 16,000; sign-off ceiling 104,000) | 56,160 at synthesis, 51,679 logic cells | runs/route_fourth.rst | met against the ceiling locked at freeze |
 | Setup at placement, SS with OCV, core_clk | WNS at least -47 ps | partition +188 ps; top -24.4 ps (est.) on the earlier floorplan, -166 ps (est.) on the routability-driven one | runs/place_top_epoch.rst, runs/route_top_second.rst | met on the earlier floorplan |
-| Setup and hold, partition | no negative slack | seventh pass in sign-off: every item met in both modes at SS, TT and FF (setup 0.000 ns, hold +1.9 ps at SS, the TX window's output hold); the TX pins are held low in shift mode | runs/route_seventh.rst | met |
-| Setup and hold, top | no negative slack | seventh pass's final database by sign-off: func setup -564.5 ps at SS on 291 endpoints and -101.8 ps at TT on 4 (the ECO's Vt swaps, guarded at FF alone, slowed long-net launches at SS; -147.0 ps before the ECO), TX output setup -5.1 ps judged without credit, hold -2.3 ps at FF on 4 endpoints, shift output hold -25.5 ps at the forwarded clock pins; flat at SS: -565.8 ps; fifth pass -893 ps | sign-off, own flat timing, runs/route_seventh.rst | open |
-| Routing, partition | no violation | seventh pass: 0 router violations; sign-off routing, DRC and LVS pass | runs/route_seventh.rst | met |
+| Setup and hold, partition | no negative slack | eighth pass in sign-off: every item met in both modes at SS, TT and FF (setup 0.000 ns, hold +1.7 ps at SS, the TX window's output hold); the TX pins are held low in shift mode | runs/route_eighth.rst | met |
+| Setup and hold, top | no negative slack | eighth pass's final database by sign-off: func setup -1,320.6 ps at SS on 455 endpoints, -862.8 ps at TT, -600.2 ps at FF (merge array, on nets that the ECO's electrical repair rebuilt; -185.0 ps at SS before the ECO), func output setup -144.9 ps at SS at `scan_out[18]`, func hold met at every corner, shift hold -13.5 ps at SS (`ahb_hwrite`), shift output hold -51.8 ps at SS at the forwarded-clock pins; flat at SS -1,322.8 ps; seventh pass -564.5 ps at SS, fifth pass -893 ps | sign-off, own flat timing, runs/route_eighth.rst | open |
+| Routing, partition | no violation | eighth pass: 0 router violations; sign-off routing, DRC and LVS pass | runs/route_eighth.rst | met |
 | Routing, top | no violation | seventh pass: one router violation left after the ECO's detailed route of every net; fifth pass: sign-off routing, DRC and LVS pass | runs/route_seventh.rst, runs/route_fifth.rst | open on the seventh pass |
 | SLVT share | at most 35% | 30.7% partition, 19.5% top (placed); 28.4% and 18.3% routed | own layout figures | met |
 | Utilization | 54% | 54.9% partition, 55.4% top (placed) | own layout figures, runs/route_fourth.rst | met on the placed databases |
 | Channels between partitions | at most 12 um | 10.15 um | own layout figures | met |
 | Debit in / verdict out | 420 / 470 ps | no miss at these ports in the top's functional slack check | runs/signoff_top_first.rst | met on a layout with router violations left |
 | AHB-Lite in / out | 900 / 1,000 ps | no miss at these ports in either mode (fifth pass; the third pass's shift-mode output hold of -219 ps is gone with the fabric delay section) | runs/route_fifth.rst | met |
-| core_clk insertion, skew | 480 to 580 ps, 100 ps | flat, seventh pass's final database: 532.3 to 691.5 ps, skew 159.2 ps at SS (124.6 ps at FF) over 27,386 registers; fifth pass 525 to 738 ps, 213 ps; part. alone, seventh pass: 243.6 to 282.6 ps from its pin, skew 39.1 ps | own clock insertion, runs/route_seventh.rst | open at the top |
-| RX lane budget, spread, rx_fwd insertion | ±110 ps, 90 ps, 350 ps | all four placements at SS, seventh pass before its ECO: -72.6 ps at worst, spread 12.0 ps, 109.6 ps | own lane report, runs/route_seventh.rst | met |
-| TX window | ±70 ps | all four placements, seventh pass before its ECO: -33.9 ps at SS and +24.3 ps at FF with common-path credit at each `tx_select_buffer/Y` (-104.3 and +71.7 ps without), against ±62 ps (70 less 8 ps uncertainty); part. alone: -30.6 and +23.1 ps, and sign-off's TX items pass | own lane report, runs/route_seventh.rst | met with credit; the top's sign-off to follow |
+| core_clk insertion, skew | 480 to 580 ps, 100 ps | flat, eighth pass's final database: 485.6 to 671.9 ps, skew 186.3 ps at SS (130.6 ps at FF) over 27,386 registers; seventh pass 532.3 to 691.5 ps, 159.2 ps; part. alone, eighth pass: 243.3 to 282.6 ps from its pin, skew 39.3 ps | own clock insertion, runs/route_eighth.rst | open at the top |
+| RX lane budget, spread, rx_fwd insertion | ±110 ps, 90 ps, 350 ps | all four placements at SS, eighth pass's final databases: -72.5 ps at worst, spread 12.0 ps, 109.5 ps | own lane report, runs/route_eighth.rst | met |
+| TX window | ±70 ps | all four placements, eighth pass's final databases: -33.9 ps at SS and +24.3 ps at FF with common-path credit at each `tx_select_buffer/Y` (-100.1 and +67.8 ps without), against ±62 ps (70 less 8 ps uncertainty); part. alone: -30.6 and +23.1 ps, and sign-off's TX items pass | own lane report, runs/route_eighth.rst | met with credit; sign-off at the top judges it without |
 | Static IR drop | 2% top, 1% partition | partition 0.31% (seventh pass, sign-off); top 1.97% VDD, 1.93% VSS by sign-off on the seventh pass's final layout (2.09% and 2.17% on the fifth pass; M7 straps doubled since) | sign-off `ir`, runs/route_seventh.rst | met |
 | Mutants caught | 85% all, 70% control | top: 90% (27 of 30), 100% (20 of 20) on the RTL with the TX pin gates and the bench's shift run; partition: passes in its sixth pass's sign-off | runs/route_sixth.rst | met |
 | Coverage (from RTL freeze) | 90% lines and branches | 98.2% lines, 97.3% branches | runs/route_sixth.rst | met |
@@ -71,48 +85,44 @@ Closed: the RTL of every unit at full size (frozen, with the changes since liste
 reference model and the self-checking bench with eleven runs, mutants and coverage above their
 bars; both Rumur models; the constraints of both levels and modes; the flow from synthesis to GDS
 for both levels, with an ECO stage that swaps threshold voltages and inserts hold buffers on the
-routed database; the partition's sixth pass, which passes 25 sign-off checks and every timing
-item (runs/route_sixth.rst); the top's fifth pass with DRC, LVS, equivalence, RTL match,
+routed database; the partition's eighth pass, which passes sign-off (SIGNOFF PASS, 28 checks,
+runs/route_eighth.rst); the top's fifth pass with DRC, LVS, equivalence, RTL match,
 structure, placement, routing, grid, crossings, macros and gate-level simulation passing
 (runs/route_fifth.rst); our own post-layout scripts at both levels, each seen to fail on a bad
 input; the scan shift simulation through the partition's four chains with their lockup latches
-and the top's 20 chains; the hand-off views of the partition, read back clean.
+and the top's 20 chains; the hand-off views of both levels, read back clean (eighth pass), and the read-back seen to fail on each damaged view.
 
 Open, each with its figure in `signoff/pending`:
 
-- **Top, seventh pass.** Built by make on the signed-off partition's views, through its ECO to
-  GDS; its sign-off (runs/route_seventh.rst) says SIGNOFF FAIL with 21 checks passing, among them
-  equivalence, crossings, LVS, DRC, grid, power, mutants and gate-level simulation; levels passes
-  on the signed-off partition, and the drop is within 2% (1.97% and 1.93%). Open are slack,
-  clocks, electrical and one M4 spacing marker at a bank 5 SRAM; its other failures are entries
-  that the commits after that run remove. Flat timing of the final database at
-  SS reads -565.8 ps of setup on 302 endpoints: the ECO's threshold-voltage swaps on hold paths are
-  guarded by the fast corner's setup alone and slowed long-net launches at SS (the routed database
-  before the ECO read -344.3 ps, the worst at the western partitions' scan entry latches, reached
-  in functional mode from the east edge's scan ports over about 372 um). Hold is met at SS and
-  misses by 2.2 ps at FF on 4 endpoints.
-- **Top clock tree.** Flat insertion 530.3 to 687.6 ps and skew 157.3 ps at SS: the top's own
-  registers come out about 40 ps later routed than the tree's estimate (mean 597.1 ps), bank 2's
-  clock-gated branches are the latest, and ``u_peer0`` is clocked 28 ps before the other
-  partitions. The clock pins' slew is split where it passed 60 ps at SS (271 pins on 35 nets
-  after the tree, one after the balance).
-- **Top electrical.** Electrical repair now runs after each setup repair, which had removed the
-  repeaters of the western partitions' scan inputs. The scan enable pin of a clock gate cloned
-  by the tree builder (`clone_1_u_merge/_11123_/SE`) stays at 556 ps of slew on the global route:
-  its net is constant under both modes' case analysis, so repair leaves it.
-- **Top drop.** Within 2% by sign-off on the seventh pass's final layout (1.97% and 1.93%), with
-  little to spare.
-- **Repeatability.** The partition's build from an empty folder repeats exactly (netlists, DEF,
-  SPEF and views; GDS of identical geometry) now that mirroring is left out; the top's has not
-  been run twice.
+- **Top setup and electrical (eighth pass, the release's layout).** Sign-off reads -1,320.6 ps
+  of setup at SS on 455 endpoints, slew over 320 ps on 730 pins and capacitance over 92 fF on 26
+  pins, all in or around the merge array. The routed top read -185.0 ps at SS before the ECO;
+  the ECO's electrical repair, run in its sessions at FF, inserted 552 buffers and resized 37
+  cells there (an SLVT NAND2x1 became an RVT NAND2x2), and once every net was routed again those
+  nets read up to 137 fF. The ECO's threshold swaps and hold buffers, guarded by setup at SS
+  since this pass, cost little: functional hold is met at every corner. The next pass moves the
+  ECO's electrical repair to a session at SS or leaves it out (runs/route_eighth.rst).
+- **Top clock tree.** Flat insertion 485.6 to 671.9 ps and skew 186.3 ps at SS: this pass
+  lowered the top's latency target by 35 ps so that its registers would meet the partitions',
+  but the routed trunk to the four partitions came out 39 ps uneven and the merge array's and
+  bank 2's clock-gated branches stayed late, so the spread widened at both ends (seventh pass
+  532.3 to 691.5 ps, 159.2 ps).
+- **Top shift mode.** Output hold at the forwarded-clock pins -51.8 ps at SS: the partition's
+  view carries arcs to the TX pins that its pin gates hold low in shift mode, and the top now
+  times them against a scan clock that reaches the top's registers after ``u_peer3``'s.
+- **TX output setup at the top**: judged by sign-off without common-path credit; our lane
+  report with credit passes at all four placements.
+- **Repeatability.** The partition's build from an empty folder repeats exactly (seventh pass);
+  the top has not been built twice.
 
 Known weaknesses: a single lost frame under steady load leaves the mirrors apart until a bucket
 reaches its cap (review table, row 12; doc/integration.rst states the exposure and what the host
 can do); the TX lanes are unknown for about 7 cycles after core reset ends, because their output
 flops take reset only on tx_clock edges; three of 30 mutants survive: the TX framer's item
 compare and a constant of the RX ready synchronizer, which have no test yet, and the merge array's
-`merge_op_step[4]`, which changes no output; the ECO times one mode and the fast corner at a time,
-so its buffers can cost the other mode's setup; the bank pipeline model does not model the local
+`merge_op_step[4]`, which changes no output; the ECO repairs hold at the fast corner and guards
+setup at the slow corner, but sizes that guard for a hold buffer by an estimate (2.5 times the
+hold it adds), not by timing the buffer at SS; the bank pipeline model does not model the local
 grant; the TX window is judged by our lane report with common-path credit at the last pin shared
 with tx_fwd, while the partition's sign-off, which gives no credit where the clock is the data,
 judges it without and passes with 1.9 ps to spare.
@@ -215,9 +225,12 @@ own-checks-faults` and `make check-floorplan-faults` (each check against a damag
 The flow runs these stages for each level, each an OpenROAD session with a fixed thread count
 that saves its database: floorplan, power grid, scan swap, global and detailed placement, clock
 tree, scan stitch, repair at FF then SS, global route, repair at FF then SS, detailed route, ECO
-(on the extracted routed wires at FF: threshold-voltage swaps on hold paths in functional and
-then shift mode, then slew repair and hold buffers in both modes, and a detailed route of the
-whole level again), fill and extraction, GDS, and the partition's views.
+(on the extracted routed wires: threshold-voltage swaps on hold paths at FF in functional and
+then shift mode, each followed by a session at SS that undoes the swaps that cost setup or slew
+there; then slew repair and hold buffers at FF in both modes, each guarded by the endpoints'
+setup at SS; a detailed route of the whole level again, and a last session at SS that undoes
+the swaps that the buffers and routing have since loaded), fill and extraction, GDS, and the
+partition's views.
 
 `build/` is where every result goes; every target rebuilds from committed files, and a stage
 reruns when the content of its inputs changes.
