@@ -303,6 +303,6 @@ function_second.rst, place_peer_second.rst, place_top_attempt.rst, place_top_loc
 route_peer_first.rst, signoff_peer_first.rst, route_top_first.rst, place_top_epoch.rst,
 route_peer_second.rst, signoff_peer_second.rst, route_top_second.rst, signoff_top_first.rst,
 route_third.rst, signoff_top_second.rst, route_fourth.rst, route_fifth.rst, route_sixth.rst,
-route_seventh.rst, route_eighth.rst.
+route_seventh.rst, route_eighth.rst, release_1_0.rst.
 The function_third row is the bench, coverage and mutant run of the sign-off command on the RTL of
 freeze with the bench's reset guard; its figures are in the README.

@@ -239,5 +239,5 @@ Against the seventh pass's final database: functional hold is now met at every c
 endpoints at -2.3 ps at FF before), and setup and electrical are much worse, from the ECO's
 electrical repair (above). The shift-mode output hold at the forwarded-clock pins is worse
 (-51.8 against -25.5 ps): ``u_peer3`` is now clocked 74 ps before the top's own registers' mean,
-and shift mode times the TX pins from that mean. The shift-mode hold of 13.5 ps at the AHB
-inputs is new: the fabric section follows the core's lower mean.
+and shift mode times the TX pins from that mean. The shift-mode hold miss of 13.5 ps at the AHB
+inputs is new; its path was not analysed in this pass.

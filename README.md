@@ -39,7 +39,8 @@ list, so `make signoff` on the release commit rebuilds them (runs/route_eighth.r
 - Every open item is a row of `signoff/pending` with its figure, listed below under What is
   closed and what is open.
 - `make handoff` builds and reads back the hand-off views of both levels from these layouts;
-  doc/integration.rst and doc/lane_report.rst describe them.
+  doc/integration.rst and doc/lane_report.rst describe them. The release run is recorded in
+  runs/release_1_0.rst.
 
 ## Targets and measured results
 
