@@ -241,3 +241,19 @@ electrical repair (above). The shift-mode output hold at the forwarded-clock pin
 (-51.8 against -25.5 ps): ``u_peer3`` is now clocked 74 ps before the top's own registers' mean,
 and shift mode times the TX pins from that mean. The shift-mode hold miss of 13.5 ps at the AHB
 inputs is new; its path was not analysed in this pass.
+
+Further groups of the same run:
+
+.. code-block:: text
+
+   PASS  exceptions, constrained, sdc
+   OPEN  clocks       8 of 13 items passed
+         fail port_skew/func/SS/core_clk: 0.063987 ns (at most 0.04705),
+              u_boundary2/peer_snapshot_data[12]_reg/CLK at 0.6434, mean 0.5794; 1 of 263 port registers over
+         fail slew/func/TT: 108.87 ps (at most 60), u_banks/u_bank3/command_entry[20]_reg/CLK; 31 of 10608 pins over
+         (port skew also at TT, 56.3 ps, and FF, 52.2 ps)
+
+Our layout figures on the placed databases (``make layout-figures``): the partition passes
+(utilization 54.9%, SLVT 30.8% of cells); the top fails utilization at 56.2% against 54% +- 2
+points (channels 10.15 um, SLVT 18.9% of cells). The four-state reset simulation passes
+(``make reset-xstate``, 36 control outputs known).
