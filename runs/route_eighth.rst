@@ -257,3 +257,10 @@ Our layout figures on the placed databases (``make layout-figures``): the partit
 (utilization 54.9%, SLVT 30.8% of cells); the top fails utilization at 56.2% against 54% +- 2
 points (channels 10.15 um, SLVT 18.9% of cells). The four-state reset simulation passes
 (``make reset-xstate``, 36 control outputs known).
+
+.. code-block:: text
+
+   PASS  rtl, mutants
+   OPEN  routing      4 of 5 items passed
+         fail rules/Metal_Spacing/M4: 1 ... inst:u_banks/u_bank5/u_sram0/u_macro and
+              peer_merge_data[374] at 251.394 177.852 um

@@ -60,7 +60,7 @@ Figures come from the runs named; "est." marks figures from placement estimates 
 | Setup and hold, partition | no negative slack | eighth pass in sign-off: every item met in both modes at SS, TT and FF (setup 0.000 ns, hold +1.7 ps at SS, the TX window's output hold); the TX pins are held low in shift mode | runs/route_eighth.rst | met |
 | Setup and hold, top | no negative slack | eighth pass's final database by sign-off: func setup -1,320.6 ps at SS on 455 endpoints, -862.8 ps at TT, -600.2 ps at FF (merge array, on nets that the ECO's electrical repair rebuilt; -185.0 ps at SS before the ECO), func output setup -144.9 ps at SS at `scan_out[18]`, func hold met at every corner, shift hold -13.5 ps at SS (`ahb_hwrite`), shift output hold -51.8 ps at SS at the forwarded-clock pins; flat at SS -1,322.8 ps; seventh pass -564.5 ps at SS, fifth pass -893 ps | sign-off, own flat timing, runs/route_eighth.rst | open |
 | Routing, partition | no violation | eighth pass: 0 router violations; sign-off routing, DRC and LVS pass | runs/route_eighth.rst | met |
-| Routing, top | no violation | seventh pass: one router violation left after the ECO's detailed route of every net; fifth pass: sign-off routing, DRC and LVS pass | runs/route_seventh.rst, runs/route_fifth.rst | open on the seventh pass |
+| Routing, top | no violation | eighth pass: the first detailed route ended with none; one M4 spacing marker at bank 5's first SRAM after the ECO's route of every net (sign-off routing); LVS passes | sign-off, runs/route_eighth.rst | open |
 | SLVT share | at most 35% | eighth pass, placed: 30.8% partition, 18.9% top (seventh pass routed: 28.4% and 18.3%) | own layout figures, runs/route_eighth.rst | met |
 | Utilization | 54% | eighth pass, placed: 54.9% partition, 56.2% top (limit 54% +- 2 points) | own layout figures, runs/route_eighth.rst | met at the partition, open at the top |
 | Channels between partitions | at most 12 um | 10.15 um | own layout figures | met |
