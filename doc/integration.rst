@@ -304,17 +304,19 @@ chip's bumps must be at least that dense, or the figures below do not hold.
      - Run
    * - ``mtr_peer``, its own grid
      - 1%
-     - 0.29% (2.06 mV)
-     - fourth pass, sign-off
+     - 0.31% (2.16 mV)
+     - eighth pass, sign-off ``ir``
    * - ``mtr_top``, its own grid
      - 2%
-     - 2.09% on VDD (14.6 mV), 2.17% on VSS (15.2 mV), both at partition supply pins; the top's
-       own cells 1.35%
-     - fifth pass's layout, sign-off ``ir``
+     - 1.97% on VDD (13.8 mV, at ``u_peer0``'s supply pins), 2.50% on VSS (17.5 mV, at a clock
+       delay buffer near the west end of the bank strip)
+     - eighth pass's layout, sign-off ``ir``
 
-The top's worst nodes are the partitions' supply pins, which draw each partition's current
-through the stack above its M5 straps. The sixth pass doubles the M7 straps for this. Each
-partition's pins plus its own drop stay within the 3% rail budget.
+The top's worst VDD nodes are the partitions' supply pins, which draw each partition's current
+through the stack above its M5 straps; the M7 straps were doubled on the sixth pass for this.
+The VSS peak of the eighth pass at a clock delay buffer is over the top's share and not yet
+analysed, so the 3% rail budget is not shown to hold on VSS (on the seventh pass both rails were
+within 2%: 1.97% and 1.93%).
 
 .. list-table:: Power at TT
    :header-rows: 1
@@ -324,11 +326,11 @@ partition's pins plus its own drop stay within the 3% rail budget.
      - Power
      - Run and basis
    * - ``mtr_peer``, each copy
-     - 18.10 mW
-     - fourth pass, sign-off power on its workload, each 256x128 macro counted at 2.5 mW
+     - 17.98 mW
+     - eighth pass, sign-off power on its workload, each 256x128 macro counted at 2.5 mW
    * - Block (the top with its four partitions)
-     - 157.35 mW
-     - fifth pass's layout, sign-off ``power`` at TT on the bench's workload, each partition
+     - 158.43 mW
+     - eighth pass's layout, sign-off ``power`` at TT on the bench's workload, each partition
        counted at its own run's power
 
 Hand-off views

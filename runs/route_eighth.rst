@@ -264,3 +264,21 @@ points (channels 10.15 um, SLVT 18.9% of cells). The four-state reset simulation
    OPEN  routing      4 of 5 items passed
          fail rules/Metal_Spacing/M4: 1 ... inst:u_banks/u_bank5/u_sram0/u_macro and
               peer_merge_data[374] at 251.394 177.852 um
+
+The run's end:
+
+.. code-block:: text
+
+   PASS  macros, gatesim, drc, levels, goals
+   FAIL  ir           1 of 2 items passed
+         fail drop/VSS: 2.4967 % (at most 2), 17.5 mV at delaybuf_73_core_clk (65.232, 169.56)
+         (drop/VDD 1.9653 %, 13.8 mV at u_peer0)
+   figures: ... synth_cells=56214 die_area_um2=86898 cell_area_um2=10520 wire_length_um=9.5133e+05
+            power_mw=158.43 period_ns=0.941 setup_slack_ns=-1.3206 hold_slack_ns=-0.05183 ...
+   SIGNOFF FAIL mtr_top (not signed off): 24 passed; failed: ir; open: routing, slack, clocks,
+         electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The static drop on VSS is over the top's 2% at a delay buffer of the clock tree builder near
+the west end of the bank strip; on the seventh pass both rails passed (1.97% and 1.93%). Its
+cause was not analysed in this pass; it is listed as ``mtr_top:ir``. The top's power is
+158.43 mW at TT, the partitions counted at their own run's power.

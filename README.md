@@ -28,9 +28,12 @@ list, so `make signoff` on the release commit rebuilds them (runs/route_eighth.r
 
 - **`mtr_peer` is signed off**: SIGNOFF PASS on the eighth pass, 28 checks (setup 0.000 ns,
   hold +1.7 ps at SS, clock-pin slew 28.4 ps, power 17.98 mW, static drop 0.31%).
-- **`mtr_top` is not signed off.** Its sign-off on the eighth pass reads SIGNOFF FAIL: setup
-  misses by 1,320.6 ps at SS, 862.8 ps at TT and 600.2 ps at FF, slew and capacitance limits are
-  broken on 730 and 26 pins at SS, and the clock tree is outside its window and skew. These come
+- **`mtr_top` is not signed off.** Its sign-off on the eighth pass reads SIGNOFF FAIL with 24
+  checks passing (among them equivalence, LVS, DRC, crossings, mutants, gate-level simulation,
+  power and levels); it fails the static drop on VSS (2.50% against 2%) and leaves routing (one
+  M4 marker), slack, clocks and electrical open. Setup misses by 1,320.6 ps at SS, 862.8 ps at
+  TT and 600.2 ps at FF, slew and capacitance limits are broken on 730 and 26 pins at SS, and
+  the clock tree is outside its window and skew. These come
   chiefly from the last stage of the flow, the ECO on the routed top: its electrical repair, timed
   at the fast corner, rebuilt nets of the merge array that read up to 137 fF once routed
   again. The top's routed database before the ECO read -185.0 ps at SS, and the seventh pass's
@@ -69,7 +72,7 @@ Figures come from the runs named; "est." marks figures from placement estimates 
 | core_clk insertion, skew | 480 to 580 ps, 100 ps | flat, eighth pass's final database: 485.6 to 671.9 ps, skew 186.3 ps at SS (130.6 ps at FF) over 27,386 registers; seventh pass 532.3 to 691.5 ps, 159.2 ps; part. alone, eighth pass: 243.3 to 282.6 ps from its pin, skew 39.3 ps | own clock insertion, runs/route_eighth.rst | open at the top |
 | RX lane budget, spread, rx_fwd insertion | ±110 ps, 90 ps, 350 ps | all four placements at SS, eighth pass's final databases: -72.5 ps at worst, spread 12.0 ps, 109.5 ps | own lane report, runs/route_eighth.rst | met |
 | TX window | ±70 ps | all four placements, eighth pass's final databases: -33.9 ps at SS and +24.3 ps at FF with common-path credit at each `tx_select_buffer/Y` (-100.1 and +67.8 ps without), against ±62 ps (70 less 8 ps uncertainty); part. alone: -30.6 and +23.1 ps, and sign-off's TX items pass | own lane report, runs/route_eighth.rst | met with credit; sign-off at the top judges it without |
-| Static IR drop | 2% top, 1% partition | partition 0.31% (seventh pass, sign-off); top 1.97% VDD, 1.93% VSS by sign-off on the seventh pass's final layout (2.09% and 2.17% on the fifth pass; M7 straps doubled since) | sign-off `ir`, runs/route_seventh.rst | met |
+| Static IR drop | 2% top, 1% partition | partition 0.31% (eighth pass, sign-off); top VDD 1.97%, VSS 2.50% by sign-off on the eighth pass's final layout, the VSS peak at a clock delay buffer (seventh pass 1.97% and 1.93%) | sign-off `ir`, runs/route_eighth.rst | met at the partition, open at the top |
 | Mutants caught | 85% all, 70% control | top: 90% (27 of 30), 100% (20 of 20) on the RTL with the TX pin gates and the bench's shift run; partition: passes in its sixth pass's sign-off | runs/route_sixth.rst | met |
 | Coverage (from RTL freeze) | 90% lines and branches | 98.2% lines, 97.3% branches | runs/route_sixth.rst | met |
 
@@ -87,9 +90,9 @@ reference model and the self-checking bench with eleven runs, mutants and covera
 bars; both Rumur models; the constraints of both levels and modes; the flow from synthesis to GDS
 for both levels, with an ECO stage that swaps threshold voltages and inserts hold buffers on the
 routed database; the partition's eighth pass, which passes sign-off (SIGNOFF PASS, 28 checks,
-runs/route_eighth.rst); the top's fifth pass with DRC, LVS, equivalence, RTL match,
-structure, placement, routing, grid, crossings, macros and gate-level simulation passing
-(runs/route_fifth.rst); our own post-layout scripts at both levels, each seen to fail on a bad
+runs/route_eighth.rst); the top's eighth pass with DRC, LVS, equivalence, RTL match,
+structure, placement, grid, crossings, macros, power, mutants and gate-level simulation passing
+in sign-off (runs/route_eighth.rst); our own post-layout scripts at both levels, each seen to fail on a bad
 input; the scan shift simulation through the partition's four chains with their lockup latches
 and the top's 20 chains; the hand-off views of both levels, read back clean (eighth pass), and the read-back seen to fail on each damaged view.
 
@@ -111,8 +114,13 @@ Open, each with its figure in `signoff/pending`:
 - **Top shift mode.** Output hold at the forwarded-clock pins -51.8 ps at SS: the partition's
   view carries arcs to the TX pins that its pin gates hold low in shift mode, and the top now
   times them against a scan clock that reaches the top's registers after ``u_peer3``'s.
-- **TX output setup at the top**: judged by sign-off without common-path credit; our lane
-  report with credit passes at all four placements.
+- **TX output setup at the top**: -5.6 ps, judged by sign-off without common-path credit; our
+  lane report with credit passes at all four placements.
+- **Top static drop.** VSS 2.50% against 2% at a clock delay buffer near the west end of the bank
+  strip, VDD 1.97% (both within 2% on the seventh pass); not yet analysed.
+- **Top routing.** One M4 spacing marker at bank 5's first SRAM after the ECO's route of every
+  net; the first detailed route ended with none.
+- **Top utilization** at placement 56.2% against 54% +- 2 points.
 - **Repeatability.** The partition's build from an empty folder repeats exactly (seventh pass);
   the top has not been built twice.
 
