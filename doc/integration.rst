@@ -482,5 +482,7 @@ Other weaknesses
      - The scan shift simulation passes through all four partition chains (sixth pass) and all
        20 chains of the top (fifth pass).
    * - Top static drop
-     - 2.09% and 2.17% against the top's 2% (fifth pass's layout, sign-off)
-     - Bumps no sparser than the analysis assumes. The sixth pass doubles the M7 straps.
+     - VSS 2.50% against the top's 2% at a clock delay buffer, VDD 1.97% (eighth pass's layout,
+       sign-off); both rails within 2% on the seventh pass after the M7 straps were doubled
+     - Bumps no sparser than the analysis assumes; the partition keeps 0.31% of its 1%, so
+       the VSS rail stays within the 3% budget at the partitions, but not shown at the peak.
