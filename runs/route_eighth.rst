@@ -282,3 +282,27 @@ The static drop on VSS is over the top's 2% at a delay buffer of the clock tree 
 the west end of the bank strip; on the seventh pass both rails passed (1.97% and 1.93%). Its
 cause was not analysed in this pass; it is listed as ``mtr_top:ir``. The top's power is
 158.43 mW at TT, the partitions counted at their own run's power.
+
+Trial: the ECO without its electrical repair
+--------------------------------------------
+
+To test the cause, rounds 3 and 4 and the final sessions were run again by hand in a separate
+folder, from this pass's ``5_eco_2.odb`` and the swap lists of rounds 1 and 2, with the script
+of c7b711a less its electrical repair (the ``repair_design`` call and the case values lifted
+around it); everything else as in the flow, round 4's route on twelve threads. This is a trial,
+not a make result, and it was not signed off.
+
+.. code-block:: text
+
+   round 3: 1,291 hold buffers, 2,085 nets changed (3,118 with the repair)
+   round 4, session at SS ahead of it: -179.3 ps, TNS -1.09 ns
+   round 4: 410 hold buffers, 2 endpoints left for setup at SS; every net routed again,
+            the router ended with 0 violations
+   final, at SS after the last route: -151.3 ps, TNS -2.70 ns; 7 swaps undone: -151.3 ps,
+            TNS -1.11 ns
+
+Without the ECO's electrical repair the top's setup at SS after the ECO is -151.3 ps, against
+-1,320.6 ps with it (sign-off) and -185.0 ps before the ECO: the repair at FF is the cause of
+this pass's loss, and the guards at SS keep the swaps and hold buffers from costing setup. The
+trial's hold and slew were not read by sign-off. The flow's next change is to leave the ECO's
+electrical repair out, or run it in the session at SS.

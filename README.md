@@ -104,8 +104,10 @@ Open, each with its figure in `signoff/pending`:
   the ECO's electrical repair, run in its sessions at FF, inserted 552 buffers and resized 37
   cells there (an SLVT NAND2x1 became an RVT NAND2x2), and once every net was routed again those
   nets read up to 137 fF. The ECO's threshold swaps and hold buffers, guarded by setup at SS
-  since this pass, cost little: functional hold is met at every corner. The next pass moves the
-  ECO's electrical repair to a session at SS or leaves it out (runs/route_eighth.rst).
+  since this pass, cost little: functional hold is met at every corner. A trial of the same ECO
+  rounds without the electrical repair, run by hand on the same routed top and not signed off,
+  ended at -151.3 ps at SS with no router violation; the next pass leaves the ECO's electrical
+  repair out or runs it in a session at SS (runs/route_eighth.rst).
 - **Top clock tree.** Flat insertion 485.6 to 671.9 ps and skew 186.3 ps at SS: this pass
   lowered the top's latency target by 35 ps so that its registers would meet the partitions',
   but the routed trunk to the four partitions came out 39 ps uneven and the merge array's and
