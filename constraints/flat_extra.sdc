@@ -41,6 +41,14 @@ foreach peer {0 1 2 3} {
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks peer${peer}_rx_fwd]
 }
 
+# SCAN ENTRY LATCHES
+# Flat, each copy's entry latch is timed from top registers through the top's scan stitch
+# into the copy's scan input. Its Q reaches only SI pins, which scan_en held at 0 deselects
+# in functional mode, so the path carries scan data only and is false here. The top's own
+# run sees the copy through its view and never times it. The flat timing check proves that
+# structure on every run.
+set_false_path -to [get_pins u_peer*/scan_entry_latch_*/D]
+
 # DERATES
 # The partitions' SRAM has only a typical view, so its own delays carry 10%, as in the
 # partition. The top derates only its own macro.

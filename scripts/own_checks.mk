@@ -79,7 +79,7 @@ layout-figures: $(foreach level,$(FIGURE_LEVELS),$(call FIGURE_DB,$(level))) scr
 # with an error and no PASS line. Entries: script, perturbation, target, corner.
 OWN_FAULTS = clock_insertion:slow_leaf:core_clk_skew:SS lane_report:slow_rx_lane:rx_lane_spread:SS \
 	lane_report:slow_tx_lane:tx_window:FF flat_timing:slow_cells:setup.core_clk:SS \
-	flat_timing:fast_cells:hold.core_clk:SS
+	flat_timing:fast_cells:hold.core_clk:SS $(if $(filter mtr_top,$(LEVEL)),flat_timing:scan_enabled:scan_entry:SS)
 OWN_MISSING = $(if $(DB),CHECK_DB=build/$(LEVEL)/missing.odb,CHECK_PEER_SPEF=build/mtr_peer/missing.spef)
 FIGURE_FAULTS = utilization:utilization slvt:slvt_share $(if $(filter mtr_top,$(LEVEL)),channel:channels)
 FIGURE_FAULT_DB ?= build/$(LEVEL)/3_dpl.odb
