@@ -56,13 +56,11 @@ proc clock_root {net roots} {
 }
 
 # A synchronizer's first stage must not end a chain, since the chain's last element
-# then samples another domain's signal right at the scan output.
+# then samples another domain's signal right at the scan output. The netlist is flat, so
+# the stage is known by its name under a synchronizer instance (u_*_sync): the module test
+# used up to the ninth pass never matched, and that pass ended the fab_clk chain on one.
 proc first_sync_stage {inst} {
-  set module [$inst getModule]
-  if {$module eq "NULL" || ![string match synchronizer* [$module getName]]} {
-    return 0
-  }
-  string match {stage\[0\]*} [$inst getName]
+  regexp {_sync/stage\\?\[0\\?\]} [$inst getName]
 }
 
 set flops [dict create]
@@ -260,7 +258,11 @@ foreach chain $chains {
   set locked [dict exists $tails $port]
   set last_inst [lindex $ordered end 2]
   if {!$locked && [first_sync_stage $last_inst]} {
-    set ordered [concat [lrange $ordered 0 end-2] [list [lindex $ordered end] [lindex $ordered end-1]]]
+    set index [expr {[llength $ordered] - 2}]
+    while {$index > 0 && [first_sync_stage [lindex $ordered $index 2]]} {
+      incr index -1
+    }
+    set ordered [concat [lreplace $ordered $index $index] [list [lindex $ordered $index]]]
   }
 
   # Scan input through a buffer beside the pin
