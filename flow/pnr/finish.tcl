@@ -1,4 +1,4 @@
-set start_db 5_eco.odb
+set start_db [expr {[info exists ::env(PNR_FINISH_FROM)] ? $::env(PNR_FINISH_FROM) : "5_eco.odb"}]
 source [file join [file dirname [info script]] load.tcl]
 
 # TAPS

@@ -51,7 +51,7 @@ pnr-top: $(PNR_TOP_DIR)/6_final.gds
 # the stages and checks that start from it.
 .PRECIOUS: build/%/2_floorplan.odb build/%/2_pdn.odb build/%/3_scan.odb build/%/3_gpl.odb \
 	build/%/3_dpl.odb build/%/4_1_tree.odb build/%/4_2_stitch.odb build/%/4_cts.odb build/%/5_1_route.odb \
-	build/%/5_grt.odb build/%/5_route.odb build/%/5_eco.odb \
+	build/%/5_grt.odb build/%/5_route.odb build/%/5_eco.odb build/%/5_setup.odb \
 	build/%/6_final.odb
 
 PNR_SDC_mtr_peer = $(PNR_PEER_SDC)
@@ -134,11 +134,26 @@ build/$(1)/5_eco.odb: build/$(1)/5_route.odb $(call stage_inputs,$(1),eco,eco,fl
 	$$(call pnr_session,$(1),eco,5_eco_final,PNR_ECO_ROUND=4 PNR_ECO_STEP=final)
 	$$(call pnr_session,$(1),eco_mend,5_eco_mend,,$(PNR_DETAIL_THREADS_$(1)))
 
-build/$(1)/6_final.odb: build/$(1)/5_eco.odb $(call stage_inputs,$(1),final,finish,$(PNR_SDC_$(1)))
-	$$(call pnr_session,$(1),finish,6_final)
+build/$(1)/6_final.odb: build/$(1)/$(PNR_FINISH_FROM_$(1)) $(call stage_inputs,$(1),final,finish,$(PNR_SDC_$(1)))
+	$$(call pnr_session,$(1),finish,6_final,PNR_FINISH_FROM=$(PNR_FINISH_FROM_$(1)))
 endef
+# The top's setup swaps follow its ECO; the partition's ECO meets setup without them.
+PNR_FINISH_FROM_mtr_peer = 5_eco.odb
+PNR_FINISH_FROM_mtr_top = 5_setup.odb
+
 $(eval $(call level_stages,mtr_peer))
 $(eval $(call level_stages,mtr_top))
+
+# SETUP SWAPS
+# At SS the top's data-path cells on failing paths become SLVT cells of the same footprint,
+# on the ECO's routed wires, and three sessions undo the swaps that cost hold at FF in
+# functional and shift mode and at SS in shift mode.
+$(PNR_TOP_DIR)/5_setup.odb: $(PNR_TOP_DIR)/5_eco.odb $(call stage_inputs,mtr_top,setup,eco_setup,flow/pnr/repair_scope.tcl constraints/mtr_top_func.sdc constraints/mtr_top_shift.sdc)
+	$(call pnr_session,mtr_top,eco_setup,5_setup_extract,PNR_SETUP_STEP=extract)
+	$(call pnr_session,mtr_top,eco_setup,5_setup_slow,PNR_SETUP_STEP=slow)
+	$(call pnr_session,mtr_top,eco_setup,5_setup_fast,PNR_SETUP_STEP=fast)
+	$(call pnr_session,mtr_top,eco_setup,5_setup_fast_shift,PNR_SETUP_STEP=fast_shift)
+	$(call pnr_session,mtr_top,eco_setup,5_setup_slow_shift,PNR_SETUP_STEP=slow_shift)
 
 # GDS
 # The kit's cell layouts are merged under the routed DEF. The fakeram macros have an
