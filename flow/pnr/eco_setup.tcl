@@ -134,8 +134,70 @@ if {$step eq "slow"} {
     if {[dict size $chosen] == 0} break
   }
   puts "setup swaps: [dict size $originals] cells swapped to SLVT"
-  report_worst_slack -max
-  report_tns -max
+
+  # SLEW AT SS
+  # The driver of a data pin over 300 ps, 20 ps under the SDC's limit of 320 ps, becomes its
+  # SLVT cell under the same hold guard. The scan controls' nets are read too, as sign-off
+  # reads them.
+  set case_ports [get_ports {scan_mode scan_en}]
+  set drivers_swapped 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    unset_case_analysis $case_ports
+    set_max_transition 300 [current_design]
+    with_output_to_variable slew_report {report_check_types -max_slew -violators -digits 2}
+    set_max_transition 320 [current_design]
+    set_case_analysis 0 $case_ports
+    set pins {}
+    foreach line [split $slew_report "\n"] {
+      if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> name limit slew slack]
+          && $slew >= 300.0} {
+        lappend pins $name
+      }
+    }
+    set chosen [dict create]
+    foreach name $pins {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {$pin eq "" || [get_property $pin is_clock]} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        if {[catch {sta::sta_to_db_inst [$driver instance]} inst] || $inst eq "NULL" || $inst eq ""} continue
+        if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+        set faster [faster_master $inst]
+        if {$faster eq "NULL"} continue
+        set hold [worst_hold $inst]
+        if {$hold eq "" || $hold * 1e12 < $slow_hold_guard} continue
+        dict set chosen [$inst getName] [list $inst $faster]
+      }
+    }
+    dict for {name item} $chosen {
+      lassign $item inst faster
+      if {![dict exists $originals $name]} {
+        dict set originals $name [[$inst getMaster] getName]
+      }
+      $inst swapMaster $faster
+    }
+    incr drivers_swapped [dict size $chosen]
+    puts "setup swaps, slew pass $pass: [llength $pins] pins over 300 ps, [dict size $chosen] drivers swapped to SLVT"
+    if {[dict size $chosen] == 0} break
+  }
+  unset_case_analysis $case_ports
+  report_check_types -max_slew -max_capacitance
+  set_case_analysis 0 $case_ports
+
+  # The timer's worst-slack figure read -1309 ps after the swaps on the ninth pass, where a
+  # fresh session read -9.2 ps; the figures here come from the paths themselves.
+  set worst 0.0
+  set total 0.0
+  set failing 0
+  foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set slack [expr {[$end slack] * 1e12}]
+    set worst [expr {min($worst, $slack)}]
+    set total [expr {$total + $slack}]
+    incr failing
+  }
+  puts [format "setup swaps: %d cells swapped to SLVT (%d for slew), setup at SS %.1f ps, TNS %.1f ps, %d endpoints failing" \
+    [dict size $originals] $drivers_swapped $worst $total $failing]
   report_checks -path_delay max -format full_clock_expanded -digits 1
   set channel [open $swap_file w]
   dict for {name original} $originals {
