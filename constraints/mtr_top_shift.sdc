@@ -15,6 +15,11 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The partitions' pin gates hold every transmit lane and forwarded clock low while
+# scan_mode is high, which their timing views, written in functional mode, cannot show.
+# The bench checks every transmit pin low through its shift run.
+set_case_analysis 0 [get_pins {u_peer*/tx_data* u_peer*/tx_valid u_peer*/tx_fwd}]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
