@@ -317,12 +317,32 @@ clocks and placement-estimated parasitics. A dash is a figure that the stage doe
      - 2 (router)
      - 86,898 die
      - -
+   * - route_tenth (ninth pass)
+     - mtr_top
+     - the ninth pass finished, GDS, sign-off (SIGNOFF FAIL)
+     - -137.1 (sign-off, SS; met at TT and FF)
+     - -1.82
+     - met in both modes at every corner but the TX pins' shift output hold (-25.7, SS)
+     - -
+     - 2 (router and sign-off, M4)
+     - 86,898 die
+     - 73,109 (final netlist)
+   * - route_tenth (setup swaps)
+     - mtr_top
+     - the ninth pass with setup swaps after its ECO, GDS, sign-off (SIGNOFF FAIL)
+     - -8.3 (sign-off, SS; met at TT and FF)
+     - -0.008
+     - as the ninth pass
+     - -
+     - 2 (router and sign-off, M4)
+     - 86,898 die
+     - 73,109 (final netlist)
 
 Records: bench_first.rst, mutants_first.rst, synth_first.rst, place_first.rst,
 function_second.rst, place_peer_second.rst, place_top_attempt.rst, place_top_local_grant.rst,
 route_peer_first.rst, signoff_peer_first.rst, route_top_first.rst, place_top_epoch.rst,
 route_peer_second.rst, signoff_peer_second.rst, route_top_second.rst, signoff_top_first.rst,
 route_third.rst, signoff_top_second.rst, route_fourth.rst, route_fifth.rst, route_sixth.rst,
-route_seventh.rst, route_eighth.rst, release_1_0.rst, route_ninth.rst.
+route_seventh.rst, route_eighth.rst, release_1_0.rst, route_ninth.rst, route_tenth.rst.
 The function_third row is the bench, coverage and mutant run of the sign-off command on the RTL of
 freeze with the bench's reset guard; its figures are in the README.

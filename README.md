@@ -63,18 +63,18 @@ Figures come from the runs named; "est." marks figures from placement estimates 
 | Top's own cells | about 52,000 logic cells since RTL freeze (first estimate 16,000; sign-off ceiling 104,000) | 56,160 at synthesis, 51,679 logic cells | runs/route_fourth.rst | met against the ceiling locked at freeze |
 | Setup at placement, SS with OCV, core_clk | WNS at least -47 ps | partition +188 ps; top -24.4 ps (est.) on the earlier floorplan, -166 ps (est.) on the routability-driven one | runs/place_top_epoch.rst, runs/route_top_second.rst | met on the earlier floorplan |
 | Setup and hold, partition | no negative slack | eighth pass in sign-off: every item met in both modes at SS, TT and FF (setup 0.000 ns, hold +1.7 ps at SS, the TX window's output hold); the TX pins are held low in shift mode | runs/route_eighth.rst | met |
-| Setup and hold, top | no negative slack | ninth pass's ECO rerun on the eighth pass's routed top, by sign-off: func setup -211.6 ps at SS on 79 endpoints (merge array), met at TT and FF; func output setup -5.6 ps at SS at the TX data pins; func hold met at every corner; shift hold -16.8 ps at SS (`ahb_hwrite`); shift output hold -48.4 ps at SS at the forwarded-clock pins (eighth pass -1,320.6 ps at SS, seventh -564.5 ps). Ninth pass, routed before its ECO: -116.6 ps at SS (eighth pass -185.0 ps), not yet signed off | sign-off, runs/route_ninth.rst | open |
+| Setup and hold, top | no negative slack | ninth pass with setup swaps, by sign-off: func setup -8.3 ps at SS on 1 of 23,412 endpoints (`u_banks/meter_cmd_entry[63]`, every data cell on the path SLVT), met at TT and FF; func hold and shift hold met at every corner; func output setup -5.6 ps at SS at the TX data pins; shift output hold -25.7 ps at SS at the TX pins, met at every corner in a partial run with the shift constraints of 7f8c12c. The ninth pass before the swaps: -137.1 ps at SS on 57 endpoints (ECO rerun of runs/route_ninth.rst -211.6 ps, eighth pass -1,320.6 ps) | sign-off, runs/route_tenth.rst | open |
 | Routing, partition | no violation | eighth pass: 0 router violations; sign-off routing, DRC and LVS pass | runs/route_eighth.rst | met |
-| Routing, top | no violation | ninth pass's ECO rerun: 0 router violations after the ECO's route of every net; sign-off's routing items, DRC and LVS pass (eighth pass: one M4 marker) | sign-off, runs/route_ninth.rst | met on the ECO rerun |
-| SLVT share | at most 35% | eighth pass, placed: 30.8% partition, 18.9% top (seventh pass routed: 28.4% and 18.3%) | own layout figures, runs/route_eighth.rst | met |
+| Routing, top | no violation | ninth pass: 2 M4 spacing markers at `u_banks/u_bank5/u_sram0/u_macro`, left by the ECO's last route; LVS and DRC pass (the ECO rerun of runs/route_ninth.rst had none) | sign-off, runs/route_tenth.rst | open |
+| SLVT share | at most 35% | eighth pass, placed: 30.8% partition, 18.9% top (own layout figures); the top's final netlist with setup swaps: 16.75% of 73,109 cells, counted from the netlist | own layout figures, runs/route_eighth.rst, runs/route_tenth.rst | met |
 | Utilization | 54% | eighth pass, placed: 54.9% partition, 56.2% top (limit 54% +- 2 points); ninth pass, placed: top 56.2% | own layout figures, runs/route_eighth.rst, runs/route_ninth.rst | met at the partition, open at the top |
 | Channels between partitions | at most 12 um | 10.15 um | own layout figures | met |
 | Debit in / verdict out | 420 / 470 ps | no miss at these ports in the top's functional slack check | runs/signoff_top_first.rst | met on a layout with router violations left |
 | AHB-Lite in / out | 900 / 1,000 ps | no miss at these ports in either mode (fifth pass; the third pass's shift-mode output hold of -219 ps is gone with the fabric delay section) | runs/route_fifth.rst | met |
-| core_clk insertion, skew | 480 to 580 ps, 100 ps | flat, ECO rerun (the eighth pass's tree): 483.7 to 671.3 ps, skew 187.6 ps at SS. Ninth pass, balanced on global routes, routed before its ECO: the top's registers 519.8 to 641.8 ps (1% to 99%: 541.8 to 602.4 ps; eighth pass 508.4 to 671.3 ps), partition pins 254.1 to 303.2 ps, so about 497 to 642 ps flat at first order; part. alone, eighth pass: 243.3 to 282.6 ps from its pin, skew 39.3 ps | own clock insertion, probe at SS, runs/route_ninth.rst | open at the top |
-| RX lane budget, spread, rx_fwd insertion | ±110 ps, 90 ps, 350 ps | all four placements at SS, ECO rerun's final databases: -72.5 ps at worst, spread 11.9 ps (eighth pass: -72.5 ps, 12.0 ps, rx_fwd 109.5 ps) | own lane report, runs/route_ninth.rst | met |
-| TX window | ±70 ps | all four placements, ECO rerun's final databases (as on the eighth pass): -33.9 ps at SS and +24.3 ps at FF with common-path credit at each `tx_select_buffer/Y` (-100.1 and +67.8 ps without), against ±62 ps (70 less 8 ps uncertainty); part. alone: -30.6 and +23.1 ps, and sign-off's TX items pass | own lane report, runs/route_ninth.rst | met with credit; sign-off at the top judges it without |
-| Static IR drop | 2% top, 1% partition | partition 0.31% (eighth pass, sign-off); top VSS 2.42% by sign-off on the ECO rerun (eighth pass 2.50%), at a clock delay buffer on a VSS rail whose via stacks the SRAM grid's halo removed; with the stacks, 1.93% on a patched copy of the eighth pass's layout. The ninth pass's grid keeps them, not yet signed off | sign-off `ir`, runs/route_ninth.rst | met at the partition, open at the top |
+| core_clk insertion, skew | 480 to 580 ps, 100 ps | flat, ninth pass with setup swaps (the ninth pass's tree, balanced on global routes): 497.2 to 640.6 ps, skew 143.4 ps at SS (99.6 ps at FF), SRAM clocks 414.0 to 543.7 ps (ECO rerun on the eighth pass's tree: 483.7 to 671.3 ps, skew 187.6 ps); part. alone, eighth pass: 243.3 to 282.6 ps from its pin, skew 39.3 ps | own clock insertion, runs/route_tenth.rst | open at the top |
+| RX lane budget, spread, rx_fwd insertion | ±110 ps, 90 ps, 350 ps | all four placements at SS, ninth pass with setup swaps: -72.2 ps at worst, spread 11.9 ps, rx_fwd 109.2 ps | own lane report, runs/route_tenth.rst | met |
+| TX window | ±70 ps | all four placements, ninth pass with setup swaps: -33.9 ps at SS and +24.3 ps at FF with common-path credit at each `tx_select_buffer/Y` (-104.5 ps and +69.8 ps without), against ±62 ps (70 less 8 ps uncertainty); part. alone: -30.6 and +23.1 ps, and sign-off's TX items pass | own lane report, runs/route_tenth.rst | met with credit; sign-off at the top judges it without |
+| Static IR drop | 2% top, 1% partition | partition 0.31% (eighth pass, sign-off); top 1.97% on VDD and 1.93% on VSS by sign-off on the ninth pass, whose grid keeps the VSS via stacks under the SRAMs (2.42% VSS on the eighth pass's grid) | sign-off `ir`, runs/route_tenth.rst | met |
 | Mutants caught | 85% all, 70% control | top: 90% (27 of 30), 100% (20 of 20) on the RTL with the TX pin gates and the bench's shift run; partition: passes in its sixth pass's sign-off | runs/route_sixth.rst | met |
 | Coverage (from RTL freeze) | 90% lines and branches | 98.2% lines, 97.3% branches | runs/route_sixth.rst | met |
 
@@ -100,32 +100,27 @@ and the top's 20 chains; the hand-off views of both levels, read back clean (eig
 
 Open, each with its figure in `signoff/pending`:
 
-- **Top setup and electrical.** The ECO rerun of the ninth pass's flow on the eighth pass's
-  routed top reads, by sign-off, -211.6 ps of setup at SS on 79 endpoints in the merge array
-  (met at TT and FF), slew over 320 ps on 104 pins at SS and capacitance met (eighth pass
-  -1,320.6 ps, 730 and 26 pins). The ECO's electrical repair now runs at SS on global-route
-  estimates, and its repeaters read slower once the last round routes them: a trial without any
-  repair ended at -151.3 ps but left 239 slew violations (runs/route_ninth.rst).
-- **Top clock tree.** The ECO rerun keeps the eighth pass's tree: 483.7 to 671.3 ps flat, skew
-  187.6 ps. The ninth pass balances the top's clock again on the global routes. Routed, before
-  its ECO, its registers read 519.8 to 641.8 ps (98% of them within 541.8 to 602.4 ps), and its
-  setup -116.6 ps at SS, against 508.4 to 671.3 ps and -185.0 ps on the eighth pass; but the
-  partition pins came out 254.1 to 303.2 ps, 49 ps apart, against 12 ps on the global routes it
-  was balanced on. After its ECO, setup reads -138.4 ps at SS on the top's own paths with
-  1,304 hold buffers inserted (the ECO rerun: -211.9 ps, 1,784); it is not yet finished or
-  signed off.
-- **Top shift mode.** Output hold at the forwarded-clock pins -48.4 ps at SS: the partition's
-  view carries arcs to the TX pins that its pin gates hold low in shift mode. Shift hold at the
-  AHB inputs -16.8 ps at SS, which the ECO's hold rounds, timed at FF, do not see.
-- **TX output setup at the top**: -5.6 ps, judged by sign-off without common-path credit; our
-  lane report with credit passes at all four placements.
-- **Top static drop.** VSS 2.42% against 2% on the ECO rerun: the SRAM grid's halo removed the
-  via stacks of the VSS rail under each SRAM pair. The ninth pass's grid keeps them (1.93% on a
-  patched copy of the eighth pass's layout); not yet signed off.
-- **Levels on the ECO rerun.** Rebuilding the partition's GDS gave a file of the same geometry
-  but new bytes, so the top's full sign-off found no partition run on that GDS and counted the
-  top alone in power (86.48 mW). After the partition's sign-off on the new file (SIGNOFF PASS, 28
-  checks), a partial run of the top's levels and power passes both (158.41 mW).
+- **Top setup.** The ninth pass, balanced on global routes, reads -137.1 ps at SS on 57
+  endpoints by sign-off after its ECO. A stage after the ECO swaps the cells of failing paths to
+  SLVT cells of the same footprint on the routed wires: with it, sign-off reads -8.3 ps on one
+  endpoint, whose path is SLVT throughout and needs sizing of two cells that drive long wires
+  (runs/route_tenth.rst).
+- **Top slew.** 28 pins over 320 ps at SS, 2 at TT and FF (35 before the swaps); capacitance met.
+  Their drivers are SLVT already or held by the hold guard, and need sizing or buffering. The
+  swaps of drivers over 300 ps came after this run (18 pins over 300 ps left of 47 on a trial).
+- **Top clock-pin slew.** 100.7 ps at TT against 60 ps on 52 of 10,608 clock pins, on leaf nets
+  of up to 30 fF that the balance measured on global routes; port skew is met. Flat, the clock
+  reads 497.2 to 640.6 ps with a skew of 143.4 ps at SS: the merge array's snapshot registers
+  stay late (up to 641 ps) and `u_peer0`'s trunk leg routed long.
+- **Top routing.** Two M4 spacing markers at one bank SRAM, left by the ECO's last route.
+- **Top crossings.** The ninth pass's fab_clk scan chain ended on a synchronizer's first stage,
+  because the scan stitch's test for it never matched on the flat netlist. The stitch is fixed;
+  the tenth pass is restitched and not yet signed off.
+- **TX pins at the top.** Output setup -5.6 ps at SS at the TX data pins, judged by sign-off
+  without common-path credit; our lane report with credit passes at all four placements. The
+  shift-mode output hold misses at the TX pins (-25.7 ps at SS) came from the partition's view,
+  which has arcs to pins that its gates hold low in shift mode; the shift constraints now hold
+  them at 0, which a partial sign-off run passes.
 - **Top utilization** at placement 56.2% against 54% +- 2 points.
 - **Repeatability.** The partition's build from an empty folder repeats exactly (seventh pass);
   the top has not been built twice.
@@ -245,10 +240,12 @@ that saves its database: floorplan, power grid, scan swap, global and detailed p
 tree, scan stitch, repair at FF then SS, global route, repair at FF then SS, detailed route, ECO
 (on the extracted routed wires: threshold-voltage swaps on hold paths at FF in functional and
 then shift mode, each followed by a session at SS that undoes the swaps that cost setup or slew
-there; then slew repair and hold buffers at FF in both modes, each guarded by the endpoints'
-setup at SS; a detailed route of the whole level again, and a last session at SS that undoes
-the swaps that the buffers and routing have since loaded), fill and extraction, GDS, and the
-partition's views.
+there; then slew repair (at FF in the partition, at SS in the top) and hold buffers at FF in
+both modes, each guarded by the endpoints' setup at SS; a detailed route of the whole level
+again, and a last session at SS that undoes the swaps that the buffers and routing have since
+loaded), at the top setup swaps (the cells of paths that miss setup at SS, and the drivers of
+pins near the slew limit, become SLVT cells of the same footprint, and swaps that cost hold at FF
+or in shift mode go back), fill and extraction, GDS, and the partition's views.
 
 `build/` is where every result goes; every target rebuilds from committed files, and a stage
 reruns when the content of its inputs changes.
