@@ -150,6 +150,40 @@ on the same files, in a folder of its own, passes (7 of 7 items, 57 of 34,219 co
 runs. We list this here rather than on the pending list, since a row that nothing fails under
 fails sign-off in turn.
 
+Own checks on the ninth pass with setup swaps (``make -k clock-insertion flat-timing lane-report
+LEVEL=mtr_top`` at c2afc13; the lane document names the run c2afc13-dirty because the sign-off's
+record had rewritten runs/signoff.csv in that checkout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ECO rerun on the eighth pass's tree (runs/route_ninth.rst)
+     - Ninth pass with setup swaps
+   * - core_clk insertion, flat at SS
+     - 483.7 to 671.3 ps, skew 187.6 ps (126.1 ps at FF)
+     - 497.2 to 640.6 ps, skew 143.4 ps (99.6 ps at FF); SRAM clocks 414.0 to 543.7 ps
+   * - Flat setup at SS
+     - -351.0 ps (86 endpoints), at a scan entry latch
+     - -44.4 ps (3 endpoints), at ``u_peer0/u_tx_fifo/memory[3][34]_reg/SI`` (below)
+   * - Flat hold at SS / FF
+     - +8.8 ps / +2.3 ps
+     - +7.9 ps / +3.2 ps
+   * - TX window, all four placements, SS / FF, with credit
+     - -33.9 / +24.3 ps
+     - -33.9 / +24.3 ps (-104.5 and +69.8 ps without credit)
+   * - RX lane budget, spread
+     - -72.5 ps, 11.9 ps
+     - -72.2 ps, 11.9 ps
+
+The flat run now excepts the D pins of the partitions' scan entry latches in functional mode, and
+proves on every run that each latch's output reaches only scan inputs whose scan enable is held
+at 0 (commit 6ad8f44; a planted fault, scan_en held at 1, is caught). Its worst endpoint is now
+another scan-only path: from the top's ``scan_in[2]`` port, with 282 ps of input delay, through
+the top's stitch into the first flop of a partition's core_clk chain, which has no entry latch.
+The third failing endpoint is the top's own miss of sign-off. A further exception through the
+latches' outputs was tried and removed only paths that met.
+
 TX pins in shift mode
 ---------------------
 

@@ -136,9 +136,12 @@ hold it adds), not by timing the buffer at SS; the bank pipeline model does not 
 grant; the TX window is judged by our lane report with common-path credit at the last pin shared
 with tx_fwd, while the partition's sign-off, which gives no credit where the clock is the data,
 judges it without and passes with 1.9 ps to spare; our flat timing at SS times, in functional
-mode, the scan stitch into the partitions' scan entry latches (-351.0 ps on the ECO rerun at
-`u_peer0/scan_entry_latch_0`), a path that carries scan data only, which sign-off does not
-report.
+mode, the top's scan inputs into the first scan flop of a partition's core_clk chain (-44.4 ps at
+`u_peer0/u_tx_fifo/memory[3][34]_reg/SI` on the ninth pass with setup swaps), a path that carries
+scan data only, which sign-off does not report (the entry latches' D pins are excepted, with a
+proof checked on every run); sign-off's rtl check on an unchanged final netlist failed once, on
+four registers it could not match, in a run on a loaded machine, and passed when run again on
+its own (runs/route_tenth.rst).
 
 ## Layout of the repository
 
