@@ -184,6 +184,23 @@ the top's stitch into the first flop of a partition's core_clk chain, which has 
 The third failing endpoint is the top's own miss of sign-off. A further exception through the
 latches' outputs was tried and removed only paths that met.
 
+Second full run of the ninth pass with setup swaps (``signoff run signoff/mtr_top.toml -j 6
+--record`` at commit b5012c8, which has the shift constraints and this record's pending list;
+it renewed runs/signoff.csv):
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, equiv, placement, coverage, bench, power, grid, lvs,
+         parasitics, corners, gatesim, ir, macros, rtl, exceptions, constrained, sdc, mutants,
+         drc, levels, goals
+   OPEN  crossings, routing, slack, clocks, electrical (every failing item on the pending list)
+   figures: power_mw=160.55 setup_slack_ns=-0.008326 hold_slack_ns=0.003464
+   SIGNOFF OPEN mtr_top (not signed off): 24 passed; open: crossings, routing, slack, clocks,
+         electrical
+
+The rtl check passes in this run, and the shift output hold at the TX pins is met at every
+corner; hold is +3.5 ps at worst.
+
 TX pins in shift mode
 ---------------------
 
@@ -205,3 +222,39 @@ script run on its tree gave a byte-identical database and chain list, so its sta
 new digest with its old date and the partition did not run again. This pass's ECO started before
 the shift constraints of 7f8c12c, so its stamp differs from the checkout's, and ``make`` at a
 later commit runs its ECO again.
+
+From its logs: the restitched chain 19 ends on ``u_bridge/response_rdata[4]``. The balance on the
+global routes read the partition pins at 260.2 to 290.1 ps and the top's leaves at 478.8 to
+611.0 ps, set its target to 555.0 ps, and left the pins at 289.8 to 296.4 ps and the leaves at
+530.0 to 607.6 ps, with 78 clock pins over 60 ps of slew at SS (worst 117.9 ps). Setup at SS
+before the ECO was -105.4 ps (ninth pass -116.6 ps).
+
+The ECO, from its session logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ninth pass
+     - Tenth pass
+   * - Round 1 and 2 swaps
+     - 2,370 (51 undone at SS) and 397 cells (68 undone)
+     - 2,555 (44 undone at SS) and 382 cells (88 undone)
+   * - Electrical repair at SS
+     - 185 buffers, 24 cells resized
+     - 185 buffers, 23 cells resized
+   * - Round 3 and 4 hold buffers
+     - 641 and 663
+     - 898 and 684
+   * - Setup at SS ahead of round 4's route
+     - -110.0 ps
+     - -57.5 ps, TNS -0.62 ns
+   * - Setup at SS after round 4's route of every net
+     - -138.4 ps, TNS -1.87 ns
+     - -254.6 ps, TNS -3.77 ns
+
+Round 4 routes every signal net again along its global route, and on this pass the new wires
+cost 197 ps against 28 ps on the ninth. The setup swaps then swapped 574 cells on the failing
+paths in eleven passes and 11 drivers for slew, reading -32.9 ps on 3 endpoints before the hold
+guard; the guard at FF undid 89 swaps in functional mode and 2 in shift mode, so setup after the
+stage is worse than that figure.

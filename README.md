@@ -41,6 +41,10 @@ figures under Targets and measured results are the latest ones, not the release'
   again. The top's routed database before the ECO read -185.0 ps at SS, and the seventh pass's
   final database (flow of commit d6d3f47) -564.5 ps. The block does not run at 1.0625 GHz at
   SS as released.
+- Since the release, the top's ninth pass with setup swaps after its ECO reads SIGNOFF OPEN:
+  24 checks pass, and setup (-8.3 ps at SS on one endpoint), slew (28 pins at SS), clock-pin
+  slew (52 pins), two M4 markers and the fab_clk chain's synchronizer tail stay open, each on the
+  pending list (runs/route_tenth.rst). It is not signed off.
 - Every open item is a row of `signoff/pending` with its figure, listed below under What is
   closed and what is open.
 - `make handoff` builds and reads back the hand-off views of both levels from these layouts;
