@@ -258,3 +258,34 @@ cost 197 ps against 28 ps on the ninth. The setup swaps then swapped 574 cells o
 paths in eleven passes and 11 drivers for slew, reading -32.9 ps on 3 endpoints before the hold
 guard; the guard at FF undid 89 swaps in functional mode and 2 in shift mode, so setup after the
 stage is worse than that figure.
+
+A partial sign-off of the tenth pass (``signoff run signoff/mtr_top.toml --only
+slack,electrical,clocks,crossings,routing`` in a folder of its own, at commit 99f6310 with the
+shift constraints) had read, when this record was written:
+
+.. code-block:: text
+
+   FAIL  crossings    6 of 7 items passed
+         fail pending/*: nothing fails under the pending row mtr_top:crossings: remove the row
+   OPEN  electrical   slew/func/SS: 10 pins over; worst clone_1_u_merge/_11123_/SE 0.5675 ns
+                      (3 pins at TT, 1 at FF)
+   OPEN  slack        fail setup/func/SS: -0.031949 ns, u_boundary2/merge_good_reg/QN to
+                           u_merge/pair_sum_high[67]_reg/D; 3 of 23412 endpoints miss
+                      fail output_setup/func/SS: -0.01981 ns, u_peer1/scan_out[3] to scan_out[7];
+                           81 of 208 endpoints miss
+
+So the synchronizer fix holds: crossings passes on the restitched top. Setup at SS is -31.9 ps
+on 3 endpoints, against -8.3 ps on the ninth pass with swaps, because round 4's route cost this
+pass 197 ps. The worst output setup is now a scan output, timed in functional mode through the
+partition's view, at -19.8 ps. Its clocks and routing checks had not finished. The tenth pass is
+not signed off.
+
+What the passes show for the next one:
+
+* Routing every net again in the ECO's last round moves setup by 28 to 197 ps at random. Routing
+  only the nets that the ECO changed, or keeping the wires of the timing-critical nets, would
+  keep the swaps' work.
+* The last setup misses have SLVT cells throughout and need sizing of drivers of long wires,
+  which the swap stage cannot do without a route.
+* Clock-pin slew at TT is over 60 ps on about 50 leaf pins, on leaf nets of up to 30 fF that the
+  balance measured on global routes; the balance should split such leaves.
