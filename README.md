@@ -95,10 +95,11 @@ Closed: the RTL of every unit at full size (frozen, with the changes since liste
 reference model and the self-checking bench with eleven runs, mutants and coverage above their
 bars; both Rumur models; the constraints of both levels and modes; the flow from synthesis to GDS
 for both levels, with an ECO stage that swaps threshold voltages and inserts hold buffers on the
-routed database; the partition's eighth pass, which passes sign-off (SIGNOFF PASS, 28 checks,
-runs/route_eighth.rst); the top's ECO rerun with routing, DRC, LVS, equivalence, RTL match,
-structure, placement, grid, crossings, macros, mutants and gate-level simulation passing in
-sign-off (runs/route_ninth.rst); our own post-layout scripts at both levels, each seen to fail on a bad
+routed database, and a stage after it that swaps the threshold voltage of cells on the top's
+failing setup paths; the partition's eighth pass, which passes sign-off (SIGNOFF PASS, 28 checks,
+runs/route_eighth.rst); the top's ninth pass with setup swaps, SIGNOFF OPEN with 24 checks
+passing, among them DRC, LVS, equivalence, RTL match, static drop, power, levels, mutants and
+gate-level simulation (runs/route_tenth.rst); our own post-layout scripts at both levels, each seen to fail on a bad
 input; the scan shift simulation through the partition's four chains with their lockup latches
 and the top's 20 chains; the hand-off views of both levels, read back clean (eighth pass), and the read-back seen to fail on each damaged view.
 
