@@ -261,7 +261,8 @@ stage is worse than that figure.
 
 A partial sign-off of the tenth pass (``signoff run signoff/mtr_top.toml --only
 slack,electrical,clocks,crossings,routing`` in a folder of its own, at commit 99f6310 with the
-shift constraints) had read, when this record was written:
+shift constraints) read (SIGNOFF FAIL, 0 passed; failed: crossings; open: routing, slack, clocks,
+electrical):
 
 .. code-block:: text
 
@@ -274,15 +275,24 @@ shift constraints) had read, when this record was written:
                       fail output_setup/func/SS: -0.01981 ns, u_peer1/scan_out[3] to scan_out[7];
                            81 of 208 endpoints miss
 
-So the synchronizer fix holds: crossings passes on the restitched top. Setup at SS is -31.9 ps
-on 3 endpoints, against -8.3 ps on the ninth pass with swaps, because round 4's route cost this
+Its last two checks then read:
+
+.. code-block:: text
+
+   OPEN  clocks       slew/func/TT: 118.7 ps (at most 60), u_merge/snapshot_data[74]_reg/CLK;
+                      59 of 10608 pins over
+   OPEN  routing      rules/Metal_Spacing/M2: 1 and rules/Metal_Spacing/M4: 1, both between
+                      u_banks/u_bank5/u_sram0/u_macro and u_banks/u_bank4/net20890 at x = 251.4 um
+
+So the synchronizer fix holds: crossings passes on the restitched top. The routing markers sit
+at the same SRAM's west edge (x = 251.4 um) on the eighth, ninth and tenth passes. Setup at SS
+is -31.9 ps on 3 endpoints, against -8.3 ps on the ninth pass with swaps, because round 4's route cost this
 pass 197 ps. The worst output setup is now a scan output, timed in functional mode through the
-partition's view, at -19.8 ps. Its clocks and routing checks had not finished. The tenth pass is
-not signed off.
+partition's view, at -19.8 ps. The tenth pass is not signed off.
 
 What the passes show for the next one:
 
-* Routing every net again in the ECO's last round moves setup by 28 to 197 ps at random. Routing
+* Routing every net again in the ECO's last round cost setup 28 ps on one pass and 197 ps on the next. Routing
   only the nets that the ECO changed, or keeping the wires of the timing-critical nets, would
   keep the swaps' work.
 * The last setup misses have SLVT cells throughout and need sizing of drivers of long wires,
