@@ -293,8 +293,8 @@ partition's view, at -19.8 ps. The tenth pass is not signed off.
 What the passes show for the next one:
 
 * Routing every net again in the ECO's last round cost setup 28 ps on one pass and 197 ps on
-  the next. Routing only the nets that the ECO changed, or keeping the wires of the timing-critical nets, would
-  keep the swaps' work.
+  the next. Routing only the nets that the ECO changed, or keeping the wires of the
+  timing-critical nets, would keep the swaps' work.
 * The last setup misses have SLVT cells throughout and need sizing of drivers of long wires,
   which the swap stage cannot do without a route.
 * Clock-pin slew at TT is over 60 ps on about 50 leaf pins, on leaf nets of up to 30 fF that the
