@@ -1,13 +1,14 @@
 # SETUP BY THRESHOLD SWAPS ON THE ROUTED DATABASE
-# The ECO's last route leaves setup misses at SS that no buffer or resize can take without
-# routing again. An RVT or LVT cell becomes the SLVT cell of the same size, whose footprint
-# and pins are the same, so every wire stays as routed and the ECO's extraction still holds.
+# The ECO's last route, and the repair stage after it (eco_fix.tcl), leave setup misses at SS
+# that no buffer or resize can take without routing again. An RVT or LVT cell becomes the
+# SLVT cell of the same size, whose footprint and pins are the same, so every wire stays as
+# routed and the extraction still holds.
 # The slow session swaps the data-path cells of each failing path at SS; the three sessions
 # after it undo every swap that leaves hold below the ECO's margin, at FF in functional and
 # shift mode and at SS in shift mode, one corner and mode a session as sign-off reads them.
 set steps {
-  extract {corner SS mode func from 5_eco.odb}
-  slow {corner SS mode func from 5_eco.odb to 5_setup_1.odb}
+  extract {corner SS mode func from 5_fix.odb}
+  slow {corner SS mode func from 5_fix.odb to 5_setup_1.odb}
   fast {corner FF mode func from 5_setup_1.odb to 5_setup_2.odb}
   fast_shift {corner FF mode shift from 5_setup_2.odb to 5_setup_3.odb}
   slow_shift {corner SS mode shift from 5_setup_3.odb to 5_setup.odb}
@@ -60,6 +61,10 @@ proc faster_master {inst} {
   [ord::get_db] findMaster $faster
 }
 
+# The worst hold slack at the cell's outputs, in ps: the timer gives a pin's slack property
+# in the SDC's time unit, and a path's slack in seconds. Up to the tenth pass this stage
+# scaled the property as if it were in seconds, so that both hold guards stood at 0 ps in
+# place of 25 and 10 ps.
 proc worst_hold {inst} {
   set worst ""
   foreach iterm [$inst getITerms] {
@@ -115,7 +120,7 @@ if {$step eq "slow"} {
           continue
         }
         set hold [worst_hold $inst]
-        if {$hold eq "" || $hold * 1e12 < $slow_hold_guard} continue
+        if {$hold eq "" || $hold < $slow_hold_guard} continue
         dict set chosen [$inst getName] [list $inst $faster]
         incr taken
       }
@@ -166,7 +171,7 @@ if {$step eq "slow"} {
         set faster [faster_master $inst]
         if {$faster eq "NULL"} continue
         set hold [worst_hold $inst]
-        if {$hold eq "" || $hold * 1e12 < $slow_hold_guard} continue
+        if {$hold eq "" || $hold < $slow_hold_guard} continue
         dict set chosen [$inst getName] [list $inst $faster]
       }
     }
@@ -235,7 +240,7 @@ for {set pass 1} {$pass <= 5} {incr pass} {
     lassign $swap inst original
     if {[$inst getMaster] eq $original} continue
     set hold [worst_hold $inst]
-    if {$hold ne "" && $hold * 1e12 < $hold_margin} {
+    if {$hold ne "" && $hold < $hold_margin} {
       lappend below $swap
     }
   }
