@@ -1,14 +1,13 @@
 # SETUP BY THRESHOLD SWAPS ON THE ROUTED DATABASE
-# The ECO's last route, and the repair stage after it (eco_fix.tcl), leave setup misses at SS
-# that no buffer or resize can take without routing again. An RVT or LVT cell becomes the
-# SLVT cell of the same size, whose footprint and pins are the same, so every wire stays as
-# routed and the extraction still holds.
+# The ECO's last route leaves setup misses at SS that no buffer or resize can take without
+# routing again. An RVT or LVT cell becomes the SLVT cell of the same size, whose footprint
+# and pins are the same, so every wire stays as routed and the ECO's extraction still holds.
 # The slow session swaps the data-path cells of each failing path at SS; the three sessions
 # after it undo every swap that leaves hold below the ECO's margin, at FF in functional and
 # shift mode and at SS in shift mode, one corner and mode a session as sign-off reads them.
 set steps {
-  extract {corner SS mode func from 5_fix.odb}
-  slow {corner SS mode func from 5_fix.odb to 5_setup_1.odb}
+  extract {corner SS mode func from 5_eco.odb}
+  slow {corner SS mode func from 5_eco.odb to 5_setup_1.odb}
   fast {corner FF mode func from 5_setup_1.odb to 5_setup_2.odb}
   fast_shift {corner FF mode shift from 5_setup_2.odb to 5_setup_3.odb}
   slow_shift {corner SS mode shift from 5_setup_3.odb to 5_setup.odb}
@@ -62,9 +61,9 @@ proc faster_master {inst} {
 }
 
 # The worst hold slack at the cell's outputs, in ps: the timer gives a pin's slack property
-# in the SDC's time unit, and a path's slack in seconds. Up to the tenth pass this stage
-# scaled the property as if it were in seconds, so that both hold guards stood at 0 ps in
-# place of 25 and 10 ps.
+# in the SDC's time unit, and a path's slack in seconds. On the ninth and tenth passes this
+# stage scaled the property as if it were in seconds, so that both hold guards stood at 0 ps
+# in place of 25 and 10 ps.
 proc worst_hold {inst} {
   set worst ""
   foreach iterm [$inst getITerms] {

@@ -51,7 +51,7 @@ pnr-top: $(PNR_TOP_DIR)/6_final.gds
 # the stages and checks that start from it.
 .PRECIOUS: build/%/2_floorplan.odb build/%/2_pdn.odb build/%/3_scan.odb build/%/3_gpl.odb \
 	build/%/3_dpl.odb build/%/4_1_tree.odb build/%/4_2_stitch.odb build/%/4_cts.odb build/%/5_1_route.odb \
-	build/%/5_grt.odb build/%/5_route.odb build/%/5_eco.odb build/%/5_fix.odb build/%/5_setup.odb \
+	build/%/5_grt.odb build/%/5_route.odb build/%/5_eco.odb build/%/5_setup.odb \
 	build/%/6_final.odb
 
 PNR_SDC_mtr_peer = $(PNR_PEER_SDC)
@@ -144,22 +144,11 @@ PNR_FINISH_FROM_mtr_top = 5_setup.odb
 $(eval $(call level_stages,mtr_peer))
 $(eval $(call level_stages,mtr_top))
 
-# ELECTRICAL AND CLOCK-SLEW REPAIR
-# At the top, after the ECO: cloned cells' names that the timer could not read, leaves with
-# register clock pins over 55 ps at TT split in two, slew and capacitance at SS, and the
-# markers that the ECO's last route left beside a macro; only the changed nets are routed
-# again (flow/pnr/eco_fix.tcl).
-$(PNR_TOP_DIR)/5_fix.odb: $(PNR_TOP_DIR)/5_eco.odb $(call stage_inputs,mtr_top,fix,eco_fix,flow/pnr/repair_scope.tcl constraints/mtr_top_func.sdc)
-	$(call pnr_session,mtr_top,eco_fix,5_fix_names,PNR_FIX_STEP=names)
-	$(call pnr_session,mtr_top,eco_fix,5_fix_extract,PNR_FIX_STEP=extract)
-	$(call pnr_session,mtr_top,eco_fix,5_fix_clock,PNR_FIX_STEP=clock)
-	$(call pnr_session,mtr_top,eco_fix,5_fix_repair,PNR_FIX_STEP=repair,$(PNR_DETAIL_THREADS_mtr_top))
-
 # SETUP SWAPS
 # At SS the top's data-path cells on failing paths become SLVT cells of the same footprint,
-# on the routed wires, and three sessions undo the swaps that cost hold at FF in
+# on the ECO's routed wires, and three sessions undo the swaps that cost hold at FF in
 # functional and shift mode and at SS in shift mode.
-$(PNR_TOP_DIR)/5_setup.odb: $(PNR_TOP_DIR)/5_fix.odb $(call stage_inputs,mtr_top,setup,eco_setup,flow/pnr/repair_scope.tcl constraints/mtr_top_func.sdc constraints/mtr_top_shift.sdc)
+$(PNR_TOP_DIR)/5_setup.odb: $(PNR_TOP_DIR)/5_eco.odb $(call stage_inputs,mtr_top,setup,eco_setup,flow/pnr/repair_scope.tcl constraints/mtr_top_func.sdc constraints/mtr_top_shift.sdc)
 	$(call pnr_session,mtr_top,eco_setup,5_setup_extract,PNR_SETUP_STEP=extract)
 	$(call pnr_session,mtr_top,eco_setup,5_setup_slow,PNR_SETUP_STEP=slow)
 	$(call pnr_session,mtr_top,eco_setup,5_setup_fast,PNR_SETUP_STEP=fast)
