@@ -14,9 +14,9 @@ PRBS-31 lane checkers.
 
 ![mtr_top, final layout](runs/mtr_top_routed.png)
 
-*mtr_top's final layout, the ninth pass with setup swaps: the four partitions along the south
-edge, the bank strip of sixteen SRAMs above them (drawn by scripts/layout_picture.py from the
-final database in runs/route_tenth.rst; release 1.0's layout is the eighth pass's).*
+*mtr_top's final layout, the eleventh pass: the four partitions along the south edge, the bank
+strip of sixteen SRAMs above them (drawn by scripts/layout_picture.py from the final database in
+runs/route_eleventh.rst; release 1.0's layout is the eighth pass's).*
 
 ## Release 1.0
 
@@ -24,9 +24,10 @@ final database in runs/route_tenth.rst; release 1.0's layout is the eighth pass'
 are those of the eighth pass, built by `make pnr-peer pnr-top` from the flow of commit c7b711a on
 a clean checkout; at the release commit no file that a layout stage or the sign-off reads had
 changed since c7b711a, so `make signoff` on that commit rebuilds them (runs/route_eighth.rst).
-The flow has changed since the release (the ninth and tenth passes, runs/route_ninth.rst and
-runs/route_tenth.rst): `make signoff` on a later commit builds that commit's layouts, and the
-figures under Targets and measured results are the latest ones, not the release's.
+The flow has changed since the release (the ninth to eleventh passes, runs/route_ninth.rst,
+runs/route_tenth.rst and runs/route_eleventh.rst): `make signoff` on a later commit builds that
+commit's layouts, and the figures under Targets and measured results are the latest ones, not
+the release's.
 
 - **`mtr_peer` is signed off**: SIGNOFF PASS on the eighth pass, 28 checks (setup 0.000 ns,
   hold +1.7 ps at SS, clock-pin slew 28.4 ps, power 17.98 mW, static drop 0.31%).
