@@ -42,10 +42,12 @@ the release's.
   again. The top's routed database before the ECO read -185.0 ps at SS, and the seventh pass's
   final database (flow of commit d6d3f47) -564.5 ps. The block does not run at 1.0625 GHz at
   SS as released.
-- Since the release, the top's ninth pass with setup swaps after its ECO reads SIGNOFF OPEN:
-  24 checks pass, and setup (-8.3 ps at SS on one endpoint), slew (28 pins at SS), clock-pin
-  slew (52 pins), two M4 markers and the fab_clk chain's synchronizer tail stay open, each on the
-  pending list (runs/route_tenth.rst). It is not signed off.
+- Since the release, the top's ninth pass with setup swaps read SIGNOFF OPEN with 24 checks
+  passing (runs/route_tenth.rst). The eleventh pass, the top restitched so that no scan chain
+  ends on a synchronizer's first stage, keeps setup (-31.9 ps at SS on 4 endpoints), two output
+  setup misses at SS (-19.8 ps at `scan_out[7]`, -5.6 ps at the TX data pins), slew (10 pins at
+  SS), clock-pin slew and the routing markers open; crossings pass, and so does the TX pins'
+  shift output hold (runs/route_eleventh.rst). It is not signed off.
 - Every open item is a row of `signoff/pending` with its figure, listed below under What is
   closed and what is open.
 - `make handoff` builds and reads back the hand-off views of both levels from these layouts;
@@ -68,7 +70,7 @@ Figures come from the runs named; "est." marks figures from placement estimates 
 | Top's own cells | about 52,000 logic cells since RTL freeze (first estimate 16,000; sign-off ceiling 104,000) | 56,160 at synthesis, 51,679 logic cells | runs/route_fourth.rst | met against the ceiling locked at freeze |
 | Setup at placement, SS with OCV, core_clk | WNS at least -47 ps | partition +188 ps; top -24.4 ps (est.) on the earlier floorplan, -166 ps (est.) on the routability-driven one | runs/place_top_epoch.rst, runs/route_top_second.rst | met on the earlier floorplan |
 | Setup and hold, partition | no negative slack | eighth pass in sign-off: every item met in both modes at SS, TT and FF (setup 0.000 ns, hold +1.7 ps at SS, the TX window's output hold); the TX pins are held low in shift mode | runs/route_eighth.rst | met |
-| Setup and hold, top | no negative slack | ninth pass with setup swaps, by sign-off: func setup -8.3 ps at SS on 1 of 23,412 endpoints (`u_banks/meter_cmd_entry[63]`, every data cell on the path SLVT), met at TT and FF; func hold and shift hold met at every corner; func output setup -5.6 ps at SS at the TX data pins; shift output hold -25.7 ps at SS at the TX pins, met at every corner in a partial run with the shift constraints of 7f8c12c. The ninth pass before the swaps: -137.1 ps at SS on 57 endpoints (ECO rerun of runs/route_ninth.rst -211.6 ps, eighth pass -1,320.6 ps) | sign-off, runs/route_tenth.rst | open |
+| Setup and hold, top | no negative slack | eleventh pass, by sign-off: func setup -31.9 ps at SS on 4 of 23,412 endpoints (`u_merge/pair_sum_high[67]`), met at TT and FF; func output setup at SS -19.8 ps at `scan_out[7]` and -5.6 ps at the TX data pins; hold met in both modes at every corner, the TX pins' shift output hold included. The ninth pass with setup swaps read -8.3 ps on one endpoint (runs/route_tenth.rst) | sign-off, runs/route_eleventh.rst | open |
 | Routing, partition | no violation | eighth pass: 0 router violations; sign-off routing, DRC and LVS pass | runs/route_eighth.rst | met |
 | Routing, top | no violation | ninth pass: 2 M4 spacing markers at `u_banks/u_bank5/u_sram0/u_macro`, left by the ECO's last route; LVS and DRC pass (the ECO rerun of runs/route_ninth.rst had none) | sign-off, runs/route_tenth.rst | open |
 | SLVT share | at most 35% | eighth pass, placed: 30.8% partition, 18.9% top (own layout figures); the top's final netlist with setup swaps: 16.75% of 73,109 cells, counted from the netlist | own layout figures, runs/route_eighth.rst, runs/route_tenth.rst | met |
@@ -76,9 +78,9 @@ Figures come from the runs named; "est." marks figures from placement estimates 
 | Channels between partitions | at most 12 um | 10.15 um | own layout figures | met |
 | Debit in / verdict out | 420 / 470 ps | no miss at these ports in the top's functional slack check | runs/signoff_top_first.rst | met on a layout with router violations left |
 | AHB-Lite in / out | 900 / 1,000 ps | no miss at these ports in either mode (fifth pass; the third pass's shift-mode output hold of -219 ps is gone with the fabric delay section) | runs/route_fifth.rst | met |
-| core_clk insertion, skew | 480 to 580 ps, 100 ps | flat, ninth pass with setup swaps (the ninth pass's tree, balanced on global routes): 497.2 to 640.6 ps, skew 143.4 ps at SS (99.6 ps at FF), SRAM clocks 414.0 to 543.7 ps (ECO rerun on the eighth pass's tree: 483.7 to 671.3 ps, skew 187.6 ps); part. alone, eighth pass: 243.3 to 282.6 ps from its pin, skew 39.3 ps | own clock insertion, runs/route_tenth.rst | open at the top |
-| RX lane budget, spread, rx_fwd insertion | ±110 ps, 90 ps, 350 ps | all four placements at SS, ninth pass with setup swaps: -72.2 ps at worst, spread 11.9 ps, rx_fwd 109.2 ps | own lane report, runs/route_tenth.rst | met |
-| TX window | ±70 ps | all four placements, ninth pass with setup swaps: -33.9 ps at SS and +24.3 ps at FF with common-path credit at each `tx_select_buffer/Y` (-104.5 ps and +69.8 ps without), against ±62 ps (70 less 8 ps uncertainty); part. alone: -30.6 and +23.1 ps, and sign-off's TX items pass | own lane report, runs/route_tenth.rst | met with credit; sign-off at the top judges it without |
+| core_clk insertion, skew | 480 to 580 ps, 100 ps | flat, eleventh pass (the tenth pass's tree): 523.1 to 654.9 ps, skew 131.8 ps at SS (124.7 ps at FF), SRAM clocks 431.7 to 613.0 ps (ninth pass: 497.2 to 640.6 ps, skew 143.4 ps); part. alone, eighth pass: 243.3 to 282.6 ps from its pin, skew 39.3 ps | own clock insertion, runs/route_eleventh.rst | open at the top |
+| RX lane budget, spread, rx_fwd insertion | ±110 ps, 90 ps, 350 ps | all four placements at SS, eleventh pass: -72.5 ps at worst, spread 11.9 ps, rx_fwd 109.4 ps | own lane report, runs/route_eleventh.rst | met |
+| TX window | ±70 ps | all four placements, eleventh pass: -33.9 ps at SS and +24.3 ps at FF with common-path credit at each `tx_select_buffer/Y` (-95.6 ps at SS without), against ±62 ps (70 less 8 ps uncertainty); part. alone: -30.6 and +23.1 ps, and sign-off's TX items pass | own lane report, runs/route_eleventh.rst | met with credit; sign-off at the top judges it without |
 | Static IR drop | 2% top, 1% partition | partition 0.31% (eighth pass, sign-off); top 1.97% on VDD and 1.93% on VSS by sign-off on the ninth pass, whose grid keeps the VSS via stacks under the SRAMs (2.42% VSS on the eighth pass's grid) | sign-off `ir`, runs/route_tenth.rst | met |
 | Mutants caught | 85% all, 70% control | top: 90% (27 of 30), 100% (20 of 20) on the RTL with the TX pin gates and the bench's shift run; partition: passes in its sixth pass's sign-off | runs/route_sixth.rst | met |
 | Coverage (from RTL freeze) | 90% lines and branches | 98.2% lines, 97.3% branches | runs/route_sixth.rst | met |
@@ -106,30 +108,33 @@ and the top's 20 chains; the hand-off views of both levels, read back clean (eig
 
 Open, each with its figure in `signoff/pending`:
 
-- **Top setup.** The ninth pass, balanced on global routes, reads -137.1 ps at SS on 57
-  endpoints by sign-off after its ECO. A stage after the ECO swaps the cells of failing paths to
-  SLVT cells of the same footprint on the routed wires: with it, sign-off reads -8.3 ps on one
-  endpoint, whose path is SLVT throughout and needs sizing of two cells that drive long wires
-  (runs/route_tenth.rst).
-- **Top slew.** 28 pins over 320 ps at SS, 2 at TT and FF (35 before the swaps); capacitance met.
-  Their drivers are SLVT already or held by the hold guard, and need sizing or buffering. The
-  swaps of drivers over 300 ps came after this run (18 pins over 300 ps left of 47 on a trial).
-- **Top clock-pin slew.** 100.7 ps at TT against 60 ps on 52 of 10,608 clock pins, on leaf nets
-  of up to 30 fF that the balance measured on global routes; port skew is met. Flat, the clock
-  reads 497.2 to 640.6 ps with a skew of 143.4 ps at SS: the merge array's snapshot registers
-  stay late (up to 641 ps) and `u_peer0`'s trunk leg routed long.
-- **Top routing.** Two M4 spacing markers at one bank SRAM, left by the ECO's last route.
-- **Top crossings.** The ninth pass's fab_clk scan chain ended on a synchronizer's first stage,
-  because the scan stitch's test for it never matched on the flat netlist. The stitch is fixed;
-  the tenth pass is restitched and not yet signed off.
-- **TX pins at the top.** Output setup -5.6 ps at SS at the TX data pins, judged by sign-off
-  without common-path credit; our lane report with credit passes at all four placements. The
-  shift-mode output hold misses at the TX pins (-25.7 ps at SS) came from the partition's view,
-  which has arcs to pins that its gates hold low in shift mode; the shift constraints now hold
-  them at 0, which a partial sign-off run passes.
+- **Top setup.** The eleventh pass reads -31.9 ps at SS on 4 endpoints by sign-off after the
+  setup swaps (the ninth pass -8.3 ps on one); the last paths are SLVT and need sizing, which
+  needs their nets routed again.
+- **Top slew.** 10 pins over 320 ps at SS, 3 at TT, 1 at FF; capacitance met. The worst (567 ps)
+  is a cloned clock gate's scan enable 300 um from its driver: the resizer gave the clone a
+  name with an unescaped divider, and the flow's timer dropped its nets' parasitics, so no
+  repair saw the wire.
+- **Top clock-pin slew.** Up to 118.7 ps at TT against 60 ps on eight leaf nets (tenth pass's
+  tree; the ninth pass 100.7 ps on 52 pins). The global router keeps the clock layers for clock
+  nets that drive no register only, so leaf nets run on M2 and M3, and leaves up to 61 um wide
+  are too slow. Flat, the clock reads 523.1 to 654.9 ps with a skew of 131.8 ps at SS.
+- **Top routing.** Spacing markers at `u_banks/u_bank5/u_sram0`'s west edge on the same net
+  after every ECO; blocking a strip along the edge moved them along the edge.
+- **TX pins at the top.** Output setup -5.6 ps at SS at the TX data pins with 14.6 ps of output
+  hold left, judged through the partition's view without credit for the clock path shared
+  inside it; our lane report with credit passes. A pair of SLVT inverters ahead of each
+  forwarded clock's port buffer is predicted to centre it (+4.9 and +2.5 ps); it waits for a
+  route that converges (below).
+- **A repair stage after the ECO.** Routing only the changed nets does not converge at the top:
+  318 to 1,591 violations left in three trials (runs/route_eleventh.rst). The names, the
+  transmit delay, the electrical repair and leaf splits go ahead of the ECO's last route of
+  every signal net next.
 - **Top utilization** at placement 56.2% against 54% +- 2 points.
 - **Repeatability.** The partition's build from an empty folder repeats exactly (seventh pass);
-  the top has not been built twice.
+  the top's ECO and setup swaps, run again on the same routed database at a later flow, gave
+  byte-identical databases, DEF and netlist (eleventh pass); the top has not been built twice
+  from an empty folder.
 
 Known weaknesses: a single lost frame under steady load leaves the mirrors apart until a bucket
 reaches its cap (review table, row 12; doc/integration.rst states the exposure and what the host
@@ -145,7 +150,7 @@ judges it without and passes with 1.9 ps to spare; our flat timing at SS times, 
 mode, the top's scan inputs into the first scan flop of a partition's core_clk chain (-44.4 ps at
 `u_peer0/u_tx_fifo/memory[3][34]_reg/SI` on the ninth pass with setup swaps), a path that carries
 scan data only, which sign-off does not report (the entry latches' D pins are excepted, with a
-proof checked on every run); sign-off's rtl check on an unchanged final netlist failed once, on
+proof checked on every run); on the eleventh pass the same flat timing reads core_clk hold -1.7 ps at FF on 17 endpoints, where sign-off, which times the partitions by their views, meets hold; sign-off's rtl check on an unchanged final netlist failed once, on
 four registers it could not match, in a run on a loaded machine, and passed when run again on
 its own (runs/route_tenth.rst).
 
