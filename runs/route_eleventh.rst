@@ -185,6 +185,57 @@ tenth pass's run of the same stage with the guards at 0 ps:
      - 494
      - 484
 
+Eleventh pass: sign-off and our checks
+--------------------------------------
+
+``make pnr-top`` at commit 7bb7bf6 on the ECO's database gave the same ``5_setup.odb``,
+``6_final.odb``, DEF and netlist, byte for byte, as the run above (its SPEF differs in the date
+line only). Sign-off (``signoff run signoff/mtr_top.toml -j 6 --record``, partition run record
+of the eighth pass on the same GDS):
+
+.. code-block:: text
+
+   PASS  design, size, structure, equiv, lvs, placement, grid, parasitics, corners, coverage,
+         power, bench (and the checks listed below as they came in)
+   FAIL  crossings    6 of 7 items passed
+         fail pending/*: nothing fails under the pending row mtr_top:crossings: remove the row
+   OPEN  slack        40 of 42 items passed
+         fail setup/func/SS: -0.031949 ns, u_boundary2/merge_good_reg/QN to
+              u_merge/pair_sum_high[67]_reg/D; 4 of 23412 endpoints miss, by 0.06386 ns in all
+         fail output_setup/func/SS: -0.01981 ns, u_peer1/scan_out[3] to scan_out[7];
+              81 of 208 endpoints miss, by 0.274 ns in all
+   OPEN  electrical   7 of 13 items passed
+         slew/func/SS: 10 pins over; worst clone_1_u_merge/_11123_/SE 0.5675 ns,
+         eco4_hold_86_22046/A 0.476 ns (3 pins at TT, 1 at FF; capacitance met)
+
+Crossings finds every synchronizer clean: the restitched fab_clk chain ends on
+``u_bridge/response_rdata[4]``. The pending row that the ninth pass needed was still in the list
+this run read, and sign-off fails a row with nothing under it; the row is removed. Every hold
+item passes in both modes at every corner, the TX pins' shift output hold included (the shift
+constraints of commit 7f8c12c, first seen in a full run). The output setup miss at
+``scan_out[7]`` runs from ``u_peer1/scan_out[3]`` through nine BUFx3 wire repeaters (eight LVT)
+to the port buffer; its output hold at FF has 275 ps to spare. The setup swap stage, which would
+make those eight SLVT, did not list this path among its failing ones (its own worst three
+endpoints are registers); why the flow's timer reads it above +5 ps is not traced yet.
+
+Our checks on the same final databases (``make clock-insertion lane-report flat-timing
+LEVEL=mtr_top`` at commit 7bb7bf6):
+
+.. code-block:: text
+
+   FAIL core_clk_insertion   523.1..654.9 ps (SS)      480..580 ps
+   FAIL core_clk_skew        131.8 ps (SS), 124.7 ps (FF)   100 ps over 27386 registers
+   FAIL sram_clock_insertion 431.7..613.0 ps (SS)      480..580 ps
+   PASS lane report          TX -33.9 ps (SS), +24.3 ps (FF) with credit; -95.6 ps at SS without;
+                             RX -72.5 ps at worst, spread 11.9 ps, rx_fwd 109.4 ps
+   FAIL setup.core_clk       WNS -32.9 ps, 6 failing (flat, SS)
+   PASS hold.core_clk        WNS +11.2 ps (flat, SS)
+   FAIL hold.core_clk        WNS -1.7 ps, TNS -0.010 ns, 17 failing (flat, FF)
+
+The flat hold miss at FF is new against the ninth pass (+3.2 ps); sign-off, which times the
+partitions by their views, meets hold at FF. It comes with the tenth pass's tree (skew 124.7 ps
+at FF against 99.6 ps on the ninth) and is listed under flat timing.
+
 What the next pass takes from this one
 --------------------------------------
 
