@@ -337,12 +337,43 @@ clocks and placement-estimated parasitics. A dash is a figure that the stage doe
      - 2 (router and sign-off, M4)
      - 86,898 die
      - 73,109 (final netlist)
+   * - route_eleventh (trial)
+     - mtr_top
+     - ECO whose last round routes only the changed nets; stopped in its first marker pass
+     - -
+     - -
+     - -
+     - -
+     - 1,591 (router, after 64 iterations)
+     - 86,898 die
+     - -
+   * - route_eleventh (repair stage)
+     - mtr_top
+     - repair stage after the ECO, routing only its changed nets; stopped twice
+     - -
+     - -
+     - -
+     - -
+     - 467 with leaf splits, 318 without (router)
+     - 86,898 die
+     - -
+   * - route_eleventh
+     - mtr_top
+     - the tenth pass's ECO again, setup swaps with their hold guards in ps, GDS, sign-off
+     - -31.9 (sign-off, SS; met at TT and FF)
+     - -0.064
+     - met in both modes at every corner (sign-off); flat -1.7 at FF
+     - -
+     - 2 (router, M2 and M4)
+     - 86,898 die
+     - -
 
 Records: bench_first.rst, mutants_first.rst, synth_first.rst, place_first.rst,
 function_second.rst, place_peer_second.rst, place_top_attempt.rst, place_top_local_grant.rst,
 route_peer_first.rst, signoff_peer_first.rst, route_top_first.rst, place_top_epoch.rst,
 route_peer_second.rst, signoff_peer_second.rst, route_top_second.rst, signoff_top_first.rst,
 route_third.rst, signoff_top_second.rst, route_fourth.rst, route_fifth.rst, route_sixth.rst,
-route_seventh.rst, route_eighth.rst, release_1_0.rst, route_ninth.rst, route_tenth.rst.
+route_seventh.rst, route_eighth.rst, release_1_0.rst, route_ninth.rst, route_tenth.rst,
+route_eleventh.rst.
 The function_third row is the bench, coverage and mutant run of the sign-off command on the RTL of
 freeze with the bench's reset guard; its figures are in the README.
