@@ -210,7 +210,9 @@ of the eighth pass on the same GDS):
 
 Crossings finds every synchronizer clean: the restitched fab_clk chain ends on
 ``u_bridge/response_rdata[4]``. The pending row that the ninth pass needed was still in the list
-this run read, and sign-off fails a row with nothing under it; the row is removed. Every hold
+this run read, and sign-off fails a row with nothing under it; the row is removed, and
+``signoff run signoff/mtr_top.toml --only crossings`` at commit ba1cf51 on the same layout reads
+``PASS crossings 6 of 6 items passed``. Every hold
 item passes in both modes at every corner, the TX pins' shift output hold included (the shift
 constraints of commit 7f8c12c, first seen in a full run). The output setup miss at
 ``scan_out[7]`` runs from ``u_peer1/scan_out[3]`` through nine BUFx3 wire repeaters (eight LVT)
