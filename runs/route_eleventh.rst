@@ -208,6 +208,12 @@ of the eighth pass on the same GDS):
          slew/func/SS: 10 pins over; worst clone_1_u_merge/_11123_/SE 0.5675 ns,
          eco4_hold_86_22046/A 0.476 ns (3 pins at TT, 1 at FF; capacitance met)
 
+Later in the same run: ``OPEN clocks 11 of 13 items passed`` (slew/func/TT and slew/shift/TT:
+118.7 ps at most 60, ``u_merge/snapshot_data[74]_reg/CLK``, 59 of 10,608 pins; port skew met),
+and PASS for ir, macros, constrained, exceptions, sdc, gatesim and rtl. The run's routing, DRC,
+mutants and levels checks and its verdict had not reported when this record was written; the
+run stands in the sign-off folder of its build and writes runs/signoff.csv when it ends.
+
 Crossings finds every synchronizer clean: the restitched fab_clk chain ends on
 ``u_bridge/response_rdata[4]``. The pending row that the ninth pass needed was still in the list
 this run read, and sign-off fails a row with nothing under it; the row is removed, and

@@ -115,8 +115,9 @@ Open, each with its figure in `signoff/pending`:
   is a cloned clock gate's scan enable 300 um from its driver: the resizer gave the clone a
   name with an unescaped divider, and the flow's timer dropped its nets' parasitics, so no
   repair saw the wire.
-- **Top clock-pin slew.** Up to 118.7 ps at TT against 60 ps on eight leaf nets (tenth pass's
-  tree; the ninth pass 100.7 ps on 52 pins). The global router keeps the clock layers for clock
+- **Top clock-pin slew.** 118.7 ps at TT against 60 ps on 59 of 10,608 pins, on eight leaf
+  nets (eleventh pass, the tenth pass's tree; the ninth pass 100.7 ps on 52 pins); port skew
+  met. The global router keeps the clock layers for clock
   nets that drive no register only, so leaf nets run on M2 and M3, and leaves up to 61 um wide
   are too slow. Flat, the clock reads 523.1 to 654.9 ps with a skew of 131.8 ps at SS.
 - **Top routing.** Spacing markers at `u_banks/u_bank5/u_sram0`'s west edge on the same net
