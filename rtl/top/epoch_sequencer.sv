@@ -35,6 +35,7 @@ module epoch_sequencer (
   logic        timer_restart;
   logic [15:0] timer_number;
   logic        resync;
+  logic        resync_now;     // resync with this cycle's candidate
   logic        sweep_end;
   logic [10:0] sweep_cycle;
   logic        steps_done;
@@ -51,10 +52,14 @@ module epoch_sequencer (
 
   // Epoch numbers wrap after 65,536 epochs, so "later" is taken modulo 2^16. The inequality
   // is tested on the inputs to keep it beside the subtractor rather than behind it.
+  // At exactly half the range the number with its top bit set is the later one, so that one of
+  // two dies always follows the other.
   function automatic logic is_later(input logic [15:0] number, input logic [15:0] reference);
     logic behind;
-    behind = 1'((number - reference) >> 15);
-    return (number != reference) && !behind;
+    logic opposite;
+    behind   = 1'((number - reference) >> 15);
+    opposite = (number ^ reference) == 16'h8000;
+    return (number != reference) && (!behind || (opposite && number[15]));
   endfunction
 
   function automatic logic [15:0] later_of(input logic [15:0] first, input logic [15:0] second);
@@ -148,8 +153,11 @@ module epoch_sequencer (
   end
 
   // STATE AND TIMER
+  // The candidate of the sweep's last cycle counts, so the state choice and the listen time read
+  // resync with it rather than the registered flag.
   assign sweep_end     = (state == SWEEP) && steps_done && merge_drained;
-  assign timer_restart = start_now || (sweep_end && resync);
+  assign resync_now    = resync || (candidate_valid && is_later(candidate_number, epoch_number));
+  assign timer_restart = start_now || (sweep_end && resync_now);
 
   always_ff @(posedge clk) begin
     if (!local_reset_n) begin
@@ -174,12 +182,10 @@ module epoch_sequencer (
         started      <= 1'b1;
         epoch_number <= start_number;
       end else if (state == SWEEP) begin
-        if (candidate_valid && is_later(candidate_number, epoch_number)) begin
-          resync <= 1'b1;
-        end
+        resync <= resync_now;
 
         if (sweep_end) begin
-          if (resync) begin
+          if (resync_now) begin
             state <= LISTEN;
           end else begin
             state <= IDLE;
