@@ -293,8 +293,10 @@ Start rule
 ----------
 
 Epoch numbers are 16 bits wide and wrap, so they are compared modulo 2^16. Epoch ``a`` is later
-than epoch ``b`` when ``(a - b) mod 2^16`` lies between 1 and 32,767, and last+1 wraps from
-65,535 to 0. The same order is used by the RX framer.
+than epoch ``b`` when ``(a - b) mod 2^16`` lies between 1 and 32,767, or is exactly 32,768 with
+``a`` at 32,768 or above. The tie at half the range thus goes to the number with its top bit set,
+so of two dies 32,768 epochs apart one always follows the other. Last+1 wraps from 65,535 to 0.
+The same order is used by the RX framer.
 
 The epoch sequencer has three states. ``L`` is ``max(EPOCH_LENGTH, 2400)``. "Header" below means
 a good header from a frame-enabled peer, as reported on that partition's ``epoch_header_valid``.

@@ -36,11 +36,12 @@ module rx_framer (
     CHECK
   } state_t;
 
-  // Epoch numbers wrap, so "later" is taken modulo 2^16 over half the range.
+  // Epoch numbers wrap, so "later" is taken modulo 2^16 over half the range. At exactly half
+  // the range the number with its top bit set is the later one, so that one side always follows.
   function automatic logic epoch_after(logic [15:0] later, logic [15:0] earlier);
     logic [15:0] difference;
     difference = later - earlier;
-    return (difference != 16'd0) && !difference[15];
+    return (difference != 16'd0) && (!difference[15] || ((later ^ earlier) == 16'h8000 && later[15]));
   endfunction
 
   state_t      state;
