@@ -65,7 +65,8 @@ module tx_framer (
       frame_epoch <= '0;
       frame_die   <= '0;
     end else begin
-      if (epoch_start && frame_enable && !sending) begin
+      // A sweep may start while the previous frame's last row and CRC are still being written.
+      if (epoch_start && frame_enable) begin
         armed       <= 1'b1;
         frame_epoch <= epoch_number;
         frame_die   <= epoch_die;
