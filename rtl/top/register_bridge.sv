@@ -176,10 +176,10 @@ module register_bridge (
     end
   end
 
+  // Held without reset, because the fabric side can still take it under an acknowledge that
+  // the core reset has already cleared.
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n) begin
-      hold_rdata <= '0;
-    end else if (core_state == CORE_BUSY && register_done) begin
+    if (core_state == CORE_BUSY && register_done) begin
       hold_rdata <= register_rdata;
     end
   end
