@@ -123,5 +123,19 @@ report_checks -path_delay min -format full_clock_expanded -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
+# CLONE NAMES
+# A clone of a hierarchical cell comes with the divider in its name unescaped
+# (clone_1_u_merge/_11123_). The timer reads that as a path through a missing instance and
+# drops the net's parasitics, so the divider is escaped before the database is written.
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {[string match clone* $name] && [regexp {[^\\]/} $name]} {
+    $object rename [regsub -all {([^\\])/} $name {\1\\/}]
+    incr renamed
+  }
+}
+puts "repair: $renamed cloned cells and nets renamed"
+
 set next [dict get {cts {FF 4_2_hold.odb SS 4_cts.odb} grt {FF 5_2_hold.odb SS 5_grt.odb}} $stage $corner]
 write_db $level_dir/$next
