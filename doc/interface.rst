@@ -570,7 +570,11 @@ pins and include those flops.
 
 * ``merge_valid``, ``merge_good`` and ``merge_data`` answer each ``merge_read`` exactly 6 cycles
   later. A read sampled at edge ``t`` is answered at edge ``t+6``.
-* Snapshot rows arrive in order, rows 0 to 511, one every 4 cycles.
+* The first ``merge_read`` of a sweep (row 0) comes in the cycle of ``epoch_start``, and the
+  others follow one every 4 cycles.
+* Snapshot rows arrive in order, rows 0 to 511, one every 4 cycles. The top sends row 0 24
+  cycles after ``epoch_start``. The TX header leaves the link pins 7 to 8 cycles after the first
+  snapshot row, so 31 cycles after ``epoch_start`` with the top's offset.
 * ``config_ack`` pulses exactly once for each request, 1 to 4 cycles after ``config_valid``, with
   ``config_rdata`` valid in that cycle for a read. The top issues one request at a time.
 
@@ -607,7 +611,7 @@ What the lanes carry depends on the link controls:
 * With ``link_enable`` low, every lane carries 0.
 * With ``link_enable`` high and ``frame_enable`` low, every lane (valid included) carries PRBS-31.
 * With both high, the lanes carry frames and, between frames, idle flits with all data 0 and both
-  valid bits 0.
+  valid bits 0. At least one idle flit separates two frames.
 
 Frame
 -----
@@ -626,7 +630,8 @@ in every flit.
    * - Data ``j`` (0 to 1023)
      - Delta of meter ``4j+i`` at [16i+15:16i], i = 0 to 3
    * - CRC
-     - [31:0] CRC-32, [63:32] its inverse
+     - [31:0] CRC-32, [63:32] its inverse. A CRC flit whose upper half is not the inverse of its
+       lower half counts as a bad CRC.
 
 Row ``r`` of the delta buffer is thus data flit ``2r`` (row bits [63:0]) followed by data flit
 ``2r+1`` (row bits [127:64]).
@@ -690,7 +695,8 @@ Where requests meet
      - The error bit stays set and holds the new meter.
    * - AHB transfer while the core is in reset
      - ERROR, except to ``ID``. A transfer in flight when the core reset is asserted also ends
-       with ERROR.
+       with ERROR, unless the core side had finished it before the reset reached the bridge. It
+       then ends with OKAY and, for a read, the value read before the reset.
    * - AHB transfer while the fab side is in reset
      - Not accepted. ``ahb_hreadyout`` is high and ``ahb_hresp`` low. A write in flight when the
        fab reset is asserted may or may not take effect.
@@ -707,6 +713,9 @@ Where requests meet
      - The frame is dropped and counted in ``FRAMES_LOST``.
    * - ``frame_enable`` cleared during a TX frame
      - The frame is finished.
+   * - ``frame_enable`` cleared during an RX frame
+     - The frame is received to its end, counted and applied as usual. ``frame_enable`` gates
+       only the taking of a header.
    * - ``link_enable`` cleared during a frame
      - TX abandons the frame and the lanes go to zeros, so the peer drops it. The RX side goes
        into reset, and whether its frame in progress is counted in ``FRAMES_LOST`` is free.
@@ -721,7 +730,9 @@ section Resets. At the ports this is seen as follows:
 
 * ``debitP_ready`` is low while the core reset is asserted and until bank init is done, at least
   256 cycles after the release. ``verdictP_valid`` is low during the reset, and debits accepted
-  before it get no verdict.
+  before it get no verdict. The reset reaches the port flops through the pin's synchronizer, the
+  reset tree flop and the port's own register, so both signals may still be high at the first four
+  rising core_clk edges after ``core_rst_n`` falls.
 * After ``fab_rst_n`` rises, the slave takes no transfer sampled at any of the first three rising
   fab_clk edges, and takes every transfer sampled at the sixth edge or later. A transfer sampled
   in between is either ignored with OKAY or served in full.

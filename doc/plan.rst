@@ -313,6 +313,9 @@ a good header from a frame-enabled peer, as reported on that partition's ``epoch
        adopting its number. Or, when the listen time of ``L + 348`` cycles runs out, epoch last+1
        (0 after reset) on the own timer.
      - Entered after core reset and after a sweep with ``resync`` set. The epoch timer is off.
+       After a resync the listen time runs from the end of the sweep, 2,068 cycles after its
+       start, so without a header the next sweep starts ``2,069 + L + 348`` cycles after the
+       last.
    * - IDLE
      - When the epoch timer reaches ``L``, with epoch last+1. Or earlier on a header with an epoch
        later than the last, adopting its number.
@@ -326,7 +329,8 @@ A sweep started by a header begins a fixed 2 to 6 cycles after that header's
 ``epoch_header_valid`` at the top. A header of the same or an earlier epoch is ignored by the start
 rule. Nothing starts before bank init is done, and the start rule ignores headers until then. The
 listen time after core reset counts from the release of the reset. It always ends after bank init,
-because ``L + 348`` is at least 2,748 cycles.
+because ``L + 348`` is at least 2,748 cycles. A new ``EPOCH_LENGTH`` applies at once to the running
+timer and listen time, and a count already past the new limit starts the sweep at once.
 
 With this rule the dies start each epoch within one link latency of the earliest die. After a
 common power-on every die listens, the first timer to run out starts epoch 0 and the others follow
@@ -337,7 +341,9 @@ Frame acceptance
 ----------------
 
 The RX framer hunts for a header, which is a word with both valid bits set, the marker ``0xA5`` and
-a correct inverted copy. If ``frame_enable`` is set it reports the header on
+a correct inverted copy. It takes a header only after a word with a valid bit low, so a header
+right after the last flit of a frame is not found, and the sender puts at least one idle flit
+between two frames. If ``frame_enable`` is set it reports the header on
 ``epoch_header_valid`` and takes the frame (epoch ``j``). The frame is dropped and counted in
 ``FRAMES_LOST`` on any of these:
 
@@ -352,9 +358,13 @@ read side sees the RX FIFO full (the synchronized write pointer shows ``FIFO_DEP
 which the framer discards words and hunts for the next header while the FIFO drains at one word
 per cycle. A frame whose sweep never comes, such as one far ahead of the local epoch after a core
 reset or a resync, would otherwise hold the FIFO full for good, and the framer would never read
-the overflow mark or any later header, so the die could not resynchronize with that peer.
+the overflow mark or any later header, so the die could not resynchronize with that peer. A frame
+is kept when its ``epoch_header_valid`` comes at most ``2 x FIFO_DEPTH`` cycles before the
+``epoch_start`` of its sweep at the partition pins, and dropped when it comes ``2 x FIFO_DEPTH + 2``
+cycles or more before.
 
-A complete frame with a bad CRC is counted in ``FRAMES_CRC_BAD``. A good one is counted in
+A complete frame with a bad CRC is counted in ``FRAMES_CRC_BAD`` and not applied. A CRC flit whose
+upper half is not the inverse of its lower half counts as a bad CRC. A good one is counted in
 ``FRAMES_GOOD`` and recorded as done with its epoch ``j``.
 
 Nothing is retransmitted. A peer whose frame is not applied counts as zero for that sweep, and the
@@ -530,7 +540,9 @@ flop and registered twice more inside before use. Alone, it has these effects:
   sequencer starts in LISTEN.
 * The fab side sees the core reset through a 2-flop synchronizer. While it does, every AHB
   transfer to an address other than ``ID`` ends with an ERROR response. A transfer in flight
-  when the core reset is asserted also ends with ERROR.
+  when the core reset is asserted also ends with ERROR, unless the core side had finished it
+  before the reset reached the bridge. It then ends with OKAY and, for a read, the value read
+  before the reset.
 
 ``fab_rst_n`` is synchronized by a 3-flop reset synchronizer on the fab root clock. Alone, it
 resets the AHB slave and the fab half of the register bridge. While it is asserted the slave drives
