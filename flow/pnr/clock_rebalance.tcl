@@ -76,6 +76,7 @@ proc insert_chain {net loads count master prefix} {
   }
 }
 set chain_count 0
+set split_moved [dict create]
 
 # The balance buffers between a leaf's registers and the first other driver above them,
 # nearest the registers first. A leaf driver fed by a chain of its own is passed.
@@ -110,7 +111,8 @@ proc settle {} {
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![string match core_clk_rebalance* [$inst getName]]
-        && ![string match partition_pin_delay* [$inst getName]] && ![string match *_section_delay* [$inst getName]]} {
+        && ![string match partition_pin_delay* [$inst getName]] && ![string match *_section_delay* [$inst getName]]
+        && ![dict exists $::split_moved [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -436,6 +438,99 @@ for {set round 1} {$round <= 2} {incr round} {
   if {$moved == 0} break
   settle
   report_clock [format "late branches, round %d, %d moved" $round $moved]
+}
+
+# LEAF SPLITS
+# The global router keeps the clock layers for nets that drive no register, so leaves run on
+# M2 and M3, and a leaf whose registers spread far has a slow edge (119 ps at TT on one 61 um
+# wide, runs/route_eleventh.rst). A buffer-driven leaf with a register clock pin over the
+# split slew at SS is cut in two across its longer side: the driver moves to the centre of
+# one half, and a copy of it, fed from the same net, drives the other half from its centre.
+set split_slew 60.0
+set split_count 0
+
+proc leaf_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]]} continue
+    set worst [expr {max($worst, [get_property [get_pins [$inst getName]/CLK] slew_max])}]
+  }
+  return $worst
+}
+
+proc centre_of {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  list [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]
+}
+
+proc split_leaf {net} {
+  global block split_moved
+  set driver [[$net getFirstOutput] getInst]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lmap sink [lsort -integer -index [expr {$x_span >= $y_span ? 1 : 2}] $sinks] {lindex $sink 0}]
+  set half [expr {[llength $sorted] / 2}]
+  set first [lrange $sorted 0 [expr {$half - 1}]]
+  set second [lrange $sorted $half end]
+
+  set number [incr ::split_count]
+  set copy [odb::dbInst_create $block [$driver getMaster] core_clk_split_$number]
+  set output [odb::dbNet_create $block core_clk_split_net_$number]
+  $output setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $output
+  foreach iterm $second {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $driver setLocation {*}[centre_of $first]
+  $copy setLocation {*}[centre_of $second]
+  $copy setPlacementStatus PLACED
+  dict set split_moved [$driver getName] 1
+  dict set split_moved [$copy getName] 1
+  puts [format "rebalance: leaf %s split, %.1f by %.1f um, %d and %d loads" [$net getName] \
+    [ord::dbu_to_microns $x_span] [ord::dbu_to_microns $y_span] [llength $first] [llength $second]]
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+  set split 0
+  set passed 0
+  foreach leaf [balance_leaves] {
+    set net [$block findNet [lindex $leaf 0]]
+    set slew [leaf_slew $net]
+    if {$slew <= $split_slew} continue
+    set driver [[$net getFirstOutput] getInst]
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    if {![regexp {^BUF} [[$driver getMaster] getName]] || $loads < 2} {
+      puts [format "rebalance: leaf %s at %.1f ps left as it is, driven by %s" [$net getName] $slew \
+        [[$driver getMaster] getName]]
+      incr passed
+      continue
+    }
+    puts [format "rebalance: leaf %s at %.1f ps of clock slew at SS" [$net getName] $slew]
+    split_leaf $net
+    incr split
+  }
+  puts "rebalance: split round $round, $split leaves split, $passed left"
+  if {$split == 0} break
+  settle
+  set split_moved [dict create]
 }
 
 # LEAVES
