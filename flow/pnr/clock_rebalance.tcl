@@ -568,6 +568,52 @@ for {set round 1} {$round <= 4} {incr round} {
   set leaves [report_clock [format "round %d, %d buffers added, %d removed, fabric section %+d" $round $added $removed $change]]
 }
 
+# TRANSMIT WINDOW
+# Sign-off times the TX pins through the partition's view, which gives no credit for the
+# clock path that a lane and tx_fwd share inside the partition: every lane read -5.6 ps of
+# output setup at SS with 14.6 ps of output hold left on the eighth to eleventh passes
+# (runs/route_eleventh.rst). A pair of SLVT inverters between each partition's tx_fwd pin and
+# its port buffer delays the forwarded clock. On the twelfth pass's tree, by placement
+# estimates at SS, the worst lanes moved from -10.8 ps of setup (tx_valid) and 15.3 ps of hold
+# (tx_data[16]) to +0.3 and +1.0 ps, near the balance of the two, and at FF to 10.9 and 27.4 ps.
+set tx_fwd_delay_master [$db findMaster INVx3_ASAP7_75t_SL]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^peer\d_tx_fwd$} [$bterm getName]]} continue
+  set buffer [[[$bterm getNet] getFirstOutput] getInst]
+  set input [$buffer findITerm A]
+  set source [$input getNet]
+  $source setDoNotTouch 0
+  $buffer setDoNotTouch 0
+  $input disconnect
+  lassign [$buffer getLocation] x y
+  foreach index {0 1} {
+    set inst [odb::dbInst_create $block $tx_fwd_delay_master [$bterm getName]_delay_$index]
+    set output [odb::dbNet_create $block [$bterm getName]_delay_net_$index]
+    [$inst findITerm A] connect $source
+    [$inst findITerm Y] connect $output
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict set split_moved [$inst getName] 1
+    set source $output
+  }
+  $input connect $source
+  foreach net [list [[$buffer findITerm A] getNet] [[[$block findInst [$bterm getName]_delay_0] findITerm A] getNet]] {
+    $net setDoNotTouch 1
+  }
+  $buffer setDoNotTouch 1
+  puts "rebalance: [$bterm getName] behind two [$tx_fwd_delay_master getName]"
+}
+settle
+foreach bterm [$block getBTerms] {
+  if {![regexp {^peer\d_tx_fwd$} [$bterm getName]]} continue
+  foreach index {0 1} {
+    set inst [$block findInst [$bterm getName]_delay_$index]
+    $inst setDoNotTouch 1
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
+  }
+}
+set split_moved [dict create]
+
 # A planted fault for the gate check: one clock gate's branch is fed from the ungated tree.
 if {[info exists ::env(PNR_REBALANCE_FAULT)]} {
   foreach inst [$block getInsts] {
