@@ -72,7 +72,9 @@
    "+test=frames +seed=4",
    "+test=review +seed=5",
    "+test=poweron +seed=6",
-   "+test=skew +seed=7"
+   "+test=skew +seed=7",
+   "+test=overlap +seed=12",
+   "+test=halfrange +seed=13"
   ]
  },
  "spec": "doc/plan.rst",

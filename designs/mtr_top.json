@@ -106,7 +106,8 @@
    "+test=skew +seed=7",
    "+test=early +seed=8",
    "+test=banks +seed=9",
-   "+test=shift +seed=10"
+   "+test=shift +seed=10",
+   "+test=lastcycle,overlap,halfrange,inflight +seed=11"
   ]
  },
  "spec": "doc/plan.rst",

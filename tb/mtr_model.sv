@@ -230,6 +230,14 @@ package mtr_model;
   // EPOCH START RULE
   typedef enum int { LISTEN = 0, IDLE = 1, SWEEP = 2 } rule_state_t;
 
+  // Epoch numbers wrap, so the order is taken modulo 2^16. At exactly half the range the number
+  // with its top bit set is the later one.
+  function automatic bit epoch_later(int first, int second);
+    logic [15:0] difference;
+    difference = 16'(first - second);
+    return difference != 16'd0 && (!difference[15] || (difference == 16'h8000 && first[15]));
+  endfunction
+
   class start_rule;
     rule_state_t state;
     int length;
@@ -260,21 +268,21 @@ package mtr_model;
     endfunction
 
     function void header(int epoch);
+      bit newest;
+      newest = header_epoch < 0 || epoch_later(epoch, header_epoch);
       case (state)
         LISTEN: begin
-          if (!started || epoch > last_epoch) begin
-            if (epoch > header_epoch) begin
-              header_epoch = epoch;
-            end
+          if ((!started || epoch_later(epoch, last_epoch)) && newest) begin
+            header_epoch = epoch;
           end
         end
         IDLE: begin
-          if (epoch > last_epoch && epoch > header_epoch) begin
+          if (epoch_later(epoch, last_epoch) && newest) begin
             header_epoch = epoch;
           end
         end
         default: begin
-          if (epoch > last_epoch) begin
+          if (epoch_later(epoch, last_epoch)) begin
             resync = 1;
           end
         end

@@ -31,6 +31,7 @@ module mtr_tb;
   localparam int PEER_PEER_CYCLES = 40;             // link latency between two emulated peers
   localparam int FAB_PERIOD_PS    = 2000;
   localparam int VERDICT_LATENCY  = 6;
+  localparam int SWEEP_END        = 2068;           // cycles from a sweep's start to its last cycle
 
   // RUN SETTINGS
   string test_name;
@@ -686,6 +687,9 @@ module mtr_tb;
 
   int peer_die [4];
   int peer_period_fs [4];                           // rx_fwd period, half of it is one peer core cycle
+  // No peer runs at exactly twice the core period, so every link's write phase drifts past the sweep reads.
+  localparam int PEER_PERIOD_FS [4] = '{1880100, 1883900, 1879700, 1883000};
+  longint flit_slot_ps [4];                         // when each peer last put a flit on its lanes
   longint link_latency_ps [4];
   link_mode_t peer_mode [4];
   bit peer_joined [4];                              // frames with the other emulated peers
@@ -987,6 +991,7 @@ module mtr_tb;
             peer_tick(n);
           end
           default: begin
+            flit_slot_ps[n] = now_ps();
             if (!rx_stopped[n]) begin
               peer_next_flit(n, flit, valid_rise, valid_fall);
               rx_data[n] = flit[31:0];
@@ -1033,6 +1038,8 @@ module mtr_tb;
 
   sweep_record sweeps [$];
   int sweep_base;                                   // first sweep since the last core reset
+  bit hidden_sweeps;                                // the die swept before any link carried frames
+  int frames_whole [4][int];                        // link -> epoch -> frames sent with a good CRC
   int resolve_queue [$];
   bit model_lost;
   longint core_release_ps;
@@ -1199,7 +1206,7 @@ module mtr_tb;
     length = (dut_epoch_length < EPOCH_MINIMUM) ? EPOCH_MINIMUM : dut_epoch_length;
 
     if (previous == null) begin
-      if (epoch != 0 && !adopted_epoch(epoch, core_release_ps, header_ps)) begin
+      if (epoch != 0 && !hidden_sweeps && !adopted_epoch(epoch, core_release_ps, header_ps)) begin
         fail($sformatf("first sweep after reset has epoch %0d, neither 0 nor a header's", epoch));
       end
       if (epoch == 0 && ps_cycles(header_ps - core_release_ps) < length + LISTEN_EXTRA
@@ -1270,6 +1277,7 @@ module mtr_tb;
       end
     end
     frames_checked++;
+    frames_whole[n][copy.frame.epoch]++;
     trace($sformatf("link %0d DUT frame %0d complete", n, copy.frame.epoch));
     if (record == null) begin
       fail($sformatf("link %0d finished frame %0d with no header seen", n, copy.frame.epoch));
@@ -2959,6 +2967,398 @@ module mtr_tb;
     finish_checks(12, 1'b0);
   endtask
 
+  // RUNS OF SEVERAL TESTS
+  // frames of the epochs before a core reset
+  function automatic void forget_frames();
+    for (int n = 0; n < 4; n++) begin
+      peer_frame[n].delete();
+      dut_frame_at_peer[n].delete();
+      peer_start_ps[n].delete();
+      frames_whole[n].delete();
+    end
+    heard_by_dut.delete();
+  endfunction
+
+  // start of a test that may follow another in the same run
+  task automatic fresh_start();
+    if (core_reset_released) begin
+      enter_core_reset();
+    end
+    forget_frames();
+    for (int n = 0; n < 4; n++) begin
+      peer_ticking[n] = 1'b0;
+      peer_quiet[n] = 1'b0;
+      peer_joined[n] = 1'b1;
+      peer_mode[n] = LINK_FRAMES;
+      peer_period_fs[n] = PEER_PERIOD_FS[n];
+      link_latency_ps[n] = cycles_ps(20);
+      rx_stopped[n] = 1'b0;
+      rx_hold_cycles[n] = 0;
+      tx_pending[n].delete();
+      tx_due_ps[n].delete();
+      tx_current[n] = null;
+      peer_inbox[n].delete();
+      frame_fault[n].delete();
+      peer_missed[n] = 0;
+      last_header_epoch[n] = -1;
+    end
+    hidden_sweeps = 1'b0;
+    power_up();
+    for (int n = 0; n < 4; n++) begin
+      peer_ticking[n] = 1'b0;
+    end
+  endtask
+
+  // HEADERS AT THE END OF A SWEEP
+  typedef enum int { AFTER_LISTEN, AFTER_HEADER, AFTER_IDLE } sweep_exit_t;
+
+  // The header leaves in the core cycle that starts at target_ps. The link runs at exactly two core
+  // cycles per flit, and one stretched rx_fwd high phase moves every later flit by one cycle.
+  task automatic send_frame_at(int n, int epoch, longint target_ps, output frame_record frame);
+    longint slot_ps;
+    slot_ps = flit_slot_ps[n];
+    while (slot_ps < target_ps) begin
+      slot_ps += 2 * core_period_ps;
+    end
+    if (slot_ps >= target_ps + core_period_ps) begin
+      rx_hold_cycles[n] = 1;
+    end
+    frame = new(epoch, peer_die[n]);
+    frame.seal();
+    peer_frame[n][epoch] = frame;
+    tx_pending[n].push_back(frame);
+    tx_due_ps[n].push_back(target_ps);
+  endtask
+
+  // Peer 0 sends epoch 2 with its header offset cycles after the die's own header of sweep 1. Every
+  // round starts from a core reset released at the same clock phase, and one offset then always
+  // brings the header to the epoch sequencer in the same cycle of the sweep.
+  task automatic header_round(int offset, bit all_links, output sweep_exit_t exit_kind);
+    sweep_record base;
+    sweep_record next;
+    frame_record frame;
+    logic [31:0] status;
+    longint target_ps;
+    longint interval;
+    int base_index;
+    int epoch;
+    string outcome;
+
+    if (sweeps.size() > sweep_base) begin
+      core_reset(32);
+      forget_frames();
+    end
+    wait_init_done();
+    reg_write(REG_DIE_ID, DUT_DIE);
+    dut_die = DUT_DIE;
+    for (int n = 0; n < 4; n++) begin
+      if (all_links || n == 0) begin
+        set_link(n, 2'b11);
+      end
+    end
+    wait_sweeps(2, 8000);
+    base_index = current_sweep();
+    base = sweeps[base_index];
+    epoch = base.epoch + 1;
+    if (base.epoch != 1) begin
+      fail($sformatf("second sweep after a core reset has epoch %0d", base.epoch));
+    end
+    target_ps = base.header_ps + cycles_ps(offset);
+    send_frame_at(0, epoch, target_ps, frame);
+
+    // state after the sweep, before its epoch timer can run out
+    while (now_ps() < base.header_ps + cycles_ps(SWEEP_END + 60)) begin
+      wait_cycles(1);
+    end
+    if (!frame.sent || frame.first_ps < target_ps || frame.first_ps >= target_ps + core_period_ps) begin
+      fail($sformatf("peer 0 header of epoch %0d left at %0d ps, not in the cycle from %0d ps", epoch,
+                     frame.first_ps, target_ps));
+    end
+    reg_read(REG_EPOCH_STATUS, status);
+    if (status[16] && status[15:0] == 16'(epoch)) begin
+      exit_kind = AFTER_HEADER;
+      outcome = "sweeps on the header";
+    end else if (status[17] && !status[16] && status[15:0] == 16'(base.epoch)) begin
+      exit_kind = AFTER_LISTEN;
+      outcome = "listens";
+    end else begin
+      exit_kind = AFTER_IDLE;
+      outcome = "neither listens nor sweeps on the header";
+      fail($sformatf("EPOCH_STATUS 0x%08h after sweep %0d, whose last cycles took a header of epoch %0d at +%0d",
+                     status, base.epoch, epoch, offset));
+    end
+    if (exit_kind == AFTER_HEADER && current_sweep() == base_index) begin
+      fail($sformatf("sweep %0d started on the header at +%0d, and no link sent its frame header", epoch, offset));
+    end
+
+    // next start
+    for (int i = 0; i < 6000 && current_sweep() == base_index; i++) begin
+      wait_cycles(1);
+    end
+    if (current_sweep() == base_index) begin
+      fail($sformatf("no sweep after sweep %0d", base.epoch));
+      finish_run();
+    end
+    next = sweeps[base_index + 1];
+    interval = ps_cycles(next.header_ps - base.header_ps);
+    note($sformatf("header of epoch %0d at +%0d: the die %s, sweep %0d starts %0d cycles after sweep %0d",
+                   epoch, offset, outcome, next.epoch, interval, base.epoch));
+    if (next.epoch != epoch) begin
+      fail($sformatf("sweep %0d follows sweep %0d, whose last cycles took a header of epoch %0d", next.epoch,
+                     base.epoch, epoch));
+    end else if (exit_kind == AFTER_LISTEN && (interval < SWEEP_END + 1 + EPOCH_MINIMUM + LISTEN_EXTRA - 2
+                                              || interval > SWEEP_END + 1 + EPOCH_MINIMUM + LISTEN_EXTRA + 2)) begin
+      fail($sformatf("sweep %0d starts %0d cycles after sweep %0d, which ended in LISTEN with no further header",
+                     next.epoch, interval, base.epoch));
+    end else if (exit_kind != AFTER_LISTEN && interval > offset + 80) begin
+      fail($sformatf("sweep %0d starts %0d cycles after sweep %0d, on its epoch timer, not on the header at +%0d",
+                     next.epoch, interval, base.epoch, offset));
+    end
+
+    // both frames whole on every enabled link
+    if (all_links) begin
+      while (now_ps() < next.header_ps + cycles_ps(2 * FRAME_FLITS + 40)) begin
+        wait_cycles(8);
+      end
+      for (int n = 0; n < 4; n++) begin
+        for (int e = base.epoch; e <= epoch; e++) begin
+          if (!frames_whole[n].exists(e) || frames_whole[n][e] != 1) begin
+            fail($sformatf("link %0d sent %0d whole copies of frame %0d, with the header of epoch %0d at +%0d",
+                           n, frames_whole[n].exists(e) ? frames_whole[n][e] : 0, e, epoch, offset));
+          end
+        end
+      end
+    end
+    while (tx_current[0] != null || tx_pending[0].size() > 0) begin
+      wait_cycles(8);
+    end
+  endtask
+
+  // Offsets are taken in order until the die has twice swept on the header, which puts the last
+  // cycle of sweep 1 among them. A header there must set resync like any earlier one.
+  task automatic test_lastcycle();
+    sweep_exit_t exit_kind;
+    int listened;
+    int followed;
+    int last_offset;
+    watchdog_ns = now_ps() / 1000 + 150000;
+    fresh_start();
+    peer_period_fs[0] = 2000 * core_period_ps;
+    listened = 0;
+    followed = 0;
+    last_offset = 0;
+    for (int offset = 2020; offset <= 2030 && followed < 2; offset++) begin
+      header_round(offset, 1'b0, exit_kind);
+      listened += (exit_kind == AFTER_LISTEN);
+      followed += (exit_kind == AFTER_HEADER);
+      last_offset = offset;
+    end
+    if (listened == 0 || followed == 0) begin
+      fail($sformatf("headers at +2020 to +%0d gave %0d LISTEN and %0d follow outcomes, so the sweep end was missed",
+                     last_offset, listened, followed));
+    end
+  endtask
+
+  // Headers at +2026 to +2028 start sweep 2 while frame 1's last row and CRC are still being written.
+  task automatic test_overlap();
+    sweep_exit_t exit_kind;
+    int followed;
+    watchdog_ns = now_ps() / 1000 + 100000;
+    fresh_start();
+    peer_period_fs[0] = 2000 * core_period_ps;
+    followed = 0;
+    for (int offset = 2026; offset <= 2030; offset++) begin
+      header_round(offset, 1'b1, exit_kind);
+      followed += (exit_kind == AFTER_HEADER);
+    end
+    if (followed < 3) begin
+      fail($sformatf("the die swept on only %0d of the headers at +2026 to +2030", followed));
+    end
+  endtask
+
+  // DIES HALF THE EPOCH RANGE APART
+  // The peers start each epoch 2,200 cycles after the die, so that their headers reach it between
+  // sweeps and start a sweep at once. A header in a sweep would only send the die to LISTEN, and the
+  // next one is 32,769 epochs ahead, which is not later.
+  task automatic test_halfrange();
+    logic [31:0] status;
+    logic [31:0] mask;
+    logic [31:0] lost_before [4];
+    logic [31:0] lost_after [4];
+    logic [31:0] value;
+    longint first_cycle;
+    sweep_record record;
+    frame_record frame;
+    watchdog_ns = now_ps() / 1000 + 100000;
+    fresh_start();
+    for (int n = 0; n < 4; n++) begin
+      peer_mode[n] = LINK_OFF;
+    end
+    configure_dut(0);
+    for (int n = 0; n < 4; n++) begin
+      set_link(n, 2'b01);
+    end
+    hidden_sweeps = 1'b1;
+
+    // first own-timer sweep
+    status = '0;
+    for (int i = 0; i < 400 && !status[18]; i++) begin
+      reg_read(REG_EPOCH_STATUS, status);
+    end
+    if (!status[18] || status[15:0] != 16'd0) begin
+      fail($sformatf("EPOCH_STATUS 0x%08h, no sweep 0 on the own timer", status));
+      finish_run();
+    end
+    first_cycle = cycle;
+    for (int n = 0; n < 4; n++) begin
+      kick_peer(n, 16'h8001, EPOCH_MINIMUM + 2200);
+      peer_ticking[n] = 1'b1;
+    end
+
+    // epoch 16, then frames on every link at both ends
+    wait_until_cycle(first_cycle + 16 * EPOCH_MINIMUM + 100);
+    reg_read(REG_EPOCH_STATUS, status);
+    note($sformatf("EPOCH_STATUS 0x%08h, peers at epoch 0x%04h", status, peer_rule[0].last_epoch));
+    if (status[15:0] != 16'd16 || peer_rule[0].last_epoch != 16'h800F) begin
+      fail($sformatf("the die is at epoch %0d and the peers at 0x%04h before frames are enabled", status[15:0],
+                     peer_rule[0].last_epoch));
+    end
+    for (int n = 0; n < 4; n++) begin
+      peer_mode[n] = LINK_FRAMES;
+    end
+    for (int n = 0; n < 4; n++) begin
+      set_link(n, 2'b11);
+    end
+
+    // in line within three epochs
+    wait_sweeps(3, 3 * EPOCH_MINIMUM + 600);
+    record = last_sweep();
+    note($sformatf("third sweep with frames is epoch 0x%04h, the peers' last is 0x%04h", record.epoch,
+                   peer_rule[0].last_epoch));
+    if (record.epoch != peer_rule[0].last_epoch || record.epoch < 16'h8000) begin
+      fail($sformatf("the die sweeps epoch 0x%04h while its peers run 0x%04h, 32,768 epochs on", record.epoch,
+                     peer_rule[0].last_epoch));
+    end else begin
+      check_alignment(300);
+    end
+
+    // frames applied, none lost
+    for (int n = 0; n < 4; n++) begin
+      reg_read(peer_reg(n, FRAMES_LOST), lost_before[n]);
+    end
+    wait_sweeps(2, 2 * EPOCH_MINIMUM + 600);
+    reg_read(REG_FRAME_MASK, mask);
+    if (mask[3:0] != 4'b1111) begin
+      fail($sformatf("FRAME_MASK 0x%08h in sweep 0x%04h", mask, last_sweep().epoch));
+    end
+    for (int n = 0; n < 4; n++) begin
+      reg_read(peer_reg(n, FRAMES_LOST), lost_after[n]);
+      if (lost_after[n] != lost_before[n]) begin
+        fail($sformatf("link %0d FRAMES_LOST went from %0d to %0d over two epochs", n, lost_before[n],
+                       lost_after[n]));
+      end
+    end
+    note($sformatf("FRAME_MASK 0x%0h, FRAMES_LOST %0d %0d %0d %0d", mask[3:0], lost_after[0], lost_after[1],
+                   lost_after[2], lost_after[3]));
+
+    // late frame half the range behind
+    // rx_fwd stops after the short frame, so the FIFO cannot fill. A framer that took the frame
+    // instead of dropping it at the header would then hold it in progress for as long as rx_fwd stands.
+    while (tx_current[0] != null || tx_pending[0].size() > 0) begin
+      wait_cycles(2);
+    end
+    wait_cycles(20);
+    record = last_sweep();
+    frame = new(record.epoch ^ 16'h8000, peer_die[0]);
+    frame.truncate_at = 4;
+    frame.seal();
+    tx_pending[0].push_back(frame);
+    tx_due_ps[0].push_back(now_ps());
+    while (frame.last_ps == 0) begin
+      wait_cycles(1);
+    end
+    rx_stopped[0] = 1'b1;
+    link_disturbed_ps[0] = now_ps();
+    wait_cycles(40);
+    reg_read(peer_reg(0, LAST_HEADER), value);
+    if (value[15:0] != 16'(frame.epoch)) begin
+      fail($sformatf("link 0 LAST_HEADER 0x%08h after a header of epoch 0x%04h", value, frame.epoch));
+    end
+    reg_read(peer_reg(0, LINK_STATUS), value);
+    if (value[1]) begin
+      fail($sformatf("link 0 frame 0x%04h is in progress in sweep 0x%04h, LINK_STATUS 0x%08h", frame.epoch,
+                     record.epoch, value));
+    end
+    reg_read(peer_reg(0, FRAMES_LOST), value);
+    if (value != lost_after[0] + 1) begin
+      fail($sformatf("link 0 FRAMES_LOST %0d after frame 0x%04h in sweep 0x%04h, expected %0d", value, frame.epoch,
+                     record.epoch, lost_after[0] + 1));
+    end
+    rx_stopped[0] = 1'b0;
+    link_disturbed_ps[0] = now_ps();
+
+    // still in line, every frame applied
+    wait_sweeps(2, 2 * EPOCH_MINIMUM + 600);
+    record = last_sweep();
+    reg_read(REG_FRAME_MASK, mask);
+    if (record.epoch != peer_rule[0].last_epoch || mask[3:0] != 4'b1111) begin
+      fail($sformatf("after the late frame the die sweeps 0x%04h with FRAME_MASK 0x%0h, its peers run 0x%04h",
+                     record.epoch, mask[3:0], peer_rule[0].last_epoch));
+    end
+  endtask
+
+  // AHB READ AT A CORE RESET
+  // The reset instants span the cycles in which the core side has answered and the fab side has not
+  // yet taken the answer, whatever the phase between the clocks.
+  task automatic test_inflight();
+    logic [31:0] value;
+    bit error;
+    longint start;
+    longint reset_ps;
+    int errors;
+    int served;
+    watchdog_ns = now_ps() / 1000 + 30000;
+    fresh_start();
+    configure_dut(0);
+    errors = 0;
+    served = 0;
+    for (int step = 0; step < 41; step++) begin
+      reset_ps = 7000 + 200 * step;
+      reg_write(REG_METER_INDEX, 32'h0000_0B88);
+      start = ahb_address_fab_cycle;
+      fork
+        begin
+          ahb_acquire();
+          ahb_transfer(1'b0, REG_METER_INDEX, '0, value, error);
+          ahb_release();
+        end
+        begin
+          wait (ahb_address_fab_cycle != start);
+          @(posedge fab_clk);
+          #(reset_ps * 1ps);
+          enter_core_reset();
+        end
+      join
+      trace($sformatf("core_rst_n falls %0d ps after the address phase: %s 0x%08h", reset_ps, error ? "ERROR" : "OKAY",
+                      value));
+      if (error) begin
+        errors++;
+      end else if (value != 32'h0000_0B88) begin
+        fail($sformatf("METER_INDEX read with core_rst_n falling %0d ps after its address phase: OKAY with 0x%08h",
+                       reset_ps, value));
+      end else begin
+        served++;
+      end
+      wait_cycles(34);
+      leave_core_reset();
+      repeat (10) @(posedge fab_clk);
+    end
+    note($sformatf("reads across a core reset: %0d ERROR, %0d served", errors, served));
+    if (errors == 0 || served == 0) begin
+      fail("the reset instants did not span the read");
+    end
+  endtask
+
   // Gate-level runs fill uninitialised bench variables at random, so every one is set here.
   function automatic void clear_bench_state();
     cycle = 0;
@@ -2988,6 +3388,7 @@ module mtr_tb;
     verdicts_seen = 0;
     model_frozen = 1'b0;
     sweep_base = 0;
+    hidden_sweeps = 1'b0;
     model_lost = 1'b0;
     core_release_ps = 0;
     core_reset_ps = 0;
@@ -3024,6 +3425,7 @@ module mtr_tb;
       tx_current[n] = null;
       tx_index[n] = 0;
       prbs_flits[n] = 0;
+      flit_slot_ps[n] = 0;
       fake_header_flit[n] = -1;
       fake_header_epoch[n] = 0;
       peer_missed[n] = 0;
@@ -3045,6 +3447,20 @@ module mtr_tb;
   endfunction
 
   // MAIN
+  string tests [$];
+
+  function automatic void split_tests(string text, ref string names [$]);
+    int from;
+    names.delete();
+    from = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
+
   initial begin
     // A gate-level run starts from random register values: the design's assertions and the
     // bench's link checks judge it only once the first core reset has acted.
@@ -3092,8 +3508,7 @@ module mtr_tb;
     // bench state
     model = new();
     peer_die = '{0, 1, 3, 4};
-    // No peer runs at exactly twice the core period, so every link's write phase drifts past the sweep reads.
-    peer_period_fs = '{1880100, 1883900, 1879700, 1883000};
+    peer_period_fs = PEER_PERIOD_FS;
     for (int n = 0; n < 4; n++) begin
       peer_rule[n] = new(EPOCH_MINIMUM);
       peer_mirror[n] = new();
@@ -3120,20 +3535,35 @@ module mtr_tb;
     running = 1'b1;
     $display("test %s seed %0d core_clk period %0d ps", test_name, seed, core_period_ps);
 
-    case (test_name)
-      "workload": test_workload();
-      "resets":   test_resets();
-      "minimum":  test_minimum();
-      "training": test_training();
-      "frames":   test_frames();
-      "review":   test_review();
-      "poweron":  test_poweron();
-      "skew":     test_skew();
-      "early":    test_early();
-      "banks":    test_banks();
-      "shift":    test_shift();
-      default:    fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A comma-separated list runs its tests one after another, each from a fresh start.
+    split_tests(test_name, tests);
+    foreach (tests[i]) begin
+      if (tests.size() > 1 && !(tests[i] inside {"lastcycle", "overlap", "halfrange", "inflight"})) begin
+        fail($sformatf("test %s cannot share a run with other tests", tests[i]));
+        break;
+      end
+      case (tests[i])
+        "workload":  test_workload();
+        "resets":    test_resets();
+        "minimum":   test_minimum();
+        "training":  test_training();
+        "frames":    test_frames();
+        "review":    test_review();
+        "poweron":   test_poweron();
+        "skew":      test_skew();
+        "early":     test_early();
+        "banks":     test_banks();
+        "shift":     test_shift();
+        "lastcycle": test_lastcycle();
+        "overlap":   test_overlap();
+        "halfrange": test_halfrange();
+        "inflight":  test_inflight();
+        default:     fail($sformatf("unknown test %s", tests[i]));
+      endcase
+      if (tests.size() > 1) begin
+        note($sformatf("test %s done, %0d errors in the run so far", tests[i], failure_count));
+      end
+    end
     finish_run();
   end
 
