@@ -295,7 +295,7 @@ Start rule
 Epoch numbers are 16 bits wide and wrap, so they are compared modulo 2^16. Epoch ``a`` is later
 than epoch ``b`` when ``(a - b) mod 2^16`` lies between 1 and 32,767, or is exactly 32,768 with
 ``a`` at 32,768 or above. The tie at half the range thus goes to the number with its top bit set,
-so of two dies 32,768 epochs apart one always follows the other. Last+1 wraps from 65,535 to 0.
+so of two dies 32,768 epochs apart one follows the other. Last+1 wraps from 65,535 to 0.
 The same order is used by the RX framer.
 
 The epoch sequencer has three states. ``L`` is ``max(EPOCH_LENGTH, 2400)``. "Header" below means
@@ -310,8 +310,9 @@ a good header from a frame-enabled peer, as reported on that partition's ``epoch
      - Notes
    * - LISTEN
      - On the first header with an epoch later than the last local epoch (after reset, any epoch),
-       adopting its number. Or, when the listen time of ``L + 348`` cycles runs out, epoch last+1
-       (0 after reset) on the own timer.
+       adopting its number. After a resync, a header with an epoch later than that of the last
+       header that set ``resync`` counts as well. Or, when the listen time of ``L + 348`` cycles
+       runs out, epoch last+1 (0 after reset) on the own timer.
      - Entered after core reset and after a sweep with ``resync`` set. The epoch timer is off.
        After a resync the listen time runs from the end of the sweep, 2,068 cycles after its
        start, so without a header the next sweep starts ``2,069 + L + 348`` cycles after the

@@ -246,6 +246,7 @@ package mtr_model;
     int last_epoch;
     bit started;
     bit resync;
+    int resync_epoch;                               // last header that set resync
     int header_epoch;                               // header waiting to be acted on, or -1
 
     function new(int length);
@@ -272,7 +273,8 @@ package mtr_model;
       newest = header_epoch < 0 || epoch_later(epoch, header_epoch);
       case (state)
         LISTEN: begin
-          if ((!started || epoch_later(epoch, last_epoch)) && newest) begin
+          if ((!started || epoch_later(epoch, last_epoch) || (resync && epoch_later(epoch, resync_epoch)))
+              && newest) begin
             header_epoch = epoch;
           end
         end
@@ -284,6 +286,7 @@ package mtr_model;
         default: begin
           if (epoch_later(epoch, last_epoch)) begin
             resync = 1;
+            resync_epoch = epoch;
           end
         end
       endcase
@@ -301,7 +304,6 @@ package mtr_model;
           end else begin
             state = IDLE;
           end
-          resync = 0;
           header_epoch = -1;
         end
         return -1;

@@ -36,6 +36,8 @@ module epoch_sequencer (
   logic [15:0] timer_number;
   logic        resync;
   logic        resync_now;     // resync with this cycle's candidate
+  logic        resync_header;  // this cycle's candidate sets resync
+  logic [15:0] resync_number;  // epoch of the last header that set resync
   logic        sweep_end;
   logic [10:0] sweep_cycle;
   logic        steps_done;
@@ -129,13 +131,16 @@ module epoch_sequencer (
     end
   end
 
+  // After a resync a header also counts when it is later than the one that set resync. Half
+  // the range away, the next header is not later than the local epoch, but it is later than that.
   always_ff @(posedge clk) begin
     if (!local_reset_n) begin
       candidate_valid <= 1'b0;
       candidate_newer <= 1'b0;
     end else begin
       candidate_valid <= |pair_valid;
-      candidate_newer <= (|pair_valid) && (!started || is_later(pair_later, epoch_number));
+      candidate_newer <= (|pair_valid) && (!started || is_later(pair_later, epoch_number)
+                         || (resync && is_later(pair_later, resync_number)));
     end
   end
 
@@ -156,7 +161,8 @@ module epoch_sequencer (
   // The candidate of the sweep's last cycle counts, so the state choice and the listen time read
   // resync with it rather than the registered flag.
   assign sweep_end     = (state == SWEEP) && steps_done && merge_drained;
-  assign resync_now    = resync || (candidate_valid && is_later(candidate_number, epoch_number));
+  assign resync_header = candidate_valid && is_later(candidate_number, epoch_number);
+  assign resync_now    = resync || resync_header;
   assign timer_restart = start_now || (sweep_end && resync_now);
 
   always_ff @(posedge clk) begin
@@ -192,6 +198,12 @@ module epoch_sequencer (
           end
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (resync_header) begin
+      resync_number <= candidate_number;
     end
   end
 
