@@ -189,7 +189,7 @@ change with the sign-off's RTL match as its reason (runs/signoff_top_second.rst)
 56,160 cells and 7,578.1 um2 of standard cells (+0.55%), from which the fourth pass's top layout
 comes (runs/route_fourth.rst).
 
-Three RTL changes followed freeze, each with its reason:
+Seven RTL changes followed freeze, each with its reason:
 
 - `epoch_sequencer.sv` picks the state after a sweep by an if statement in place of a conditional
   expression of enum values, which Icarus 13.0 rejects, so `make reset-xstate` did not compile.
@@ -202,6 +202,24 @@ Three RTL changes followed freeze, each with its reason:
   `scan_mode` closes, so the TX pins are held low in shift mode; the reason is the partition's
   sign-off output hold miss of -176 ps at its TX pins in shift mode (runs/route_fourth.rst). The
   bench's `test=shift` run fails without the gates; the partition's sixth pass lays it out.
+- `epoch_sequencer.sv` reads `resync` together with the header candidate of the sweep's last
+  cycle when it picks the state after the sweep and restarts the listen time, so that such a
+  header sends the die to LISTEN; the reason is a design fault found by simulation at the ports
+  (the header was lost, every epoch at equal clock rates).
+- `epoch_sequencer.sv` and `rx_framer.sv` give the tie at exactly half the epoch range to the
+  number with its top bit set, and in LISTEN after a resync the sequencer also follows a header
+  later than the last one that set `resync` (Specification, Start rule); the reason is a design
+  fault: two dies 32,768 epochs apart never came into line.
+- `tx_framer.sv` arms a frame on every `epoch_start`, also while the previous frame's last row and
+  CRC are still being written; the reason is a design fault: a sweep that started 2,061 to 2,064
+  cycles after the previous one at the partition pins sent no frame.
+- `register_bridge.sv` holds the read data without reset, so the word that the fab side takes
+  under an acknowledge is never cleared by a core reset; the reason is a design fault: a read
+  finished before a core reset could end OKAY with zero data.
+
+The last four are tested by the bench's tests `lastcycle`, `halfrange`, `overlap` and
+`inflight` (one run at the top, `overlap` and `halfrange` also in the partition's bench), each of
+which fails on the RTL before its change.
 
 Each core was sized at freeze so that the level's own cells after the scan swap, its macros and
 its tap cells fill 54% of the core less the partitions' footprints, at an aspect ratio of 1.8.
