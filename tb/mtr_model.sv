@@ -230,12 +230,15 @@ package mtr_model;
   // EPOCH START RULE
   typedef enum int { LISTEN = 0, IDLE = 1, SWEEP = 2 } rule_state_t;
 
-  // Epoch numbers wrap, so the order is taken modulo 2^16. At exactly half the range the number
-  // with its top bit set is the later one.
+  // Epoch numbers wrap, so the order is taken modulo 2^16. Within one epoch of half the range
+  // the numbers themselves decide.
   function automatic bit epoch_later(int first, int second);
     logic [15:0] difference;
     difference = 16'(first - second);
-    return difference != 16'd0 && (!difference[15] || (difference == 16'h8000 && first[15]));
+    if (difference >= 16'd32767 && difference <= 16'd32769) begin
+      return 16'(first) > 16'(second);
+    end
+    return difference != 16'd0 && !difference[15];
   endfunction
 
   class start_rule;
@@ -246,7 +249,6 @@ package mtr_model;
     int last_epoch;
     bit started;
     bit resync;
-    int resync_epoch;                               // last header that set resync
     int header_epoch;                               // header waiting to be acted on, or -1
 
     function new(int length);
@@ -273,8 +275,7 @@ package mtr_model;
       newest = header_epoch < 0 || epoch_later(epoch, header_epoch);
       case (state)
         LISTEN: begin
-          if ((!started || epoch_later(epoch, last_epoch) || (resync && epoch_later(epoch, resync_epoch)))
-              && newest) begin
+          if ((!started || epoch_later(epoch, last_epoch)) && newest) begin
             header_epoch = epoch;
           end
         end
@@ -286,7 +287,6 @@ package mtr_model;
         default: begin
           if (epoch_later(epoch, last_epoch)) begin
             resync = 1;
-            resync_epoch = epoch;
           end
         end
       endcase
@@ -304,6 +304,7 @@ package mtr_model;
           end else begin
             state = IDLE;
           end
+          resync = 0;
           header_epoch = -1;
         end
         return -1;

@@ -36,8 +36,6 @@ module epoch_sequencer (
   logic [15:0] timer_number;
   logic        resync;
   logic        resync_now;     // resync with this cycle's candidate
-  logic        resync_header;  // this cycle's candidate sets resync
-  logic [15:0] resync_number;  // epoch of the last header that set resync
   logic        sweep_end;
   logic [10:0] sweep_cycle;
   logic        steps_done;
@@ -52,16 +50,16 @@ module epoch_sequencer (
   logic        start_now;
   logic [15:0] start_number;
 
-  // Epoch numbers wrap after 65,536 epochs, so "later" is taken modulo 2^16. The inequality
-  // is tested on the inputs to keep it beside the subtractor rather than behind it.
-  // At exactly half the range the number with its top bit set is the later one, so that one of
-  // two dies always follows the other.
+  // Epoch numbers wrap after 65,536 epochs, so "later" is taken modulo 2^16. Within one epoch
+  // of half the range the numbers themselves decide, so that of two dies about 32,768 epochs
+  // apart the one with the lower number follows the other at any phase.
   function automatic logic is_later(input logic [15:0] number, input logic [15:0] reference);
-    logic behind;
-    logic opposite;
-    behind   = 1'((number - reference) >> 15);
-    opposite = (number ^ reference) == 16'h8000;
-    return (number != reference) && (!behind || (opposite && number[15]));
+    logic [15:0] difference;
+    difference = number - reference;
+    if (difference >= 16'd32767 && difference <= 16'd32769) begin
+      return number > reference;
+    end
+    return (difference != '0) && !difference[15];
   endfunction
 
   function automatic logic [15:0] later_of(input logic [15:0] first, input logic [15:0] second);
@@ -131,16 +129,13 @@ module epoch_sequencer (
     end
   end
 
-  // After a resync a header also counts when it is later than the one that set resync. Half
-  // the range away, the next header is not later than the local epoch, but it is later than that.
   always_ff @(posedge clk) begin
     if (!local_reset_n) begin
       candidate_valid <= 1'b0;
       candidate_newer <= 1'b0;
     end else begin
       candidate_valid <= |pair_valid;
-      candidate_newer <= (|pair_valid) && (!started || is_later(pair_later, epoch_number)
-                         || (resync && is_later(pair_later, resync_number)));
+      candidate_newer <= (|pair_valid) && (!started || is_later(pair_later, epoch_number));
     end
   end
 
@@ -161,8 +156,7 @@ module epoch_sequencer (
   // The candidate of the sweep's last cycle counts, so the state choice and the listen time read
   // resync with it rather than the registered flag.
   assign sweep_end     = (state == SWEEP) && steps_done && merge_drained;
-  assign resync_header = candidate_valid && is_later(candidate_number, epoch_number);
-  assign resync_now    = resync || resync_header;
+  assign resync_now    = resync || (candidate_valid && is_later(candidate_number, epoch_number));
   assign timer_restart = start_now || (sweep_end && resync_now);
 
   always_ff @(posedge clk) begin
@@ -198,12 +192,6 @@ module epoch_sequencer (
           end
         end
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (resync_header) begin
-      resync_number <= candidate_number;
     end
   end
 
