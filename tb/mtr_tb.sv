@@ -3178,9 +3178,8 @@ module mtr_tb;
 
   // DIES HALF THE EPOCH RANGE APART
   // The peers start each epoch 2,200 cycles after the die, so that their headers reach it between
-  // sweeps and start a sweep at once. A header in a sweep would only send the die to LISTEN, and the
-  // next one is 32,769 epochs ahead, which is not later.
-  task automatic test_halfrange();
+  // sweeps and start a sweep at once.
+  task automatic halfrange_between_sweeps();
     logic [31:0] status;
     logic [31:0] mask;
     logic [31:0] lost_before [4];
@@ -3305,6 +3304,129 @@ module mtr_tb;
       fail($sformatf("after the late frame the die sweeps 0x%04h with FRAME_MASK 0x%0h, its peers run 0x%04h",
                      record.epoch, mask[3:0], peer_rule[0].last_epoch));
     end
+  endtask
+
+  // In this round the peers start each epoch about 1,000 cycles after the die, so that every header
+  // reaches it in a sweep. The die must go to LISTEN and take the next header, which is 32,769 epochs
+  // ahead of its own epoch but later than the header that sent it there.
+  task automatic halfrange_in_sweeps();
+    sweep_record own;
+    sweep_record next;
+    sweep_record record;
+    logic [31:0] status;
+    logic [31:0] mask;
+    logic [31:0] lost_before [4];
+    logic [31:0] lost_after [4];
+    longint heard_ps;
+    int heard_epoch;
+    int own_index;
+    int offset;
+    watchdog_ns = now_ps() / 1000 + 40000;
+    fresh_start();
+    for (int n = 0; n < 4; n++) begin
+      peer_mode[n] = LINK_OFF;
+    end
+    configure_dut(1);
+
+    // peers after own-timer sweep 0
+    wait_sweeps(1, EPOCH_MINIMUM + LISTEN_EXTRA + 400);
+    own = last_sweep();
+    if (own.epoch != 0) begin
+      fail($sformatf("first sweep after a core reset has epoch %0d with no peer frames", own.epoch));
+    end
+    offset = EPOCH_MINIMUM + 1000 - int'(ps_cycles(now_ps() - own.header_ps));
+    for (int n = 0; n < 4; n++) begin
+      kick_peer(n, 16'h8001, offset);
+      peer_mode[n] = LINK_FRAMES;
+      peer_ticking[n] = 1'b1;
+    end
+
+    // state after sweep 1
+    wait_sweeps(1, EPOCH_MINIMUM + 200);
+    own_index = current_sweep();
+    own = sweeps[own_index];
+    while (now_ps() < own.header_ps + cycles_ps(SWEEP_END + 60)) begin
+      wait_cycles(1);
+    end
+    reg_read(REG_EPOCH_STATUS, status);
+    heard_ps = 0;
+    heard_epoch = -1;
+    foreach (heard_by_dut[i]) begin
+      if (heard_ps == 0 && heard_by_dut[i].at_ps > own.header_ps) begin
+        heard_ps = heard_by_dut[i].at_ps;
+        heard_epoch = heard_by_dut[i].epoch;
+      end
+    end
+    note($sformatf("peer header of epoch 0x%04h at +%0d in sweep %0d, then EPOCH_STATUS 0x%08h", heard_epoch,
+                   ps_cycles(heard_ps - own.header_ps), own.epoch, status));
+    if (heard_epoch != 16'h8001 || heard_ps > own.header_ps + cycles_ps(SWEEP_END - 200)) begin
+      fail($sformatf("first peer header in sweep %0d is epoch 0x%04h at +%0d, not 0x8001 well inside the sweep",
+                     own.epoch, heard_epoch, ps_cycles(heard_ps - own.header_ps)));
+    end
+    if (!status[17] || status[16] || status[15:0] != 16'(own.epoch)) begin
+      fail($sformatf("EPOCH_STATUS 0x%08h after sweep %0d, which took a header of epoch 0x%04h", status, own.epoch,
+                     heard_epoch));
+    end
+
+    // sweep on the next header
+    for (int i = 0; i < EPOCH_MINIMUM + LISTEN_EXTRA + 400 && current_sweep() == own_index; i++) begin
+      wait_cycles(1);
+    end
+    if (current_sweep() == own_index) begin
+      fail($sformatf("no sweep after sweep %0d", own.epoch));
+      finish_run();
+    end
+    next = sweeps[own_index + 1];
+    note($sformatf("sweep 0x%04h starts %0d cycles after sweep %0d", next.epoch,
+                   ps_cycles(next.header_ps - own.header_ps), own.epoch));
+    if (next.epoch != heard_epoch + 1 || !adopted_epoch(next.epoch, heard_ps, next.header_ps)) begin
+      fail($sformatf("sweep 0x%04h starts %0d cycles after sweep %0d and not on the next header, epoch 0x%04h",
+                     next.epoch, ps_cycles(next.header_ps - own.header_ps), own.epoch, heard_epoch + 1));
+    end
+
+    // in line two sweeps later
+    wait_sweeps(2, 2 * EPOCH_MINIMUM + 600);
+    record = last_sweep();
+    if (record.epoch != peer_rule[0].last_epoch || record.epoch < 16'h8000) begin
+      fail($sformatf("the die sweeps epoch 0x%04h while its peers run 0x%04h", record.epoch,
+                     peer_rule[0].last_epoch));
+    end else begin
+      check_alignment(300);
+    end
+
+    // frames applied, none lost
+    for (int n = 0; n < 4; n++) begin
+      reg_read(peer_reg(n, FRAMES_LOST), lost_before[n]);
+    end
+    wait_sweeps(2, 2 * EPOCH_MINIMUM + 600);
+    reg_read(REG_FRAME_MASK, mask);
+    if (mask[3:0] != 4'b1111) begin
+      fail($sformatf("FRAME_MASK 0x%08h in sweep 0x%04h", mask, last_sweep().epoch));
+    end
+    for (int n = 0; n < 4; n++) begin
+      reg_read(peer_reg(n, FRAMES_LOST), lost_after[n]);
+      if (lost_after[n] != lost_before[n]) begin
+        fail($sformatf("link %0d FRAMES_LOST went from %0d to %0d over two epochs", n, lost_before[n],
+                       lost_after[n]));
+      end
+    end
+    note($sformatf("FRAME_MASK 0x%0h, FRAMES_LOST %0d %0d %0d %0d", mask[3:0], lost_after[0], lost_after[1],
+                   lost_after[2], lost_after[3]));
+
+    // peers never follow
+    for (int n = 0; n < 4; n++) begin
+      foreach (peer_start_ps[n][epoch]) begin
+        if (epoch < 16'h8001) begin
+          fail($sformatf("peer %0d started epoch 0x%04h, following the die", n, epoch));
+          break;
+        end
+      end
+    end
+  endtask
+
+  task automatic test_halfrange();
+    halfrange_between_sweeps();
+    halfrange_in_sweeps();
   endtask
 
   // AHB READ AT A CORE RESET
