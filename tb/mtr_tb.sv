@@ -1116,6 +1116,24 @@ module mtr_tb;
     return 1'b1;
   endfunction
 
+  // The RX framer breaks the tie at exactly half the range alone, for the number with its top bit set.
+  // A die that follows a header 32,769 epochs ahead of its own epoch therefore drops that frame as late.
+  function automatic bit arrives_late(frame_record frame);
+    logic [15:0] difference;
+    int epoch;
+    epoch = -1;
+    for (int s = sweep_base; s < sweeps.size(); s++) begin
+      if (sweeps[s].header_ps < frame.first_ps) begin
+        epoch = sweeps[s].epoch;
+      end
+    end
+    if (epoch < 0) begin
+      return 1'b0;
+    end
+    difference = 16'(epoch - frame.epoch);
+    return difference != '0 && (!difference[15] || (difference == 16'h8000 && epoch[15]));
+  endfunction
+
   // What the DUT should latch as merge_good for a peer at the start of this sweep.
   function automatic void predict_mask(sweep_record record, sweep_record previous);
     frame_record frame;
@@ -1134,6 +1152,10 @@ module mtr_tb;
         continue;
       end
       if (!frame.intact()) begin
+        continue;
+      end
+      if (arrives_late(frame)) begin
+        record.predicted_known[n] = 1'b0;
         continue;
       end
       if (frame.last_ps == 0 || frame.last_ps > record.header_ps) begin
@@ -3307,8 +3329,8 @@ module mtr_tb;
   endtask
 
   // In this round the peers start each epoch about 1,000 cycles after the die, so that every header
-  // reaches it in a sweep. The die must go to LISTEN and take the next header, which is 32,769 epochs
-  // ahead of its own epoch but later than the header that sent it there.
+  // reaches it in a sweep. The die must go to LISTEN and take the next header, 32,769 epochs ahead of
+  // its own epoch.
   task automatic halfrange_in_sweeps();
     sweep_record own;
     sweep_record next;
@@ -3424,9 +3446,91 @@ module mtr_tb;
     end
   endtask
 
+  // Here the peers start each epoch a given number of cycles before the die, so that their header reaches
+  // it between sweeps while it still runs the epoch before, 32,769 epochs behind. The die must follow at once.
+  task automatic halfrange_peers_ahead(int lead);
+    sweep_record own;
+    sweep_record record;
+    logic [31:0] mask;
+    logic [31:0] lost_before [4];
+    logic [31:0] lost_after [4];
+    int offset;
+    int count;
+    watchdog_ns = now_ps() / 1000 + 40000;
+    fresh_start();
+    for (int n = 0; n < 4; n++) begin
+      peer_mode[n] = LINK_OFF;
+    end
+    configure_dut(1);
+
+    // peers ahead of the die's epoch 1
+    wait_sweeps(1, EPOCH_MINIMUM + LISTEN_EXTRA + 400);
+    own = last_sweep();
+    if (own.epoch != 0) begin
+      fail($sformatf("first sweep after a core reset has epoch %0d with no peer frames", own.epoch));
+    end
+    offset = EPOCH_MINIMUM - lead - int'(ps_cycles(now_ps() - own.header_ps));
+    for (int n = 0; n < 4; n++) begin
+      kick_peer(n, 16'h8001, offset);
+      peer_mode[n] = LINK_FRAMES;
+      peer_ticking[n] = 1'b1;
+    end
+
+    // in line within four sweeps
+    count = 0;
+    do begin
+      wait_sweeps(1, SWEEP_END + EPOCH_MINIMUM + LISTEN_EXTRA + 400);
+      record = last_sweep();
+      count++;
+      note($sformatf("sweep 0x%04h starts %0d cycles after sweep 0, the peers' last epoch is 0x%04h", record.epoch,
+                     ps_cycles(record.header_ps - own.header_ps), peer_rule[0].last_epoch));
+    end while (count < 4 && (record.epoch != peer_rule[0].last_epoch || record.epoch < 16'h8000));
+    if (record.epoch != peer_rule[0].last_epoch || record.epoch < 16'h8000) begin
+      fail($sformatf("with the peers %0d cycles ahead the die sweeps epoch 0x%04h while they run 0x%04h", lead,
+                     record.epoch, peer_rule[0].last_epoch));
+      return;
+    end
+    check_alignment(300);
+
+    // at most the first frame lost, then none
+    wait_sweeps(1, EPOCH_MINIMUM + 600);
+    for (int n = 0; n < 4; n++) begin
+      reg_read(peer_reg(n, FRAMES_LOST), lost_before[n]);
+      if (lost_before[n] > 1) begin
+        fail($sformatf("link %0d lost %0d frames while the die came into line", n, lost_before[n]));
+      end
+    end
+    wait_sweeps(2, 2 * EPOCH_MINIMUM + 600);
+    reg_read(REG_FRAME_MASK, mask);
+    if (mask[3:0] != 4'b1111) begin
+      fail($sformatf("FRAME_MASK 0x%08h in sweep 0x%04h", mask, last_sweep().epoch));
+    end
+    for (int n = 0; n < 4; n++) begin
+      reg_read(peer_reg(n, FRAMES_LOST), lost_after[n]);
+      if (lost_after[n] != lost_before[n]) begin
+        fail($sformatf("link %0d FRAMES_LOST went from %0d to %0d over two epochs", n, lost_before[n],
+                       lost_after[n]));
+      end
+    end
+    note($sformatf("FRAME_MASK 0x%0h, FRAMES_LOST %0d %0d %0d %0d", mask[3:0], lost_after[0], lost_after[1],
+                   lost_after[2], lost_after[3]));
+
+    // peers never follow
+    for (int n = 0; n < 4; n++) begin
+      foreach (peer_start_ps[n][epoch]) begin
+        if (epoch < 16'h8001) begin
+          fail($sformatf("peer %0d started epoch 0x%04h, following the die", n, epoch));
+          break;
+        end
+      end
+    end
+  endtask
+
   task automatic test_halfrange();
     halfrange_between_sweeps();
     halfrange_in_sweeps();
+    halfrange_peers_ahead(200);
+    halfrange_peers_ahead(350);
   endtask
 
   // AHB READ AT A CORE RESET
