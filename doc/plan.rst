@@ -297,8 +297,9 @@ than epoch ``b`` when ``(a - b) mod 2^16`` lies between 1 and 32,766. Where it i
 or 32,769, ``a`` is later when it is the larger number. Last+1 wraps from 65,535 to 0.
 
 Two dies 32,768 epochs apart compare epochs that differ by 32,768 give or take one, depending on
-which of them started its current epoch first. With this band the die with the lower number
-follows the other at any phase. The RX framer uses the modulo order with the tie at 32,768 alone,
+which of them started its current epoch first, so with this band the die with the lower number
+takes the other's headers as later. Where such a header meets its sweep, the next header is
+32,770 ahead of the sweep's epoch, and the die follows it by the LISTEN row below. The RX framer uses the modulo order with the tie at 32,768 alone,
 given to the number with its top bit set. At 32,767 and 32,769 it can therefore drop a frame as
 late whose epoch the start rule takes as later. That happens only while two dies half the range
 apart come into line, and costs at most the frame of the first epoch that the die follows.
@@ -315,8 +316,9 @@ a good header from a frame-enabled peer, as reported on that partition's ``epoch
      - Notes
    * - LISTEN
      - On the first header with an epoch later than the last local epoch (after reset, any epoch),
-       adopting its number. Or, when the listen time of ``L + 348`` cycles runs out, epoch last+1
-       (0 after reset) on the own timer.
+       adopting its number. After a resync, a header with an epoch later than that of the last
+       header that set ``resync`` counts as well. Or, when the listen time of ``L + 348`` cycles
+       runs out, epoch last+1 (0 after reset) on the own timer.
      - Entered after core reset and after a sweep with ``resync`` set. The epoch timer is off.
        After a resync the listen time runs from the end of the sweep, 2,068 cycles after its
        start, so without a header the next sweep starts ``2,069 + L + 348`` cycles after the

@@ -236,7 +236,7 @@ package mtr_model;
     logic [15:0] difference;
     difference = 16'(first - second);
     if (difference >= 16'd32767 && difference <= 16'd32769) begin
-      return 16'(first) > 16'(second);
+      return first[15:0] > second[15:0];
     end
     return difference != 16'd0 && !difference[15];
   endfunction
@@ -249,6 +249,7 @@ package mtr_model;
     int last_epoch;
     bit started;
     bit resync;
+    int resync_epoch;                               // last header that set resync
     int header_epoch;                               // header waiting to be acted on, or -1
 
     function new(int length);
@@ -275,7 +276,8 @@ package mtr_model;
       newest = header_epoch < 0 || epoch_later(epoch, header_epoch);
       case (state)
         LISTEN: begin
-          if ((!started || epoch_later(epoch, last_epoch)) && newest) begin
+          if ((!started || epoch_later(epoch, last_epoch) || (resync && epoch_later(epoch, resync_epoch)))
+              && newest) begin
             header_epoch = epoch;
           end
         end
@@ -287,6 +289,7 @@ package mtr_model;
         default: begin
           if (epoch_later(epoch, last_epoch)) begin
             resync = 1;
+            resync_epoch = epoch;
           end
         end
       endcase
@@ -304,7 +307,6 @@ package mtr_model;
           end else begin
             state = IDLE;
           end
-          resync = 0;
           header_epoch = -1;
         end
         return -1;

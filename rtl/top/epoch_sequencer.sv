@@ -36,6 +36,8 @@ module epoch_sequencer (
   logic [15:0] timer_number;
   logic        resync;
   logic        resync_now;     // resync with this cycle's candidate
+  logic        resync_header;  // this cycle's candidate sets resync
+  logic [15:0] resync_number;  // epoch of the last header that set resync
   logic        sweep_end;
   logic [10:0] sweep_cycle;
   logic        steps_done;
@@ -52,7 +54,7 @@ module epoch_sequencer (
 
   // Epoch numbers wrap after 65,536 epochs, so "later" is taken modulo 2^16. Within one epoch
   // of half the range the numbers themselves decide, so that of two dies about 32,768 epochs
-  // apart the one with the lower number follows the other at any phase.
+  // apart the one with the lower number follows the other.
   function automatic logic is_later(input logic [15:0] number, input logic [15:0] reference);
     logic [15:0] difference;
     difference = number - reference;
@@ -129,13 +131,16 @@ module epoch_sequencer (
     end
   end
 
+  // After a resync a header also counts when it is later than the last one that set resync.
+  // A die that met a header 32,769 epochs ahead in its sweep sees the next one 32,770 ahead.
   always_ff @(posedge clk) begin
     if (!local_reset_n) begin
       candidate_valid <= 1'b0;
       candidate_newer <= 1'b0;
     end else begin
       candidate_valid <= |pair_valid;
-      candidate_newer <= (|pair_valid) && (!started || is_later(pair_later, epoch_number));
+      candidate_newer <= (|pair_valid) && (!started || is_later(pair_later, epoch_number)
+                         || (resync && is_later(pair_later, resync_number)));
     end
   end
 
@@ -156,7 +161,8 @@ module epoch_sequencer (
   // The candidate of the sweep's last cycle counts, so the state choice and the listen time read
   // resync with it rather than the registered flag.
   assign sweep_end     = (state == SWEEP) && steps_done && merge_drained;
-  assign resync_now    = resync || (candidate_valid && is_later(candidate_number, epoch_number));
+  assign resync_header = candidate_valid && is_later(candidate_number, epoch_number);
+  assign resync_now    = resync || resync_header;
   assign timer_restart = start_now || (sweep_end && resync_now);
 
   always_ff @(posedge clk) begin
@@ -192,6 +198,12 @@ module epoch_sequencer (
           end
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (resync_header) begin
+      resync_number <= candidate_number;
     end
   end
 
