@@ -3446,9 +3446,11 @@ module mtr_tb;
     end
   endtask
 
-  // Here the peers start each epoch a given number of cycles before the die, so that their header reaches
-  // it between sweeps while it still runs the epoch before, 32,769 epochs behind. The die must follow at once.
-  task automatic halfrange_peers_ahead(int lead);
+  // Here the peers start each epoch a given number of cycles before the die. With a lead of up to about 420
+  // cycles their header reaches it between sweeps while it still runs the epoch before, 32,769 epochs behind,
+  // and the die must follow at once. With a longer lead the header meets the die's sweep, and the die must
+  // follow the next one from LISTEN, which costs one frame more.
+  task automatic halfrange_peers_ahead(int lead, int lost_limit);
     sweep_record own;
     sweep_record record;
     logic [31:0] mask;
@@ -3492,11 +3494,11 @@ module mtr_tb;
     end
     check_alignment(300);
 
-    // at most the first frame lost, then none
+    // at most the frames of the first epochs lost, then none
     wait_sweeps(1, EPOCH_MINIMUM + 600);
     for (int n = 0; n < 4; n++) begin
       reg_read(peer_reg(n, FRAMES_LOST), lost_before[n]);
-      if (lost_before[n] > 1) begin
+      if (lost_before[n] > lost_limit) begin
         fail($sformatf("link %0d lost %0d frames while the die came into line", n, lost_before[n]));
       end
     end
@@ -3529,8 +3531,9 @@ module mtr_tb;
   task automatic test_halfrange();
     halfrange_between_sweeps();
     halfrange_in_sweeps();
-    halfrange_peers_ahead(200);
-    halfrange_peers_ahead(350);
+    halfrange_peers_ahead(200, 1);
+    halfrange_peers_ahead(350, 1);
+    halfrange_peers_ahead(1200, 2);
   endtask
 
   // AHB READ AT A CORE RESET
