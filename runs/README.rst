@@ -367,6 +367,37 @@ clocks and placement-estimated parasitics. A dash is a figure that the stage doe
      - 2 (router, M2 and M4)
      - 86,898 die
      - -
+   * - route_twelfth (trial)
+     - mtr_top
+     - RTL of the first mends, from synthesis; stopped in the detailed route when the RTL
+       changed
+     - -68.5 (global route estimate, SS)
+     - -1.51
+     - -
+     - 0
+     - -
+     - 86,898 die
+     - -
+   * - route_twelfth (trial)
+     - mtr_top
+     - RTL with the half-range band alone, from synthesis; stopped after the clock tree
+     - -287.8 (placement estimate, SS)
+     - -9.1
+     - -
+     - -
+     - -
+     - 86,898 die
+     - -
+   * - route_twelfth
+     - mtr_peer
+     - the four mends, from synthesis to GDS and views, sign-off
+     - see the record
+     - -
+     - see the record
+     - 0
+     - 0 (router)
+     - 12,173 die
+     - -
 
 Records: bench_first.rst, mutants_first.rst, synth_first.rst, place_first.rst,
 function_second.rst, place_peer_second.rst, place_top_attempt.rst, place_top_local_grant.rst,
@@ -374,6 +405,6 @@ route_peer_first.rst, signoff_peer_first.rst, route_top_first.rst, place_top_epo
 route_peer_second.rst, signoff_peer_second.rst, route_top_second.rst, signoff_top_first.rst,
 route_third.rst, signoff_top_second.rst, route_fourth.rst, route_fifth.rst, route_sixth.rst,
 route_seventh.rst, route_eighth.rst, release_1_0.rst, route_ninth.rst, route_tenth.rst,
-route_eleventh.rst.
+route_eleventh.rst, route_twelfth.rst.
 The function_third row is the bench, coverage and mutant run of the sign-off command on the RTL of
 freeze with the bench's reset guard; its figures are in the README.
