@@ -44,6 +44,8 @@ module epoch_sequencer (
   logic [1:0]  pair_valid;
   logic [31:0] pair_number;
   logic [15:0] pair_later;
+  logic        pair_second;    // the second pair holds the later header
+  logic [1:0]  pair_newer;
   logic        candidate_valid;
   logic [15:0] candidate_number;
   logic        candidate_newer;
@@ -121,13 +123,14 @@ module epoch_sequencer (
   // HEADER CANDIDATE
   // The comparison with the local epoch is registered with the candidate. It sees the epoch of
   // the cycle before, which differs only in the first sweep cycle, where the start rule is idle.
+  // Each pair is compared on its own and the result picked with the pair, so that no compare
+  // waits for the one that picks the later pair.
   always_comb begin
-    if (&pair_valid) begin
-      pair_later = later_of(pair_number[15:0], pair_number[31:16]);
-    end else if (pair_valid[1]) begin
-      pair_later = pair_number[31:16];
-    end else begin
-      pair_later = pair_number[15:0];
+    pair_second = (&pair_valid) ? is_later(pair_number[31:16], pair_number[15:0]) : pair_valid[1];
+    pair_later  = pair_second ? pair_number[31:16] : pair_number[15:0];
+    for (int p = 0; p < 2; p++) begin
+      pair_newer[p] = is_later(pair_number[16*p +: 16], epoch_number)
+                      || (resync && is_later(pair_number[16*p +: 16], resync_number));
     end
   end
 
@@ -139,8 +142,7 @@ module epoch_sequencer (
       candidate_newer <= 1'b0;
     end else begin
       candidate_valid <= |pair_valid;
-      candidate_newer <= (|pair_valid) && (!started || is_later(pair_later, epoch_number)
-                         || (resync && is_later(pair_later, resync_number)));
+      candidate_newer <= (|pair_valid) && (!started || pair_newer[pair_second]);
     end
   end
 
