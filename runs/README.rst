@@ -388,6 +388,17 @@ clocks and placement-estimated parasitics. A dash is a figure that the stage doe
      - -
      - 86,898 die
      - -
+   * - route_twelfth (trial)
+     - mtr_top
+     - RTL with the band and the LISTEN reference, from synthesis; stopped after the clock
+       tree's repair
+     - -256.9 (estimate, SS)
+     - -1.45
+     - -
+     - -
+     - -
+     - 86,898 die
+     - -
    * - route_twelfth
      - mtr_peer
      - the four mends, from synthesis to GDS and views, sign-off

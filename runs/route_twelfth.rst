@@ -12,7 +12,9 @@ are laid out again from synthesis, on an empty build folder. Runs of this record
 * **Top trial on the first mends** (stopped in its detailed route): ``make pnr-top`` with the
   RTL of dd70a6f and the flow of commit c873fda.
 * **Top trial on the band rule alone** (stopped after its clock tree): the RTL of a0facaa.
-* **Top, twelfth pass**: ``make pnr-top`` at commit cbbc084, on the partition's views of this
+* **Top trial on the band and the LISTEN reference** (stopped after the tree's repair): the RTL
+  of cbbc084.
+* **Top, twelfth pass**: ``make pnr-top`` at commit 919b847, on the partition's views of this
   pass, running when this record was written.
 * **Bench runs** of the directed tests on each RTL version, in Verilator builds with the
   sign-off's flags, and ``signoff run signoff/mtr_top.toml --only lock,design,bench,coverage,mutants``
@@ -100,28 +102,42 @@ ended.
 Top trials that were stopped
 ----------------------------
 
-Each trial stopped when the RTL changed under it; both started from synthesis.
+Each trial stopped when the RTL changed under it; each started from synthesis.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage (SS, estimates)
-     - Trial on the first mends
-     - Trial on the band alone
+     - First mends (dd70a6f)
+     - Band alone (a0facaa)
+     - Band and LISTEN reference (cbbc084)
    * - Placement, after repair
      - -368.4 ps, TNS -34.9 ns (``u_epoch/epoch_start_reg`` to ``u_merge/write_pointer[0][1]``,
        twice across the die)
      - -287.8 ps, TNS -9.1 ns (``u_boundary3/epoch_header_number[3]`` to
        ``u_epoch/pair_number[20]``, through the pair compare)
+     - -298.5 ps, TNS -24.3 ns (``u_epoch/pair_number[20]`` to ``u_epoch/candidate_newer``)
    * - After the clock tree's repair at SS
      - -71.7 ps, TNS -0.17 ns
      - not reached
+     - -256.9 ps, TNS -1.45 ns, the same path
    * - Global route
      - 0 overflow, 1,033,470 um, 24.8% of the resources
+     - not reached
      - not reached
    * - After the global route's repair
      - -68.5 ps, TNS -1.51 ns
      - not reached
+     - not reached
+
+With the band, each later-than compare is a subtractor, a band test and a magnitude compare, and
+the candidate path of cbbc084 ran two of them in series: about 720 ps of logic from
+``pair_number`` to ``candidate_newer``, behind 310 ps of wire to a register placed away from it.
+Repair cannot take that, so the sequencer now compares each pair with the local epoch and the
+resync reference in parallel with the pick of the later pair, and picks the result with the pair
+(commit 919b847). yosys proves the old and new module's registers equal (``equiv_make``,
+``equiv_simple``, ``equiv_induct``: 237 of 237), and reports ``candidate_newer`` unproven when
+the pick is inverted.
 
 The first trial's stages show the flow changes of this pass at work:
 
@@ -175,8 +191,8 @@ these estimates and sign-off's extraction; the pass's sign-off decides.
 Top, twelfth pass
 -----------------
 
-``make pnr-top`` at commit cbbc084 was still running when this record was written (started at
-09:51 from synthesis). Its figures follow in the record of the next session.
+``make pnr-top`` at commit 919b847 was still running when this record was written (started at
+10:24 from synthesis). Its figures follow in the record of the next session.
 
 What was not run
 ----------------
