@@ -189,7 +189,7 @@ change with the sign-off's RTL match as its reason (runs/signoff_top_second.rst)
 56,160 cells and 7,578.1 um2 of standard cells (+0.55%), from which the fourth pass's top layout
 comes (runs/route_fourth.rst).
 
-Seven RTL changes followed freeze, each with its reason:
+Eight RTL changes followed freeze, each with its reason:
 
 - `epoch_sequencer.sv` picks the state after a sweep by an if statement in place of a conditional
   expression of enum values, which Icarus 13.0 rejects, so `make reset-xstate` did not compile.
@@ -217,8 +217,12 @@ Seven RTL changes followed freeze, each with its reason:
 - `register_bridge.sv` holds the read data without reset, so the word that the fab side takes
   under an acknowledge is never cleared by a core reset; the reason is a design fault: a read
   finished before a core reset could end OKAY with zero data.
+- `epoch_sequencer.sv` compares each header pair with the local epoch and the resync reference in
+  parallel with the pick of the later pair; the reason is timing (-256.9 ps at SS after the clock
+  tree's repair on the twelfth pass's top trial, runs/route_twelfth.rst). The logic is unchanged,
+  proven by yosys's equivalence passes.
 
-The last four are tested by the bench's tests `lastcycle`, `halfrange`, `overlap` and
+The four faults are tested by the bench's tests `lastcycle`, `halfrange`, `overlap` and
 `inflight` (one run at the top, `overlap` and `halfrange` also in the partition's bench), each of
 which fails on the RTL before its change.
 
