@@ -3690,6 +3690,134 @@ module mtr_tb;
     end
   endfunction
 
+  // TEST DISPATCH
+  // Each test runs from an initial block of its own. Verilator inlines every task into the block
+  // that calls it, and one block that called every test gave a generated function of 192,000
+  // lines that took half an hour to compile.
+  event test_start;
+  event test_done;
+  string test_started;
+
+  initial forever begin
+    @(test_start);
+    if (test_started == "workload") begin
+      test_workload();
+      ->test_done;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (test_started == "resets") begin
+      test_resets();
+      ->test_done;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (test_started == "minimum") begin
+      test_minimum();
+      ->test_done;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (test_started == "training") begin
+      test_training();
+      ->test_done;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (test_started == "frames") begin
+      test_frames();
+      ->test_done;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (test_started == "review") begin
+      test_review();
+      ->test_done;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (test_started == "poweron") begin
+      test_poweron();
+      ->test_done;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (test_started == "skew") begin
+      test_skew();
+      ->test_done;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (test_started == "early") begin
+      test_early();
+      ->test_done;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (test_started == "banks") begin
+      test_banks();
+      ->test_done;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (test_started == "shift") begin
+      test_shift();
+      ->test_done;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (test_started == "lastcycle") begin
+      test_lastcycle();
+      ->test_done;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (test_started == "overlap") begin
+      test_overlap();
+      ->test_done;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (test_started == "halfrange") begin
+      test_halfrange();
+      ->test_done;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (test_started == "inflight") begin
+      test_inflight();
+      ->test_done;
+    end
+  end
+
   initial begin
     // A gate-level run starts from random register values: the design's assertions and the
     // bench's link checks judge it only once the first core reset has acted.
@@ -3771,24 +3899,15 @@ module mtr_tb;
         fail($sformatf("test %s cannot share a run with other tests", tests[i]));
         break;
       end
-      case (tests[i])
-        "workload":  test_workload();
-        "resets":    test_resets();
-        "minimum":   test_minimum();
-        "training":  test_training();
-        "frames":    test_frames();
-        "review":    test_review();
-        "poweron":   test_poweron();
-        "skew":      test_skew();
-        "early":     test_early();
-        "banks":     test_banks();
-        "shift":     test_shift();
-        "lastcycle": test_lastcycle();
-        "overlap":   test_overlap();
-        "halfrange": test_halfrange();
-        "inflight":  test_inflight();
-        default:     fail($sformatf("unknown test %s", tests[i]));
-      endcase
+      if (tests[i] inside {"workload", "resets", "minimum", "training", "frames", "review", "poweron",
+                           "skew", "early", "banks", "shift", "lastcycle", "overlap", "halfrange",
+                           "inflight"}) begin
+        test_started = tests[i];
+        ->test_start;
+        @(test_done);
+      end else begin
+        fail($sformatf("unknown test %s", tests[i]));
+      end
       if (tests.size() > 1) begin
         note($sformatf("test %s done, %0d errors in the run so far", tests[i], failure_count));
       end
