@@ -194,6 +194,30 @@ Top, twelfth pass
 ``make pnr-top`` at commit 919b847 was still running when this record was written (started at
 10:24 from synthesis). Its figures follow in the record of the next session.
 
+Bench, coverage and mutants
+---------------------------
+
+``signoff run signoff/mtr_top.toml --only lock,design,bench,coverage,mutants -j 5`` on a checkout
+of commit 919b847:
+
+.. code-block:: text
+
+   PASS  bench        21 of 21 items passed, 1923 s
+   PASS  coverage     3 of 3 items passed        lines 98.376 % (1333 of 1355), branches 97.459 % (537 of 551)
+   PASS  mutants      2 of 2 items passed, 3752 s
+         all: 90 % (at least 85), 27 of 30 caught; control: 100 % (at least 70), 20 of 20 caught
+         survivor 5 (all): rtl/peer/tx_framer.sv:139: u_peer3.u_tx_framer.item[1] stuck at 0 in 'item == HIGH'
+         survivor 8 (all): rtl/top/merge_array.sv:131: u_merge.merge_op_step[4] inverted
+         survivor 12 (all): rtl/common/synchronizer.sv:18: bit 0 of a constant inverted in 'stage[i-1]'
+
+The three survivors are those of the earlier runs (README, known weaknesses). The bench's build
+took about 30 minutes of the 1,923 s on a loaded machine: Verilator inlines every task into the
+initial block that calls it, and the one block that called every test became a generated
+function of 191,946 lines (147,937 before the four tests). With each test in an initial block of
+its own (commit after 000adc6, "Bench: each test runs from an initial block of its own"), the
+largest function is 28,910 lines and the build takes 89 s at four threads; every run of both
+lists passes as before.
+
 What was not run
 ----------------
 

@@ -14,9 +14,10 @@ PRBS-31 lane checkers.
 
 ![mtr_top, final layout](runs/mtr_top_routed.png)
 
-*mtr_top's final layout, the eleventh pass: the four partitions along the south edge, the bank
-strip of sixteen SRAMs above them (drawn by scripts/layout_picture.py from the final database in
-runs/route_eleventh.rst; release 1.0's layout is the eighth pass's).*
+*mtr_top's final layout, the eleventh pass, on the RTL before the four mends of the twelfth
+pass: the four partitions along the south edge, the bank strip of sixteen SRAMs above them (drawn
+by scripts/layout_picture.py from the final database in runs/route_eleventh.rst; release 1.0's
+layout is the eighth pass's).*
 
 ## Release 1.0
 
@@ -48,6 +49,11 @@ the release's.
   setup misses at SS (-19.8 ps at `scan_out[7]`, -5.6 ps at the TX data pins), slew (10 pins at
   SS), clock-pin slew and the routing markers open; crossings pass, and so does the TX pins'
   shift output hold (runs/route_eleventh.rst). It is not signed off.
+- **The RTL has changed since the eleventh pass.** Four design faults are mended in both levels
+  (listed under RTL freeze below), so both levels are laid out again from synthesis in the
+  twelfth pass (runs/route_twelfth.rst). PARTITION_STATE The top's layout of the mended RTL had
+  not finished when the last session ended: the top has no layout, and no sign-off, of the
+  current RTL. The top's figures below are the eleventh pass's, on the RTL before the mends.
 - Every open item is a row of `signoff/pending` with its figure, listed below under What is
   closed and what is open.
 - `make handoff` builds and reads back the hand-off views of both levels from these layouts;
@@ -82,8 +88,8 @@ Figures come from the runs named; "est." marks figures from placement estimates 
 | RX lane budget, spread, rx_fwd insertion | ±110 ps, 90 ps, 350 ps | all four placements at SS, eleventh pass: -72.5 ps at worst, spread 11.9 ps, rx_fwd 109.4 ps | own lane report, runs/route_eleventh.rst | met |
 | TX window | ±70 ps | all four placements, eleventh pass: -33.9 ps at SS and +24.3 ps at FF with common-path credit at each `tx_select_buffer/Y` (-95.6 ps at SS without), against ±62 ps (70 less 8 ps uncertainty); part. alone: -30.6 and +23.1 ps, and sign-off's TX items pass | own lane report, runs/route_eleventh.rst | met with credit; sign-off at the top judges it without |
 | Static IR drop | 2% top, 1% partition | partition 0.31% (eighth pass, sign-off); top 1.97% on VDD and 1.93% on VSS by sign-off on the ninth pass, whose grid keeps the VSS via stacks under the SRAMs (2.42% VSS on the eighth pass's grid) | sign-off `ir`, runs/route_tenth.rst | met |
-| Mutants caught | 85% all, 70% control | top: 90% (27 of 30), 100% (20 of 20) on the RTL with the TX pin gates and the bench's shift run; partition: passes in its sixth pass's sign-off | runs/route_sixth.rst | met |
-| Coverage (from RTL freeze) | 90% lines and branches | 98.2% lines, 97.3% branches | runs/route_sixth.rst | met |
+| Mutants caught | 85% all, 70% control | top: 90% (27 of 30), 100% (20 of 20) on the RTL of commit 919b847 with the four directed tests; partition: PARTITION_MUTANTS | runs/route_twelfth.rst | met |
+| Coverage (from RTL freeze) | 90% lines and branches | 98.4% lines, 97.5% branches (commit 919b847) | runs/route_twelfth.rst | met |
 
 Every miss and every check that cannot run yet is listed with its figure in `signoff/pending`.
 
@@ -108,6 +114,11 @@ and the top's 20 chains; the hand-off views of both levels, read back clean (eig
 
 Open, each with its figure in `signoff/pending`:
 
+- **Top layout of the current RTL.** The twelfth pass's top (RTL of commit 919b847) was laid out
+  as far as its clock tree and repair when the last session ended: -284.6 ps at SS by estimate
+  after the tree's repair, on `u_merge/read_select[2]` to `u_merge/snapshot_data[21]`, a select
+  register whose wires cross the merge array (runs/route_twelfth.rst). The figures of the items
+  below are the eleventh pass's, on the RTL before the mends.
 - **Top setup.** The eleventh pass reads -31.9 ps at SS on 4 endpoints by sign-off after the
   setup swaps (the ninth pass -8.3 ps on one); the last paths are SLVT and need sizing, which
   needs their nets routed again.
@@ -137,7 +148,14 @@ Open, each with its figure in `signoff/pending`:
   byte-identical databases, DEF and netlist (eleventh pass); the top has not been built twice
   from an empty folder.
 
-Known weaknesses: a single lost frame under steady load leaves the mirrors apart until a bucket
+Known weaknesses: the `overlap` test reaches a sweep that starts while the previous frame is
+still written only at header offsets of +2,026 to +2,028 cycles, so a change of a few cycles in
+the header or TX path would leave it passing without reaching that case; the half-range cases are
+simulated with the die's epoch below the peers' (the mirror case and the passage of one side
+through 65,535 to 0 are not); the RX framer keeps the tie at 32,768 alone, so it can drop as late
+the frame of the first epoch that a die half the range behind follows (Specification, Start
+rule); the top's twelve bench runs take about 30 to 36 s of the 40 s that sign-off allows; a
+single lost frame under steady load leaves the mirrors apart until a bucket
 reaches its cap (review table, row 12; doc/integration.rst states the exposure and what the host
 can do); the TX lanes are unknown for about 7 cycles after core reset ends, because their output
 flops take reset only on tx_clock edges; three of 30 mutants survive: the TX framer's item
