@@ -214,7 +214,7 @@ The three survivors are those of the earlier runs (README, known weaknesses). Th
 took about 30 minutes of the 1,923 s on a loaded machine: Verilator inlines every task into the
 initial block that calls it, and the one block that called every test became a generated
 function of 191,946 lines (147,937 before the four tests). With each test in an initial block of
-its own (commit after 000adc6, "Bench: each test runs from an initial block of its own"), the
+its own (commit c8aaa4d), the
 largest function is 28,910 lines and the build takes 89 s at four threads; every run of both
 lists passes as before.
 
