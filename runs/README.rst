@@ -401,14 +401,14 @@ clocks and placement-estimated parasitics. A dash is a figure that the stage doe
      - -
    * - route_twelfth
      - mtr_peer
-     - the four mends, from synthesis to GDS and views, sign-off
-     - see the record
-     - -
-     - see the record
+     - the four mends, from synthesis to GDS and views, sign-off (SIGNOFF FAIL)
+     - -0.4 (sign-off, SS, output setup at two TX pins)
+     - -0.0007
+     - +1.0 (sign-off, SS)
      - 0
-     - 0 (router)
+     - 0 (router and sign-off)
      - 12,173 die
-     - -
+     - 20,809 at synthesis
 
 Records: bench_first.rst, mutants_first.rst, synth_first.rst, place_first.rst,
 function_second.rst, place_peer_second.rst, place_top_attempt.rst, place_top_local_grant.rst,

@@ -8,7 +8,8 @@ are laid out again from synthesis, on an empty build folder. Runs of this record
 
 * **Partition, twelfth pass**: ``make pnr-peer`` at commit dd70a6f's RTL with the flow of commit
   d50d693 (four threads, eight for global placement, the detailed route and the ECO), then
-  ``signoff run signoff/mtr_peer.toml -j 4 --record`` on a checkout of commit 0837c67.
+  ``signoff run signoff/mtr_peer.toml -j 5 --record`` on a checkout of commit c8aaa4d, whose
+  partition RTL and flow are those of the layout.
 * **Top trial on the first mends** (stopped in its detailed route): ``make pnr-top`` with the
   RTL of dd70a6f and the flow of commit c873fda.
 * **Top trial on the band rule alone** (stopped after its clock tree): the RTL of a0facaa.
@@ -96,8 +97,31 @@ The final layout (drawn by scripts/layout_picture.py from ``6_final.odb`` of thi
 
 .. image:: mtr_peer_routed_twelfth.png
 
-Sign-off: see the table of runs (runs/README.rst) and the section below, written when the run
-ended.
+Sign-off (32 minutes):
+
+.. code-block:: text
+
+   PASS  design, size, structure, lvs, equiv, grid, placement, parasitics, electrical, corners,
+         routing, crossings, bench, power, macros, constrained, clocks, exceptions, sdc, ir,
+         rtl, coverage, drc, gatesim, mutants, goals
+   FAIL  slack        44 of 45 items passed
+         fail output_setup/func/SS: -0.000375 ns (at least 0), u_tx_serializer/u_tx_root/
+              clock_out_driver/Y to tx_data[30]; 2 of 217 endpoints miss, by 0.000724 ns in all
+   SIGNOFF FAIL mtr_peer (not signed off): 27 passed; failed: slack
+
+Figures: hold +1.0 ps at SS, power 17.98 mW, static drop 0.42%, clock-pin slew 31.7 ps at TT,
+port skew 17.0 ps at SS, 20,809 cells at synthesis, 0 router violations, coverage 99.6% of
+lines and 99.5% of branches, mutants 90% (27 of 30) and 85% of control (17 of 20).
+
+The one miss is the TX lanes' window at the partition pins, which sign-off times without credit
+for the clock path that a lane and ``tx_fwd`` share (the clock is the data through the lane
+muxes). For the two late pins, ``tx_data[30]`` and ``tx_valid``, the late path reads 38.1 ps
+from ``tx_select_buffer/Y`` through the first gate of the lane mux, and the early path of
+``tx_fwd`` 21.9 ps through its own, on a placement that the TX framer's change moved; the eighth
+pass met the same item at 0.000 ns. Every hold path
+at SS keeps 25.8 ps or more, so a few picoseconds more on ``tx_fwd`` inside the partition would
+centre the window; that needs the partition laid out again, and with it the top. The item is a
+row of the pending list, and the partition is not signed off on the current RTL.
 
 Top trials that were stopped
 ----------------------------
@@ -191,8 +215,36 @@ these estimates and sign-off's extraction; the pass's sign-off decides.
 Top, twelfth pass
 -----------------
 
-``make pnr-top`` at commit 919b847 was still running when this record was written (started at
-10:24 from synthesis). Its figures follow in the record of the next session.
+``make pnr-top`` at commit 919b847 (started from synthesis) was in its first detailed route
+when this record was written. Its stages so far, by estimate at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - Placement, after repair
+     - -380.8 ps, TNS -14.4 ns
+   * - After the clock tree's repair
+     - -284.6 ps, TNS -7.6 ns (``u_merge/read_select[2]`` to ``u_merge/snapshot_data[21]``, a
+       select register whose wires cross the merge array through ten wire buffers)
+   * - Clock tree stage
+     - core_clk registers at 611.8 ps on average with no delay section, against 508.0 ps in the
+       first trial's tree; the worst path's clock passes a chain of 18 delay buffers that the
+       tree builder inserted ahead of the register tree (``delaybuf_182_core_clk`` to
+       ``delaybuf_199_core_clk``)
+   * - Global route
+     - -302.0 ps, TNS -22.0 ns, before the rebalance and repair
+   * - Rebalance on the global routes
+     - nine leaves split and one split again; core_clk mean 605.1 ps against a target of
+       552.3 ps, 1,011 leaves later than the target by over 20 ps, 152 clock pins over 60 ps at
+       SS (worst 357.4 ps)
+   * - After the global route's repair
+     - -120.1 ps, TNS -8.0 ns, hold -76.9 ps
+
+This placement and tree are clearly worse than the first trial's on the same flow, and the slow
+trunk and the clock pins over 60 ps were not traced. The run's remaining stages and its
+sign-off follow in a later record.
 
 Bench, coverage and mutants
 ---------------------------

@@ -3,20 +3,20 @@ mtr_peer,bench_debits_per_cycle,2
 mtr_peer,bench_epoch_cycles,2398
 mtr_peer,bench_flits_per_fwd_cycle,1
 mtr_peer,bench_merge_cycles,2048
-mtr_peer,cell_area_um2,3993.33
+mtr_peer,cell_area_um2,4011.28
 mtr_peer,core_area_um2,11681.6
 mtr_peer,die_area_um2,12173.4
 mtr_peer,excepted_endpoints,298
 mtr_peer,exceptions,12
-mtr_peer,hold_slack_ns,0.001735
+mtr_peer,hold_slack_ns,0.001003
 mtr_peer,max_delays_ns,0.941
 mtr_peer,multicycles,-1
 mtr_peer,period_ns,0.941
-mtr_peer,power_mw,17.9814
-mtr_peer,setup_slack_ns,0
-mtr_peer,synth_cells,20746
+mtr_peer,power_mw,17.981
+mtr_peer,setup_slack_ns,-0.000375
+mtr_peer,synth_cells,20809
 mtr_peer,timed_endpoints,22679
-mtr_peer,wire_length_um,138452
+mtr_peer,wire_length_um,138464
 mtr_top,bench_debits_per_cycle,2
 mtr_top,bench_epoch_cycles,2398
 mtr_top,bench_flits_per_fwd_cycle,1

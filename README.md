@@ -51,7 +51,10 @@ the release's.
   shift output hold (runs/route_eleventh.rst). It is not signed off.
 - **The RTL has changed since the eleventh pass.** Four design faults are mended in both levels
   (listed under RTL freeze below), so both levels are laid out again from synthesis in the
-  twelfth pass (runs/route_twelfth.rst). PARTITION_STATE The top's layout of the mended RTL had
+  twelfth pass (runs/route_twelfth.rst). The partition's twelfth pass reads SIGNOFF FAIL with 27
+  checks passing: its TX pins miss output setup at SS by 0.4 ps on two of 217 pins (`tx_data[30]`,
+  `tx_valid`), now a row of `signoff/pending`, so the partition is not signed off on the current
+  RTL (the eighth pass, on the RTL before the mends, was). The top's layout of the mended RTL had
   not finished when the last session ended: the top has no layout, and no sign-off, of the
   current RTL. The top's figures below are the eleventh pass's, on the RTL before the mends.
 - Every open item is a row of `signoff/pending` with its figure, listed below under What is
@@ -72,12 +75,12 @@ Figures come from the runs named; "est." marks figures from placement estimates 
 | Shortest epoch | 2,400 cycles | 2,398 (follows a 0.1% fast peer) | bench `test=workload` | met |
 | Flits per forwarded-clock cycle | 1.0 | 1.0 | bench `test=workload` | met |
 | Debit to verdict | at most 7 cycles | 7 | bench, every run | met |
-| Partition cells | about 21,000 (sign-off ceiling 42,000) | 20,746 at synthesis; 19,459 logic cells by sign-off on the eighth pass | runs/route_eighth.rst | met |
+| Partition cells | about 21,000 (sign-off ceiling 42,000) | 20,809 at synthesis (twelfth pass); 19,459 logic cells by sign-off on the eighth pass | runs/route_twelfth.rst, runs/route_eighth.rst | met |
 | Top's own cells | about 52,000 logic cells since RTL freeze (first estimate 16,000; sign-off ceiling 104,000) | 56,160 at synthesis, 51,679 logic cells | runs/route_fourth.rst | met against the ceiling locked at freeze |
 | Setup at placement, SS with OCV, core_clk | WNS at least -47 ps | partition +188 ps; top -24.4 ps (est.) on the earlier floorplan, -166 ps (est.) on the routability-driven one | runs/place_top_epoch.rst, runs/route_top_second.rst | met on the earlier floorplan |
-| Setup and hold, partition | no negative slack | eighth pass in sign-off: every item met in both modes at SS, TT and FF (setup 0.000 ns, hold +1.7 ps at SS, the TX window's output hold); the TX pins are held low in shift mode | runs/route_eighth.rst | met |
+| Setup and hold, partition | no negative slack | twelfth pass in sign-off: output setup -0.4 ps at SS at `tx_data[30]` and `tx_valid` (2 of 217 TX pins), every other item met in both modes at SS, TT and FF (hold +1.0 ps at SS); the eighth pass met every item (setup 0.000 ns) on the RTL before the mends | runs/route_twelfth.rst, runs/route_eighth.rst | open |
 | Setup and hold, top | no negative slack | eleventh pass, by sign-off: func setup -31.9 ps at SS on 4 of 23,412 endpoints (`u_merge/pair_sum_high[67]`), met at TT and FF; func output setup at SS -19.8 ps at `scan_out[7]` and -5.6 ps at the TX data pins; hold met in both modes at every corner, the TX pins' shift output hold included. The ninth pass with setup swaps read -8.3 ps on one endpoint (runs/route_tenth.rst) | sign-off, runs/route_eleventh.rst | open |
-| Routing, partition | no violation | eighth pass: 0 router violations; sign-off routing, DRC and LVS pass | runs/route_eighth.rst | met |
+| Routing, partition | no violation | twelfth pass: 0 router violations; sign-off routing, DRC and LVS pass | runs/route_twelfth.rst | met |
 | Routing, top | no violation | ninth pass: 2 M4 spacing markers at `u_banks/u_bank5/u_sram0/u_macro`, left by the ECO's last route; LVS and DRC pass (the ECO rerun of runs/route_ninth.rst had none) | sign-off, runs/route_tenth.rst | open |
 | SLVT share | at most 35% | eighth pass, placed: 30.8% partition, 18.9% top (own layout figures); the top's final netlist with setup swaps: 16.75% of 73,109 cells, counted from the netlist | own layout figures, runs/route_eighth.rst, runs/route_tenth.rst | met |
 | Utilization | 54% | eighth pass, placed: 54.9% partition, 56.2% top (limit 54% +- 2 points); ninth pass, placed: top 56.2% | own layout figures, runs/route_eighth.rst, runs/route_ninth.rst | met at the partition, open at the top |
@@ -87,8 +90,8 @@ Figures come from the runs named; "est." marks figures from placement estimates 
 | core_clk insertion, skew | 480 to 580 ps, 100 ps | flat, eleventh pass (the tenth pass's tree): 523.1 to 654.9 ps, skew 131.8 ps at SS (124.7 ps at FF), SRAM clocks 431.7 to 613.0 ps (ninth pass: 497.2 to 640.6 ps, skew 143.4 ps); part. alone, eighth pass: 243.3 to 282.6 ps from its pin, skew 39.3 ps | own clock insertion, runs/route_eleventh.rst | open at the top |
 | RX lane budget, spread, rx_fwd insertion | ±110 ps, 90 ps, 350 ps | all four placements at SS, eleventh pass: -72.5 ps at worst, spread 11.9 ps, rx_fwd 109.4 ps | own lane report, runs/route_eleventh.rst | met |
 | TX window | ±70 ps | all four placements, eleventh pass: -33.9 ps at SS and +24.3 ps at FF with common-path credit at each `tx_select_buffer/Y` (-95.6 ps at SS without), against ±62 ps (70 less 8 ps uncertainty); part. alone: -30.6 and +23.1 ps, and sign-off's TX items pass | own lane report, runs/route_eleventh.rst | met with credit; sign-off at the top judges it without |
-| Static IR drop | 2% top, 1% partition | partition 0.31% (eighth pass, sign-off); top 1.97% on VDD and 1.93% on VSS by sign-off on the ninth pass, whose grid keeps the VSS via stacks under the SRAMs (2.42% VSS on the eighth pass's grid) | sign-off `ir`, runs/route_tenth.rst | met |
-| Mutants caught | 85% all, 70% control | top: 90% (27 of 30), 100% (20 of 20) on the RTL of commit 919b847 with the four directed tests; partition: PARTITION_MUTANTS | runs/route_twelfth.rst | met |
+| Static IR drop | 2% top, 1% partition | partition 0.42% (twelfth pass, sign-off; 0.31% on the eighth); top 1.97% on VDD and 1.93% on VSS by sign-off on the ninth pass, whose grid keeps the VSS via stacks under the SRAMs (2.42% VSS on the eighth pass's grid) | sign-off `ir`, runs/route_tenth.rst | met |
+| Mutants caught | 85% all, 70% control | top: 90% (27 of 30), 100% (20 of 20) on the RTL of commit 919b847 with the four directed tests; partition: 90% (27 of 30), 85% (17 of 20) in its twelfth pass's sign-off | runs/route_twelfth.rst | met |
 | Coverage (from RTL freeze) | 90% lines and branches | 98.4% lines, 97.5% branches (commit 919b847) | runs/route_twelfth.rst | met |
 
 Every miss and every check that cannot run yet is listed with its figure in `signoff/pending`.
@@ -114,11 +117,18 @@ and the top's 20 chains; the hand-off views of both levels, read back clean (eig
 
 Open, each with its figure in `signoff/pending`:
 
-- **Top layout of the current RTL.** The twelfth pass's top (RTL of commit 919b847) was laid out
-  as far as its clock tree and repair when the last session ended: -284.6 ps at SS by estimate
-  after the tree's repair, on `u_merge/read_select[2]` to `u_merge/snapshot_data[21]`, a select
-  register whose wires cross the merge array (runs/route_twelfth.rst). The figures of the items
-  below are the eleventh pass's, on the RTL before the mends.
+- **Partition TX window.** The twelfth pass's partition misses output setup at SS by 0.4 ps on
+  `tx_data[30]` and `tx_valid`, with 25.8 ps of hold or more at SS; a few picoseconds more on
+  `tx_fwd` inside the partition would centre it, which needs both levels laid out again.
+
+- **Top layout of the current RTL.** The twelfth pass's top (RTL of commit 919b847) was in its
+  first detailed route when the last session ended. By estimate at SS it read -284.6 ps after
+  the tree's repair (`u_merge/read_select[2]` to `u_merge/snapshot_data[21]`, a select register
+  whose wires cross the merge array) and -120.1 ps (TNS -8.0 ns) after the global route's
+  repair, and its clock came out late (core_clk mean 605 ps against a 552 ps target, 152 clock
+  pins over 60 ps at SS on the global routes), worse than the first trial on the same flow
+  (runs/route_twelfth.rst). The figures of the items below are the eleventh pass's, on the RTL
+  before the mends.
 - **Top setup.** The eleventh pass reads -31.9 ps at SS on 4 endpoints by sign-off after the
   setup swaps (the ninth pass -8.3 ps on one); the last paths are SLVT and need sizing, which
   needs their nets routed again.
