@@ -123,6 +123,11 @@ at SS keeps 25.8 ps or more, so a few picoseconds more on ``tx_fwd`` inside the 
 centre the window; that needs the partition laid out again, and with it the top. The item is a
 row of the pending list, and the partition is not signed off on the current RTL.
 
+The pending list now keys each sign-off row to the items that miss. Read with the row
+``mtr_peer:slack:output_setup/func/SS``, ``signoff run signoff/mtr_peer.toml --only slack`` on
+the same database gives ``OPEN slack 44 of 45 items passed`` with that item alone open; every
+other slack item of the partition would fail sign-off if it regressed.
+
 Top trials that were stopped
 ----------------------------
 
