@@ -18,6 +18,7 @@ module epoch_sequencer (
 
   localparam logic [15:0] MINIMUM_LENGTH = 16'd2400;
   localparam logic [16:0] LISTEN_MARGIN  = 17'd348;
+  localparam logic [16:0] LISTEN_YIELD   = 17'd696;  // added after a resync on a lower number
 
   typedef enum logic [1:0] {
     LISTEN,
@@ -38,6 +39,7 @@ module epoch_sequencer (
   logic        resync_now;     // resync with this cycle's candidate
   logic        resync_header;  // this cycle's candidate sets resync
   logic [15:0] resync_number;  // epoch of the last header that set resync
+  logic        resync_below;   // and that header's number is below the sweep's
   logic        sweep_end;
   logic [10:0] sweep_cycle;
   logic        steps_done;
@@ -54,13 +56,15 @@ module epoch_sequencer (
   logic        start_now;
   logic [15:0] start_number;
 
-  // Epoch numbers wrap after 65,536 epochs, so "later" is taken modulo 2^16. Within one epoch
-  // of half the range the numbers themselves decide, so that of two dies about 32,768 epochs
-  // apart the one with the lower number follows the other.
+  // Epoch numbers wrap after 65,536 epochs, so "later" is taken modulo 2^16. From 32,767 to
+  // 32,770 ahead the numbers themselves decide. A die compares a header with its own epoch, which
+  // is one behind the sender's when the sender started first, so two dies D epochs apart see D
+  // and 65,537 - D, or D + 1 and 65,536 - D; with the band reaching 32,770 one of them always
+  // takes the other's header as later.
   function automatic logic is_later(input logic [15:0] number, input logic [15:0] reference);
     logic [15:0] difference;
     difference = number - reference;
-    if (difference >= 16'd32767 && difference <= 16'd32769) begin
+    if (difference >= 16'd32767 && difference <= 16'd32770) begin
       return number > reference;
     end
     return (difference != '0) && !difference[15];
@@ -86,6 +90,9 @@ module epoch_sequencer (
   // LENGTH LIMITS
   // The expiry flags are registered from the count one cycle before, so each limit is set one
   // below the count at which its flag must read high.
+  // Two dies 32,770 apart that start their epochs within one link latency of each other both
+  // take the other's header as later and both listen. The die that resynced on a lower number
+  // listens 696 cycles longer, so the other's next header reaches it while it still listens.
   assign effective_length = (epoch_length < MINIMUM_LENGTH) ? MINIMUM_LENGTH : epoch_length;
 
   always_ff @(posedge clk) begin
@@ -94,7 +101,8 @@ module epoch_sequencer (
       listen_limit <= 17'(MINIMUM_LENGTH) + LISTEN_MARGIN - 17'd2;
     end else begin
       timer_limit  <= 17'(effective_length) - 17'd2;
-      listen_limit <= 17'(effective_length) + LISTEN_MARGIN - 17'd2;
+      listen_limit <= 17'(effective_length) + LISTEN_MARGIN - 17'd2
+                      + ((resync && resync_below) ? LISTEN_YIELD : 17'd0);
     end
   end
 
@@ -206,6 +214,7 @@ module epoch_sequencer (
   always_ff @(posedge clk) begin
     if (resync_header) begin
       resync_number <= candidate_number;
+      resync_below  <= candidate_number < epoch_number;
     end
   end
 
