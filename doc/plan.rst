@@ -293,16 +293,26 @@ Start rule
 ----------
 
 Epoch numbers are 16 bits wide and wrap, so they are compared modulo 2^16. Epoch ``a`` is later
-than epoch ``b`` when ``(a - b) mod 2^16`` lies between 1 and 32,766. Where it is 32,767, 32,768
-or 32,769, ``a`` is later when it is the larger number. Last+1 wraps from 65,535 to 0.
+than epoch ``b`` when ``(a - b) mod 2^16`` lies between 1 and 32,766. Where it is 32,767 to 32,770,
+``a`` is later when it is the larger number. Last+1 wraps from 65,535 to 0.
 
-Two dies 32,768 epochs apart compare epochs that differ by 32,768 give or take one, depending on
-which of them started its current epoch first, so with this band the die with the lower number
-takes the other's headers as later. Where such a header meets its sweep, the next header is
-32,770 ahead of the sweep's epoch, and the die follows it by the LISTEN row below. The RX framer uses the modulo order with the tie at 32,768 alone,
-given to the number with its top bit set. At 32,767 and 32,769 it can therefore drop a frame as
-late whose epoch the start rule takes as later. That happens only while two dies half the range
-apart come into line, and costs at most the frame of the first epoch that the die follows.
+A die compares a header with its own current epoch, which is one behind the sender's when the
+sender started its epoch first. Two dies ``D`` epochs apart therefore see ``D`` and
+``65,537 - D``, or ``D + 1`` and ``65,536 - D``. With the band reaching 32,770, one of them takes
+the other's headers as later at every distance and whichever starts first. Near half the range
+this is the die with the lower number. Where the next header is beyond the band once the die has
+met one in its sweep, the die follows it by the LISTEN row below.
+
+At 32,770 apart, with the two dies starting their epochs within one link latency of each other,
+both take the other's headers as later, since the higher die sees the lower one 32,766 ahead.
+Both resync and listen. The die whose ``resync`` was set by a header numbered below its sweep's
+epoch listens 696 cycles longer, twice the 348-cycle margin, so the other die's next header
+reaches it while it still listens, and it follows that header.
+
+The RX framer uses the modulo order with the tie at 32,768 alone, given to the number with its
+top bit set. At 32,767, 32,769 and 32,770 it can therefore drop a frame as late whose epoch the
+start rule takes as later. That happens only while two dies half the range apart come into line,
+and costs at most the frame of the first epoch that the die follows.
 
 The epoch sequencer has three states. ``L`` is ``max(EPOCH_LENGTH, 2400)``. "Header" below means
 a good header from a frame-enabled peer, as reported on that partition's ``epoch_header_valid``.
@@ -317,12 +327,13 @@ a good header from a frame-enabled peer, as reported on that partition's ``epoch
    * - LISTEN
      - On the first header with an epoch later than the last local epoch (after reset, any epoch),
        adopting its number. After a resync, a header with an epoch later than that of the last
-       header that set ``resync`` counts as well. Or, when the listen time of ``L + 348`` cycles
-       runs out, epoch last+1 (0 after reset) on the own timer.
+       header that set ``resync`` counts as well. Or, when the listen time runs out, epoch
+       last+1 (0 after reset) on the own timer. The listen time is ``L + 348`` cycles, and
+       ``L + 1,044`` after a resync whose last header was numbered below the sweep's epoch.
      - Entered after core reset and after a sweep with ``resync`` set. The epoch timer is off.
        After a resync the listen time runs from the end of the sweep, 2,068 cycles after its
        start, so without a header the next sweep starts ``2,069 + L + 348`` cycles after the
-       last.
+       last (``2,069 + L + 1,044`` with the longer listen time).
    * - IDLE
      - When the epoch timer reaches ``L``, with epoch last+1. Or earlier on a header with an epoch
        later than the last, adopting its number.
