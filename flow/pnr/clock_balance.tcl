@@ -95,6 +95,36 @@ proc clock_slew_split {label} {
     $label $pins $slew_aim [dict size $over] $worst $split]
 }
 
+# BUILDER'S ROOT CHAIN
+# The builder matches the register tree to its latest clock gate branch with a chain of delay
+# buffers ahead of the tree's root buffer. On the twelfth pass one gate over the merge array's
+# 128-bit snapshot register, spread across 281 um, set a chain of 18 buffers, and every leaf
+# came out later than the target (means 512 to 682 ps, core_clk mean 611.8 ps). Buffers come
+# off the chain while the mean is over the target. That gate's registers then clock late, so
+# paths into them gain and the hold repair sees the rest.
+set chain_removed 0
+set tree_root [$block findInst clkbuf_regs_0_core_clk]
+set chain_ceiling [expr {[dict get $clock_latency_targets $level] + $balance_tolerance / 2}]
+set latency [mean_clock_arrival core_clk SS]
+while {$tree_root ne "NULL" && $latency > $chain_ceiling} {
+  set chain_net [[$tree_root findITerm A] getNet]
+  set chain_buffer [[$chain_net getFirstOutput] getInst]
+  if {![string match delaybuf_* [$chain_buffer getName]]} break
+  set upstream [[$chain_buffer findITerm A] getNet]
+  foreach iterm [$chain_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $upstream
+    }
+  }
+  odb::dbInst_destroy $chain_buffer
+  odb::dbNet_destroy $chain_net
+  incr chain_removed
+  estimate_parasitics -placement
+  set latency [mean_clock_arrival core_clk SS]
+}
+puts [format "builder's root chain: %d delay buffers removed, core_clk mean register latency %.1f ps" $chain_removed $latency]
+
 clock_slew_split "after the tree"
 estimate_parasitics -placement
 set leaves [balance_leaves]

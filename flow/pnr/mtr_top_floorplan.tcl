@@ -168,6 +168,48 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# WIDE CLOCK GATES
+# Synthesis puts every register with the same enable behind one clock gate. The merge array's
+# 128-bit snapshot register is placed in groups of 16 bits up to 380 um apart, and on the twelfth
+# pass its one gate gave a branch 281 um wide, which the tree builder then matched every other
+# leaf to (core_clk mean 611.8 ps against a 510 ps target). A gate over more than 64 registers
+# is copied once for each further 16 of them, taken in the order of their bit indices, so that
+# the placer puts each copy beside its own group.
+set gate_limit 64
+set gate_group 16
+set gates_added 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set name [[$iterm getInst] getName]
+    set bit 0
+    regexp {.*\[(\d+)} $name -> bit
+    regsub {\\?\[\d+\\?\][^\[]*$} $name {} base
+    lappend loads [list $base $bit $iterm]
+  }
+  if {[llength $loads] <= $gate_limit} continue
+  set loads [lsort -index 0 [lsort -integer -index 1 $loads]]
+  for {set first $gate_group} {$first < [llength $loads]} {incr first $gate_group} {
+    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_group[expr {$first / $gate_group}]]
+    set copy_net [odb::dbNet_create $block [$gated getName]_group[expr {$first / $gate_group}]]
+    $copy_net setSigType CLOCK
+    foreach pin {ENA CLK SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $copy_net
+    foreach load [lrange $loads $first [expr {$first + $gate_group - 1}]] {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    incr gates_added
+  }
+}
+puts "wide clock gates: $gates_added copies added"
+
 # ROUTING LAYERS
 set_routing_layers -signal [dict get $signal_layers mtr_top] -clock [dict get $clock_layers mtr_top]
 

@@ -234,11 +234,13 @@ Eight RTL changes followed freeze, each with its reason:
   cycle when it picks the state after the sweep and restarts the listen time, so that such a
   header sends the die to LISTEN; the reason is a design fault found by simulation at the ports
   (the header was lost, every epoch at equal clock rates).
-- `epoch_sequencer.sv` lets the numbers decide where epochs are 32,767 to 32,769 apart and, in
+- `epoch_sequencer.sv` lets the numbers decide where epochs are 32,767 to 32,770 apart and, in
   LISTEN after a resync, also follows a header later than the last one that set `resync`;
   `rx_framer.sv` gives the tie at exactly 32,768 to the number with its top bit set
   (Specification, Start rule). The reason is a design fault: two dies 32,768 epochs apart never
-  came into line.
+  came into line. The band reaches 32,770, and a die that resynced on a lower number listens
+  696 cycles longer, because dies 32,769 and 32,770 apart still deadlocked with the band ending at
+  32,769, depending on which started its epochs first (the bench's `test=nearhalf`).
 - `tx_framer.sv` arms a frame on every `epoch_start`, also while the previous frame's last row and
   CRC are still being written; the reason is a design fault: a sweep that started 2,061 to 2,064
   cycles after the previous one at the partition pins sent no frame.
