@@ -51,7 +51,7 @@ pnr-top: $(PNR_TOP_DIR)/6_final.gds
 # the stages and checks that start from it.
 .PRECIOUS: build/%/2_floorplan.odb build/%/2_pdn.odb build/%/3_scan.odb build/%/3_gpl.odb \
 	build/%/3_dpl.odb build/%/4_1_tree.odb build/%/4_2_stitch.odb build/%/4_cts.odb build/%/5_1_route.odb \
-	build/%/5_grt.odb build/%/5_route.odb build/%/5_eco.odb build/%/5_setup.odb \
+	build/%/5_grt.odb build/%/5_route.odb build/%/5_eco.odb build/%/5_window.odb build/%/5_setup.odb \
 	build/%/6_final.odb
 
 PNR_SDC_mtr_peer = $(PNR_PEER_SDC)
@@ -137,12 +137,21 @@ build/$(1)/5_eco.odb: build/$(1)/5_route.odb $(call stage_inputs,$(1),eco,eco,fl
 build/$(1)/6_final.odb: build/$(1)/$(PNR_FINISH_FROM_$(1)) $(call stage_inputs,$(1),final,finish,$(PNR_SDC_$(1)))
 	$$(call pnr_session,$(1),finish,6_final,PNR_FINISH_FROM=$(PNR_FINISH_FROM_$(1)))
 endef
-# The top's setup swaps follow its ECO; the partition's ECO meets setup without them.
-PNR_FINISH_FROM_mtr_peer = 5_eco.odb
+# The top's setup swaps follow its ECO; the partition's ECO meets setup without them, and its
+# TX window is set after it.
+PNR_FINISH_FROM_mtr_peer = 5_window.odb
 PNR_FINISH_FROM_mtr_top = 5_setup.odb
 
 $(eval $(call level_stages,mtr_peer))
 $(eval $(call level_stages,mtr_top))
+
+# TRANSMIT WINDOW
+# The partition's tx_fwd pin gate and each TX lane's pin gate and port buffer take the
+# threshold voltage that balances the lane's output setup and hold at SS, on an extraction of
+# the ECO's routed database. The cells keep their footprints, so no wire changes.
+$(PNR_PEER_DIR)/5_window.odb: $(PNR_PEER_DIR)/5_eco.odb $(call stage_inputs,mtr_peer,window,tx_window,constraints/mtr_peer_func.sdc)
+	$(call pnr_session,mtr_peer,tx_window,5_window_extract,PNR_WINDOW_STEP=extract)
+	$(call pnr_session,mtr_peer,tx_window,5_window,PNR_WINDOW_STEP=trim)
 
 # SETUP SWAPS
 # At SS the top's data-path cells on failing paths become SLVT cells of the same footprint,
