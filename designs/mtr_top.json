@@ -107,7 +107,7 @@
    "+test=early +seed=8",
    "+test=banks +seed=9",
    "+test=shift +seed=10",
-   "+test=lastcycle,overlap,halfrange,inflight +seed=11"
+   "+test=lastcycle,overlap,halfrange,nearhalf,inflight +seed=11"
   ]
  },
  "spec": "doc/plan.rst",

@@ -9,6 +9,7 @@ package mtr_model;
   localparam int SWEEP_CYCLES  = 2048;
   localparam int EPOCH_MINIMUM = 2400;
   localparam int LISTEN_EXTRA  = 348;
+  localparam int LISTEN_YIELD  = 696;
   localparam int TOKENS_LOW    = -(1 << 21);
   localparam int TOKENS_HIGH   = (1 << 21) - 1;
   localparam int DELTA_HIGH    = 65535;
@@ -230,12 +231,12 @@ package mtr_model;
   // EPOCH START RULE
   typedef enum int { LISTEN = 0, IDLE = 1, SWEEP = 2 } rule_state_t;
 
-  // Epoch numbers wrap, so the order is taken modulo 2^16. Within one epoch of half the range
-  // the numbers themselves decide.
+  // Epoch numbers wrap, so the order is taken modulo 2^16. From 32,767 to 32,770 ahead the
+  // numbers themselves decide.
   function automatic bit epoch_later(int first, int second);
     logic [15:0] difference;
     difference = 16'(first - second);
-    if (difference >= 16'd32767 && difference <= 16'd32769) begin
+    if (difference >= 16'd32767 && difference <= 16'd32770) begin
       return first[15:0] > second[15:0];
     end
     return difference != 16'd0 && !difference[15];
@@ -250,6 +251,7 @@ package mtr_model;
     bit started;
     bit resync;
     int resync_epoch;                               // last header that set resync
+    bit resync_below;                               // and its number is below the sweep's
     int header_epoch;                               // header waiting to be acted on, or -1
 
     function new(int length);
@@ -264,11 +266,18 @@ package mtr_model;
       last_epoch = 0;
       started = 0;
       resync = 0;
+      resync_below = 0;
       header_epoch = -1;
     endfunction
 
     function int epoch_length();
       return (length < EPOCH_MINIMUM) ? EPOCH_MINIMUM : length;
+    endfunction
+
+    // Two dies 32,770 apart that start within one link latency of each other both resync. The
+    // one that resynced on a lower number listens longer, so it hears the other's next header.
+    function int listen_length();
+      return epoch_length() + LISTEN_EXTRA + ((resync && resync_below) ? LISTEN_YIELD : 0);
     endfunction
 
     function void header(int epoch);
@@ -290,6 +299,7 @@ package mtr_model;
           if (epoch_later(epoch, last_epoch)) begin
             resync = 1;
             resync_epoch = epoch;
+            resync_below = epoch[15:0] < last_epoch[15:0];
           end
         end
       endcase
@@ -314,7 +324,7 @@ package mtr_model;
       if (header_epoch >= 0) begin
         return begin_sweep(header_epoch);
       end
-      if (state == LISTEN && timer >= epoch_length() + LISTEN_EXTRA) begin
+      if (state == LISTEN && timer >= listen_length()) begin
         return begin_sweep(started ? last_epoch + 1 : 0);
       end
       if (state == IDLE && timer >= epoch_length()) begin

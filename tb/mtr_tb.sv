@@ -32,6 +32,7 @@ module mtr_tb;
   localparam int FAB_PERIOD_PS    = 2000;
   localparam int VERDICT_LATENCY  = 6;
   localparam int SWEEP_END        = 2068;           // cycles from a sweep's start to its last cycle
+  localparam int FOLLOW_CYCLES    = 46;             // from a peer header leaving to the DUT header it starts
 
   // RUN SETTINGS
   string test_name;
@@ -1083,9 +1084,26 @@ module mtr_tb;
     return 1'b0;
   endfunction
 
-  function automatic bit header_above(int epoch, longint from_ps, longint to_ps);
+  function automatic bit header_later(int epoch, longint from_ps, longint to_ps);
     foreach (heard_by_dut[i]) begin
-      if (heard_by_dut[i].epoch > epoch && heard_by_dut[i].at_ps >= from_ps && heard_by_dut[i].at_ps <= to_ps) begin
+      if (epoch_later(heard_by_dut[i].epoch, epoch) && heard_by_dut[i].at_ps >= from_ps
+          && heard_by_dut[i].at_ps <= to_ps) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // After a resync a header also counts when it is later than one that set resync, which near half
+  // the range can be numbered below the die's own epoch.
+  function automatic bit may_follow(int epoch, sweep_record previous);
+    if (epoch_later(epoch, previous.epoch)) begin
+      return 1'b1;
+    end
+    foreach (heard_by_dut[i]) begin
+      if (heard_by_dut[i].at_ps >= previous.header_ps - cycles_ps(300)
+          && heard_by_dut[i].at_ps <= previous.header_ps + cycles_ps(SWEEP_END)
+          && epoch_later(heard_by_dut[i].epoch, previous.epoch) && epoch_later(epoch, heard_by_dut[i].epoch)) begin
         return 1'b1;
       end
     end
@@ -1117,7 +1135,8 @@ module mtr_tb;
   endfunction
 
   // The RX framer breaks the tie at exactly half the range alone, for the number with its top bit set.
-  // A die that follows a header 32,769 epochs ahead of its own epoch therefore drops that frame as late.
+  // A die that follows a header 32,769 or 32,770 epochs ahead of its own epoch, or one further ahead
+  // after a resync, therefore drops that frame as late.
   function automatic bit arrives_late(frame_record frame);
     logic [15:0] difference;
     int epoch;
@@ -1238,14 +1257,14 @@ module mtr_tb;
       end
     end else begin
       interval = ps_cycles(header_ps - previous.header_ps);
-      if (epoch != ((previous.epoch + 1) & 16'hFFFF) && !(epoch > previous.epoch
+      if (epoch != ((previous.epoch + 1) & 16'hFFFF) && !(may_follow(epoch, previous)
           && adopted_epoch(epoch, previous.header_ps - cycles_ps(400), header_ps))) begin
         fail($sformatf("sweep epoch %0d after %0d follows neither the timer nor a header", epoch, previous.epoch));
       end
       if (interval < SWEEP_CYCLES) begin
         fail($sformatf("sweep %0d started %0d cycles after the previous one", epoch, interval));
       end
-      if (!header_above(previous.epoch, previous.header_ps - cycles_ps(300), previous.header_ps + cycles_ps(SWEEP_CYCLES))
+      if (!header_later(previous.epoch, previous.header_ps - cycles_ps(300), previous.header_ps + cycles_ps(SWEEP_CYCLES))
           && interval > length + 4) begin
         fail($sformatf("sweep %0d started %0d cycles after the previous one, past the epoch timer",
                        epoch, interval));
@@ -3536,6 +3555,172 @@ module mtr_tb;
     halfrange_peers_ahead(1200, 2);
   endtask
 
+  // DIES NEAR HALF THE RANGE APART, EITHER SIDE FIRST
+  // The die starts epoch d on the header of a short frame from peer 0 while it listens after reset,
+  // and runs on its own timer from there. The peers start p in line with each other, delay cycles
+  // after the die's header of d (before it when negative), and frames then flow both ways.
+  function automatic bit near_epoch(int epoch, int first);
+    return 16'(epoch - first) < 16'd16;
+  endfunction
+
+  function automatic bit in_line(sweep_record record);
+    longint span;
+    for (int n = 0; n < 4; n++) begin
+      if (!peer_start_ps[n].exists(record.epoch)) begin
+        return 1'b0;
+      end
+      span = peer_start_ps[n][record.epoch] - record.header_ps;
+      if (span > cycles_ps(300) || span < -cycles_ps(300)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic nearhalf_case(int die_epoch, int peer_epoch, int delay, bit die_follows, bit both_listen);
+    sweep_record own;
+    sweep_record record;
+    frame_record frame;
+    logic [31:0] status;
+    logic [31:0] mask;
+    logic [31:0] lost_before [4];
+    logic [31:0] lost_after [4];
+    longint die_ps;
+    int offset;
+    int first_index;
+    int count;
+    bit lined;
+    string name;
+    name = $sformatf("die %0d, peers %0d, peers %0d cycles after the die", die_epoch, peer_epoch, delay);
+    watchdog_ns = now_ps() / 1000 + 40000;
+    fresh_start();
+    for (int n = 0; n < 4; n++) begin
+      peer_mode[n] = LINK_OFF;
+    end
+    configure_dut(1);
+
+    // peers to p and die to d, delay cycles apart
+    die_ps = now_ps() + cycles_ps(((delay < 0) ? -delay : 0) + 100);
+    for (int n = 0; n < 4; n++) begin
+      kick_peer(n, peer_epoch, int'((die_ps + cycles_ps(delay) - now_ps()) / (peer_period_fs[n] / 2000)));
+      peer_ticking[n] = 1'b1;
+    end
+    frame = new(die_epoch, peer_die[0]);
+    frame.truncate_at = 4;
+    frame.seal();
+    while (now_ps() < die_ps - cycles_ps(FOLLOW_CYCLES)) begin
+      wait_cycles(1);
+    end
+    peer_mode[0] = LINK_FRAMES;
+    tx_pending[0].push_back(frame);
+    tx_due_ps[0].push_back(now_ps());
+    while (frame.last_ps == 0) begin
+      wait_cycles(1);
+    end
+    peer_mode[0] = LINK_OFF;
+    wait_sweeps(1, 400);
+    own = last_sweep();
+
+    // frames at both ends once both groups have started
+    wait_until_cycle(own.header_cycle + ((delay > 0) ? delay : 0) + 100);
+    offset = 99999;
+    if (peer_start_ps[0].exists(peer_epoch)) begin
+      offset = int'(ps_cycles(peer_start_ps[0][peer_epoch] - own.header_ps));
+    end
+    if (own.epoch != die_epoch || last_sweep() != own || peer_rule[0].last_epoch != peer_epoch
+        || offset < delay - 10 || offset > delay + 10) begin
+      fail($sformatf("%s: the die runs %0d and the peers %0d, %0d cycles after it, when frames are enabled", name,
+                     last_sweep().epoch, peer_rule[0].last_epoch, offset));
+      return;
+    end
+    first_index = sweeps.size();
+    for (int n = 0; n < 4; n++) begin
+      peer_mode[n] = LINK_FRAMES;
+    end
+
+    // both sides resync on the first headers
+    if (both_listen) begin
+      wait_sweeps(1, EPOCH_MINIMUM + 200);
+      record = last_sweep();
+      wait_until_cycle(record.header_cycle + SWEEP_END + 60);
+      reg_read(REG_EPOCH_STATUS, status);
+      if (!status[17] || status[15:0] != 16'(record.epoch) || peer_rule[0].state != LISTEN) begin
+        fail($sformatf("%s: after sweep %0d EPOCH_STATUS 0x%08h, peer 0 in state %s", name, record.epoch,
+                       status, peer_rule[0].state.name()));
+      end
+    end
+
+    // in line by the die's second sweep with frames
+    count = 0;
+    lined = 1'b0;
+    while (!lined && count < 2) begin
+      if (sweeps.size() <= first_index + count) begin
+        wait_sweeps(1, SWEEP_END + 1 + EPOCH_MINIMUM + LISTEN_EXTRA + LISTEN_YIELD + 200);
+      end
+      record = sweeps[first_index + count];
+      count++;
+      wait_until_cycle(record.header_cycle + 300);
+      lined = in_line(record);
+    end
+    if (!lined) begin
+      fail($sformatf("%s: the die sweeps %0d and the peers run %0d after %0d sweeps with frames", name,
+                     record.epoch, peer_rule[0].last_epoch, count));
+      return;
+    end
+
+    // the side that follows
+    if (die_follows) begin
+      for (int n = 0; n < 4; n++) begin
+        foreach (peer_start_ps[n][epoch]) begin
+          if (!near_epoch(epoch, peer_epoch)) begin
+            fail($sformatf("%s: peer %0d started epoch %0d", name, n, epoch));
+          end
+        end
+      end
+    end else begin
+      for (int s = sweep_base; s < sweeps.size(); s++) begin
+        if (!near_epoch(sweeps[s].epoch, die_epoch)) begin
+          fail($sformatf("%s: the die swept epoch %0d", name, sweeps[s].epoch));
+        end
+      end
+    end
+
+    // frames applied, none lost
+    for (int n = 0; n < 4; n++) begin
+      reg_read(peer_reg(n, FRAMES_LOST), lost_before[n]);
+    end
+    wait_sweeps(2, 2 * EPOCH_MINIMUM + 600);
+    reg_read(REG_FRAME_MASK, mask);
+    if (mask[3:0] != 4'b1111) begin
+      fail($sformatf("%s: FRAME_MASK 0x%08h in sweep %0d", name, mask, last_sweep().epoch));
+    end
+    for (int n = 0; n < 4; n++) begin
+      reg_read(peer_reg(n, FRAMES_LOST), lost_after[n]);
+      if (lost_after[n] != lost_before[n]) begin
+        fail($sformatf("%s: link %0d FRAMES_LOST went from %0d to %0d over two epochs", name, n,
+                       lost_before[n], lost_after[n]));
+      end
+    end
+    note($sformatf("%s (%0d measured): in line at sweep %0d, epoch %0d, FRAME_MASK 0x%0h, FRAMES_LOST %0d %0d %0d %0d",
+                   name, offset, count, record.epoch, mask[3:0], lost_after[0], lost_after[1], lost_after[2],
+                   lost_after[3]));
+  endtask
+
+  // Each line gives the distance, the lower group, the group that starts first and where the first
+  // header that counts meets the side that follows.
+  task automatic test_nearhalf();
+    nearhalf_case(9661, 42430, -1030, 1'b1, 1'b0);      // 32,769, die lower, peers first, in sweep
+    nearhalf_case(11630, 44400, 930, 1'b1, 1'b0);       // 32,770, die lower, die first, in sweep
+    nearhalf_case(43033, 10264, 1060, 1'b0, 1'b0);      // 32,769, peers lower, die first, in sweep
+    nearhalf_case(41758, 8988, -970, 1'b0, 1'b0);       // 32,770, peers lower, peers first, in sweep
+    nearhalf_case(20000, 52766, -200, 1'b1, 1'b0);      // 32,766, die lower, peers first, between sweeps
+    nearhalf_case(3000, 35767, 1050, 1'b1, 1'b0);       // 32,767, die lower, die first, in sweep
+    nearhalf_case(27000, 59768, -300, 1'b1, 1'b0);      // 32,768, die lower, peers first, between sweeps
+    nearhalf_case(50000, 17230, 1000, 1'b1, 1'b0);      // 32,770, peers lower, die first, in sweep
+    nearhalf_case(14000, 46770, 15, 1'b0, 1'b1);        // 32,770, die lower, together
+    nearhalf_case(47000, 14230, -20, 1'b1, 1'b1);       // 32,770, peers lower, together
+  endtask
+
   // AHB READ AT A CORE RESET
   // The reset instants span the cycles in which the core side has answered and the fab side has not
   // yet taken the answer, whatever the phase between the clocks.
@@ -3812,6 +3997,14 @@ module mtr_tb;
 
   initial forever begin
     @(test_start);
+    if (test_started == "nearhalf") begin
+      test_nearhalf();
+      ->test_done;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
     if (test_started == "inflight") begin
       test_inflight();
       ->test_done;
@@ -3895,13 +4088,13 @@ module mtr_tb;
     // A comma-separated list runs its tests one after another, each from a fresh start.
     split_tests(test_name, tests);
     foreach (tests[i]) begin
-      if (tests.size() > 1 && !(tests[i] inside {"lastcycle", "overlap", "halfrange", "inflight"})) begin
+      if (tests.size() > 1 && !(tests[i] inside {"lastcycle", "overlap", "halfrange", "nearhalf", "inflight"})) begin
         fail($sformatf("test %s cannot share a run with other tests", tests[i]));
         break;
       end
       if (tests[i] inside {"workload", "resets", "minimum", "training", "frames", "review", "poweron",
                            "skew", "early", "banks", "shift", "lastcycle", "overlap", "halfrange",
-                           "inflight"}) begin
+                           "nearhalf", "inflight"}) begin
         test_started = tests[i];
         ->test_start;
         @(test_done);
