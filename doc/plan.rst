@@ -300,8 +300,9 @@ A die compares a header with its own current epoch, which is one behind the send
 sender started its epoch first. Two dies ``D`` epochs apart therefore see ``D`` and
 ``65,537 - D``, or ``D + 1`` and ``65,536 - D``. With the band reaching 32,770, one of them takes
 the other's headers as later at every distance and whichever starts first. Near half the range
-this is the die with the lower number. Where the next header is beyond the band once the die has
-met one in its sweep, the die follows it by the LISTEN row below.
+this is the die with the lower number, except at 32,770 apart when the higher die started first:
+it then sees the lower one 32,766 ahead and follows it. Where the next header is beyond the band
+once the die has met one in its sweep, the die follows it by the LISTEN row below.
 
 At 32,770 apart, with the two dies starting their epochs within one link latency of each other,
 both take the other's headers as later, since the higher die sees the lower one 32,766 ahead.
@@ -310,9 +311,10 @@ epoch listens 696 cycles longer, twice the 348-cycle margin, so the other die's 
 reaches it while it still listens, and it follows that header.
 
 The RX framer uses the modulo order with the tie at 32,768 alone, given to the number with its
-top bit set. At 32,767, 32,769 and 32,770 it can therefore drop a frame as late whose epoch the
-start rule takes as later. That happens only while two dies half the range apart come into line,
-and costs at most the frame of the first epoch that the die follows.
+top bit set. It therefore drops as late a frame 32,769 to 32,771 epochs ahead of the die's sweep,
+although the die can follow that frame's header (32,771 by the LISTEN row). That happens only
+while two dies half the range apart come into line, and costs each link at most the frame of the
+first epoch that the die follows.
 
 The epoch sequencer has three states. ``L`` is ``max(EPOCH_LENGTH, 2400)``. "Header" below means
 a good header from a frame-enabled peer, as reported on that partition's ``epoch_header_valid``.
