@@ -160,11 +160,17 @@ Open, each with its figure in `signoff/pending`:
 
 Known weaknesses: the `overlap` test reaches a sweep that starts while the previous frame is
 still written only at header offsets of +2,026 to +2,028 cycles, so a change of a few cycles in
-the header or TX path would leave it passing without reaching that case; the half-range cases are
-simulated with the die's epoch below the peers' (the mirror case and the passage of one side
-through 65,535 to 0 are not); the RX framer keeps the tie at 32,768 alone, so it can drop as late
-the frame of the first epoch that a die half the range behind follows (Specification, Start
-rule); the top's twelve bench runs take about 30 to 36 s of the 40 s that sign-off allows; a
+the header or TX path would leave it passing without reaching that case; no half-range case has
+a side pass through 65,535 to 0 while the dies come into line; in `test=nearhalf` the cases with
+the die numbered above the peers (the third and fourth field cases among them) leave the die's
+numbers as they are under the old and the new rule, so they exercise the bench's peers, which
+run the start rule of the bench's model, and the RTL's side of those distances is covered by the
+mirror cases; the model's sweep is 2,048 cycles against the RTL's 2,068, so an emulated peer
+starts to listen 20 cycles earlier than the die would; the RX framer keeps the tie at 32,768
+alone, so it can drop as late the frame of the first epoch that a die half the range away follows
+(Specification, Start rule); the top's twelve bench runs take about 28 to 44 s of CPU time in all
+(the combined directed run about 11 s), against the 40 s that the design's bench entry names,
+which sign-off reports as a note; a
 single lost frame under steady load leaves the mirrors apart until a bucket
 reaches its cap (review table, row 12; doc/integration.rst states the exposure and what the host
 can do); the TX lanes are unknown for about 7 cycles after core reset ends, because their output
