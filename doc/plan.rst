@@ -301,7 +301,9 @@ sender started its epoch first. Two dies ``D`` epochs apart therefore see ``D`` 
 ``65,537 - D``, or ``D + 1`` and ``65,536 - D``. With the band reaching 32,770, one of them takes
 the other's headers as later at every distance and whichever starts first. Near half the range
 this is the die with the lower number, except at 32,770 apart when the higher die started first:
-it then sees the lower one 32,766 ahead and follows it. Where the next header is beyond the band
+it then sees the lower one 32,766 ahead and follows it. In the epoch in which one side passes
+from 65,535 to 0 the larger number can change sides, so that neither follows, and the dies come
+into line one epoch later. Where the next header is beyond the band
 once the die has met one in its sweep, the die follows it by the LISTEN row below.
 
 At 32,770 apart, with the two dies starting their epochs within one link latency of each other,

@@ -242,6 +242,14 @@ package mtr_model;
     return difference != 16'd0 && !difference[15];
   endfunction
 
+  function automatic int preceding_epoch(int epoch);
+    return (epoch - 1) & 16'hFFFF;
+  endfunction
+
+  function automatic int following_epoch(int epoch);
+    return (epoch + 1) & 16'hFFFF;
+  endfunction
+
   class start_rule;
     rule_state_t state;
     int length;

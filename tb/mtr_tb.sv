@@ -773,31 +773,33 @@ module mtr_tb;
     longint half_ps;
     int fault;
     int expected_sources;
+    int previous;
 
     now = now_ps();
+    previous = preceding_epoch(epoch);
     half_ps = peer_period_fs[n] / 2000;
     peer_start_ps[n][epoch] = now;
     trace($sformatf("peer %0d starts epoch %0d", n, epoch));
-    if (dut_frame_at_peer[n].exists(epoch - 1) && dut_frame_at_peer[n][epoch - 1].available_ps <= now
+    if (dut_frame_at_peer[n].exists(previous) && dut_frame_at_peer[n][previous].available_ps <= now
         && peer_mode[n] == LINK_FRAMES) begin
-      sources.push_back(dut_frame_at_peer[n][epoch - 1]);
+      sources.push_back(dut_frame_at_peer[n][previous]);
     end
     for (int b = 0; b < 4; b++) begin
-      if (b != n && peer_joined[b] && peer_joined[n] && peer_frame[b].exists(epoch - 1)) begin
-        if (peer_frame[b][epoch - 1].available_ps <= now) begin
-          sources.push_back(peer_frame[b][epoch - 1]);
+      if (b != n && peer_joined[b] && peer_joined[n] && peer_frame[b].exists(previous)) begin
+        if (peer_frame[b][previous].available_ps <= now) begin
+          sources.push_back(peer_frame[b][previous]);
         end
       end
     end
 
     expected_sources = 0;
     for (int s = sweep_base; s < sweeps.size(); s++) begin
-      if (sweeps[s].epoch == epoch - 1) begin
+      if (sweeps[s].epoch == previous) begin
         expected_sources = 1;
       end
     end
     for (int b = 0; b < 4; b++) begin
-      if (b != n && peer_joined[b] && peer_joined[n] && peer_frame[b].exists(epoch - 1)) begin
+      if (b != n && peer_joined[b] && peer_joined[n] && peer_frame[b].exists(previous)) begin
         expected_sources++;
       end
     end
@@ -1157,16 +1159,18 @@ module mtr_tb;
   function automatic void predict_mask(sweep_record record, sweep_record previous);
     frame_record frame;
     longint start_bound;
+    int frame_epoch;
+    frame_epoch = preceding_epoch(record.epoch);
     for (int n = 0; n < 4; n++) begin
       record.predicted_known[n] = 1'b1;
       record.predicted[n] = 1'b0;
-      if (previous == null || previous.epoch != record.epoch - 1) begin
+      if (previous == null || previous.epoch != frame_epoch) begin
         continue;
       end
-      if (!peer_frame[n].exists(record.epoch - 1)) begin
+      if (!peer_frame[n].exists(frame_epoch)) begin
         continue;
       end
-      frame = peer_frame[n][record.epoch - 1];
+      frame = peer_frame[n][frame_epoch];
       if (!frame.sent || frame.first_ps > record.header_ps) begin
         continue;
       end
@@ -1229,7 +1233,7 @@ module mtr_tb;
     for (int n = 0; n < 4; n++) begin
       if (record.predicted_known[n] && record.predicted[n] != mask[n]) begin
         fail($sformatf("sweep %0d applied frame %0d of peer %0d: FRAME_MASK bit %0d, expected %0d",
-                       record.epoch, record.epoch - 1, n, mask[n], record.predicted[n]));
+                       record.epoch, preceding_epoch(record.epoch), n, mask[n], record.predicted[n]));
       end
     end
   endtask
@@ -1257,7 +1261,7 @@ module mtr_tb;
       end
     end else begin
       interval = ps_cycles(header_ps - previous.header_ps);
-      if (epoch != ((previous.epoch + 1) & 16'hFFFF) && !(may_follow(epoch, previous)
+      if (epoch != following_epoch(previous.epoch) && !(may_follow(epoch, previous)
           && adopted_epoch(epoch, previous.header_ps - cycles_ps(400), header_ps))) begin
         fail($sformatf("sweep epoch %0d after %0d follows neither the timer nor a header", epoch, previous.epoch));
       end
@@ -1474,16 +1478,18 @@ module mtr_tb;
     longint sum;
     string failure;
     int errors;
+    int frame_epoch;
     record = sweeps[index];
+    frame_epoch = preceding_epoch(record.epoch);
     for (int n = 0; n < 4; n++) begin
       if (record.mask[n]) begin
-        if (!peer_frame[n].exists(record.epoch - 1) || !peer_frame[n][record.epoch - 1].sent) begin
+        if (!peer_frame[n].exists(frame_epoch) || !peer_frame[n][frame_epoch].sent) begin
           fail($sformatf("sweep %0d applied a frame %0d from peer %0d that was never sent", record.epoch,
-                         record.epoch - 1, n));
+                         frame_epoch, n));
           model_lost = 1'b1;
           return;
         end
-        sources.push_back(peer_frame[n][record.epoch - 1]);
+        sources.push_back(peer_frame[n][frame_epoch]);
       end
     end
     errors = 0;
@@ -1771,7 +1777,7 @@ module mtr_tb;
       end
       next = null;
       for (int s = sweep_base; s < sweeps.size(); s++) begin
-        if (sweeps[s].epoch == epoch + 1 && sweeps[s].header_ps > frame.first_ps) begin
+        if (sweeps[s].epoch == following_epoch(epoch) && sweeps[s].header_ps > frame.first_ps) begin
           next = sweeps[s];
         end
       end
@@ -3577,10 +3583,25 @@ module mtr_tb;
     return 1'b1;
   endfunction
 
-  task automatic nearhalf_case(int die_epoch, int peer_epoch, int delay, bit die_follows, bit both_listen);
+  // A frame cut off after four flits gives the die a header and nothing to apply.
+  task automatic short_header(int n, int epoch);
+    frame_record frame;
+    frame = new(epoch, peer_die[n]);
+    frame.truncate_at = 4;
+    frame.seal();
+    peer_mode[n] = LINK_FRAMES;
+    tx_pending[n].push_back(frame);
+    tx_due_ps[n].push_back(now_ps());
+    while (frame.last_ps == 0) begin
+      wait_cycles(1);
+    end
+    peer_mode[n] = LINK_OFF;
+  endtask
+
+  task automatic nearhalf_case(int die_epoch, int peer_epoch, int delay, bit die_follows, bit both_listen,
+                                int sweeps_allowed = 2);
     sweep_record own;
     sweep_record record;
-    frame_record frame;
     logic [31:0] status;
     logic [31:0] mask;
     logic [31:0] lost_before [4];
@@ -3605,19 +3626,10 @@ module mtr_tb;
       kick_peer(n, peer_epoch, int'((die_ps + cycles_ps(delay) - now_ps()) / (peer_period_fs[n] / 2000)));
       peer_ticking[n] = 1'b1;
     end
-    frame = new(die_epoch, peer_die[0]);
-    frame.truncate_at = 4;
-    frame.seal();
     while (now_ps() < die_ps - cycles_ps(FOLLOW_CYCLES)) begin
       wait_cycles(1);
     end
-    peer_mode[0] = LINK_FRAMES;
-    tx_pending[0].push_back(frame);
-    tx_due_ps[0].push_back(now_ps());
-    while (frame.last_ps == 0) begin
-      wait_cycles(1);
-    end
-    peer_mode[0] = LINK_OFF;
+    short_header(0, die_epoch);
     wait_sweeps(1, 400);
     own = last_sweep();
 
@@ -3653,7 +3665,7 @@ module mtr_tb;
     // in line by the die's second sweep with frames
     count = 0;
     lined = 1'b0;
-    while (!lined && count < 2) begin
+    while (!lined && count < sweeps_allowed) begin
       if (sweeps.size() <= first_index + count) begin
         wait_sweeps(1, SWEEP_END + 1 + EPOCH_MINIMUM + LISTEN_EXTRA + LISTEN_YIELD + 200);
       end
@@ -3706,6 +3718,74 @@ module mtr_tb;
                    lost_after[3]));
   endtask
 
+  // LISTEN TIME AFTER A RESYNC
+  // The TX header leaves 31 or 32 cycles after epoch_start, on the next tx_div edge. With an odd
+  // EPOCH_LENGTH two sweeps on the timer are L - 1 or L + 1 apart at the pins, which shows which of
+  // the two headers left a cycle late. The start interval across a listen time is then exact.
+  localparam int ODD_LENGTH = 2401;
+
+  function automatic int first_late(sweep_record first, sweep_record second);
+    longint interval;
+    interval = ps_cycles(second.header_ps - first.header_ps);
+    if (interval != ODD_LENGTH - 1 && interval != ODD_LENGTH + 1) begin
+      fail($sformatf("sweeps %0d and %0d on the timer are %0d cycles apart at the TX pins, EPOCH_LENGTH is %0d",
+                     first.epoch, second.epoch, interval, ODD_LENGTH));
+    end
+    return (interval == ODD_LENGTH - 1) ? 1 : 0;
+  endfunction
+
+  // The die resyncs on a header above its epoch and then on one below it, across the wrap, and no
+  // further header comes.
+  task automatic nearhalf_listen();
+    sweep_record resynced;
+    sweep_record listened;
+    sweep_record timed;
+    int header_epoch [2];
+    int listen_time [2];
+    int resynced_late;
+    int listened_late;
+    longint interval;
+    longint expected;
+    watchdog_ns = now_ps() / 1000 + 40000;
+    fresh_start();
+    for (int n = 0; n < 4; n++) begin
+      peer_mode[n] = LINK_OFF;
+    end
+    configure_dut(1);
+    reg_write(REG_EPOCH_LENGTH, ODD_LENGTH);
+    dut_epoch_length = ODD_LENGTH;
+    header_epoch = '{65533, 3};
+    listen_time = '{ODD_LENGTH + LISTEN_EXTRA, ODD_LENGTH + LISTEN_EXTRA + LISTEN_YIELD};
+
+    // die to 65,529 on a header, then 65,530 on the timer
+    short_header(0, 65529);
+    wait_sweeps(2, ODD_LENGTH + 400);
+    resynced = last_sweep();
+    resynced_late = 1 - first_late(sweeps[current_sweep() - 1], resynced);
+
+    for (int round = 0; round < 2; round++) begin
+      wait_until_cycle(resynced.header_cycle + 1000);
+      short_header(0, header_epoch[round]);
+      wait_sweeps(1, SWEEP_END + 1 + listen_time[round] + 200);
+      listened = last_sweep();
+      wait_sweeps(1, ODD_LENGTH + 100);
+      timed = last_sweep();
+      listened_late = first_late(listened, timed);
+      interval = ps_cycles(listened.header_ps - resynced.header_ps) + resynced_late - listened_late;
+      expected = SWEEP_END + 1 + listen_time[round];
+      note($sformatf("header %0d in sweep %0d: sweep %0d starts %0d cycles later (%0d at the TX pins)",
+                     header_epoch[round], resynced.epoch, listened.epoch, interval,
+                     ps_cycles(listened.header_ps - resynced.header_ps)));
+      if (listened.epoch != following_epoch(resynced.epoch) || interval != expected) begin
+        fail($sformatf("header %0d in sweep %0d: sweep %0d starts %0d cycles later, expected sweep %0d after %0d",
+                       header_epoch[round], resynced.epoch, listened.epoch, interval,
+                       following_epoch(resynced.epoch), expected));
+      end
+      resynced = timed;
+      resynced_late = 1 - listened_late;
+    end
+  endtask
+
   // Each line gives the distance, the lower group, the group that starts first and where the first
   // header that counts meets the side that follows.
   task automatic test_nearhalf();
@@ -3719,6 +3799,11 @@ module mtr_tb;
     nearhalf_case(50000, 17230, 1000, 1'b1, 1'b0);      // 32,770, peers lower, die first, in sweep
     nearhalf_case(14000, 46770, 15, 1'b0, 1'b1);        // 32,770, die lower, together
     nearhalf_case(47000, 14230, -20, 1'b1, 1'b1);       // 32,770, peers lower, together
+    nearhalf_case(32765, 65533, -200, 1'b1, 1'b0);      // 32,768, die lower, peers first, between sweeps, wraps
+    // Across the wrap the larger number can lose for one epoch: the die at 32,768 sees the peers' 0, and the
+    // peers, still at 65,535, see the die's 32,768. The peers follow from their sweep 0, one epoch later.
+    nearhalf_case(32767, 65535, 1000, 1'b0, 1'b0, 3);   // 32,768, die lower, die first, wraps
+    nearhalf_listen();
   endtask
 
   // AHB READ AT A CORE RESET
