@@ -574,7 +574,7 @@ pins and include those flops.
   others follow one every 4 cycles.
 * Snapshot rows arrive in order, rows 0 to 511, one every 4 cycles. The top sends row 0 24
   cycles after ``epoch_start``. The TX header leaves the link pins 7 to 8 cycles after the first
-  snapshot row, so 31 cycles after ``epoch_start`` with the top's offset.
+  snapshot row, so 31 or 32 cycles after ``epoch_start`` with the top's offset, by the phase of tx_div.
 * ``config_ack`` pulses exactly once for each request, 1 to 4 cycles after ``config_valid``, with
   ``config_rdata`` valid in that cycle for a read. The top issues one request at a time.
 
