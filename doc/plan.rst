@@ -507,10 +507,10 @@ The clock domain crossings are these:
 The link controls are quasi-static. core_clk to tx_div is synchronous and timed.
 
 In ``shift`` the transmit root mux passes scan_clk, so the output muxes would switch the TX pins
-on every scan clock edge. Each lane and the forwarded clock therefore pass one AND gate, the same
-cell on every pin, which ``scan_mode`` closes: in ``shift`` every TX pin of every link is held
-low, and no TX pin is timed in that mode. In ``func`` the gates add the same delay to every lane
-and to tx_fwd, so the window at the pins is unchanged.
+on every scan clock edge. Each lane and the forwarded clock therefore pass one AND gate of the
+same size on every pin, which ``scan_mode`` closes: in ``shift`` every TX pin of every link is held
+low, and no TX pin is timed in that mode. In ``func`` the gates add about the same delay to every
+lane and to tx_fwd; their threshold voltages are set in the layout (TX window budget).
 
 Transmit pin exceptions
 -----------------------
@@ -788,6 +788,13 @@ after it an INVx3 in SLVT. These cells keep their size and place through repair.
 with the muxes where placement left them up to 35 um from their pins and a BUFx4 ahead of the
 divider, missed the window by 9 ps each way at SS; the numbers of the current one are in the run
 records.
+
+The mismatch term is mostly the select net's wire: the lanes at its ends see the select up to
+12 ps after those in the middle, while each lane alone keeps 7 ps or more between its setup and
+hold at the partition pins. A last layout stage of the partition therefore sets threshold
+voltages on the routed database. tx_fwd's pin gate goes to LVT, about 4 ps later, and each lane's
+pin gate and port buffer take SLVT, LVT or RVT, whichever leaves the lane the larger of its
+lesser margin at SS. The cells keep their size and footprint, so no wire changes.
 
 The core_clk registers that feed the TX FIFO are clocked about 200 ps later than tx_div, which the
 synchronous crossing absorbs.
