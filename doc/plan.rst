@@ -793,8 +793,8 @@ The mismatch term is mostly the select net's wire: the lanes at its ends see the
 12 ps after those in the middle, while each lane alone keeps 7 ps or more between its setup and
 hold at the partition pins. A last layout stage of the partition therefore sets threshold
 voltages on the routed database. tx_fwd's pin gate goes to LVT, about 4 ps later, and each lane's
-pin gate and port buffer take SLVT, LVT or RVT, whichever leaves the lane the larger of its
-lesser margin at SS. The cells keep their size and footprint, so no wire changes.
+pin gate and port buffer take SLVT, LVT or RVT, whichever gives the lane the largest margin on
+its weaker side at SS. The cells keep their size and footprint, so no wire changes.
 
 The core_clk registers that feed the TX FIFO are clocked about 200 ps later than tx_div, which the
 synchronous crossing absorbs.
