@@ -137,10 +137,10 @@ build/$(1)/5_eco.odb: build/$(1)/5_route.odb $(call stage_inputs,$(1),eco,eco,fl
 build/$(1)/6_final.odb: build/$(1)/$(PNR_FINISH_FROM_$(1)) $(call stage_inputs,$(1),final,finish,$(PNR_SDC_$(1)))
 	$$(call pnr_session,$(1),finish,6_final,PNR_FINISH_FROM=$(PNR_FINISH_FROM_$(1)))
 endef
-# The top's setup swaps follow its ECO; the partition's ECO meets setup without them, and its
-# TX window is set after it.
+# The top's setup swaps follow its ECO; the partition's ECO meets setup without them. Each
+# level's TX window is set last.
 PNR_FINISH_FROM_mtr_peer = 5_window.odb
-PNR_FINISH_FROM_mtr_top = 5_setup.odb
+PNR_FINISH_FROM_mtr_top = 5_window.odb
 
 $(eval $(call level_stages,mtr_peer))
 $(eval $(call level_stages,mtr_top))
@@ -152,6 +152,12 @@ $(eval $(call level_stages,mtr_top))
 $(PNR_PEER_DIR)/5_window.odb: $(PNR_PEER_DIR)/5_eco.odb $(call stage_inputs,mtr_peer,window,tx_window,constraints/mtr_peer_func.sdc)
 	$(call pnr_session,mtr_peer,tx_window,5_window_extract,PNR_WINDOW_STEP=extract)
 	$(call pnr_session,mtr_peer,tx_window,5_window,PNR_WINDOW_STEP=trim)
+
+# At the top each lane's port buffer takes the threshold voltage that balances it, after the
+# setup swaps.
+$(PNR_TOP_DIR)/5_window.odb: $(PNR_TOP_DIR)/5_setup.odb $(call stage_inputs,mtr_top,window,top_window,constraints/mtr_top_func.sdc)
+	$(call pnr_session,mtr_top,top_window,5_window_extract,PNR_WINDOW_STEP=extract)
+	$(call pnr_session,mtr_top,top_window,5_window,PNR_WINDOW_STEP=trim)
 
 # SETUP SWAPS
 # At SS the top's data-path cells on failing paths become SLVT cells of the same footprint,

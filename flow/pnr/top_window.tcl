@@ -1,0 +1,74 @@
+# TRANSMIT WINDOW AT THE TOP
+# The partition sets its own lanes against its tx_fwd (tx_window.tcl). At the top each link's
+# forwarded clock already passes a pair of inverters (clock_rebalance.tcl), and the lanes still
+# differ by their wires from the partition pins to the port buffers. Each lane's port buffer
+# takes SLVT, LVT or RVT, the same footprint, whichever leaves the lane the most of the lesser
+# of its setup and hold at SS, on an extraction of the setup swaps' routed database.
+set step $::env(PNR_WINDOW_STEP)
+set start_db 5_setup.odb
+source [file join [file dirname [info script]] load.tcl]
+set spef $level_dir/objects/window.spef
+set db [ord::get_db]
+
+# The timer reads the constraints as sign-off does at SS.
+set ::env(SIGNOFF_CORNER) SS
+set ::env(SIGNOFF_ROLE) slow
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc constraints/${level}_func.sdc
+
+# EXTRACTION
+# Extraction drops the router's patches, so this session writes no database.
+if {$step eq "extract"} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  file mkdir [file dirname $spef]
+  file delete $spef
+  write_spef $spef
+  if {![file exists $spef]} {
+    error "no SPEF written to $spef"
+  }
+  exit
+}
+
+source $flow_dir/layer_rc.tcl
+set_propagated_clock [all_clocks]
+sta::set_analysis_type_cmd on_chip_variation
+read_spef $spef
+
+# LANES
+# The first of equal results is kept, so a lane changes only for a gain.
+set worst_setup 1e9
+set worst_hold 1e9
+set moved 0
+foreach port [get_ports {peer*_tx_data* peer*_tx_valid}] {
+  set name [get_full_name $port]
+  set buffer [[[[$block findBTerm $name] getNet] getFirstOutput] getInst]
+  regsub {_ASAP7_75t_(SL|L|R)$} [[$buffer getMaster] getName] {} base
+  $buffer setDoNotTouch 0
+  set best ""
+  foreach vt {SL L R} {
+    set master [$db findMaster ${base}_ASAP7_75t_$vt]
+    if {$master eq "NULL"} {
+      error "no ${base}_ASAP7_75t_$vt for [$buffer getName]"
+    }
+    $buffer swapMaster $master
+    set setup [get_property [lindex [find_timing_paths -path_delay max -to $port] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -path_delay min -to $port] 0] slack]
+    set least [expr {min($setup, $hold)}]
+    if {$best eq "" || $least > [lindex $best 1] + 0.05} {
+      set best [list $vt $least $setup $hold]
+    }
+  }
+  lassign $best vt least setup hold
+  $buffer swapMaster [$db findMaster ${base}_ASAP7_75t_$vt]
+  $buffer setDoNotTouch 1
+  if {$vt ne "SL"} {
+    incr moved
+  }
+  set worst_setup [expr {min($worst_setup, $setup)}]
+  set worst_hold [expr {min($worst_hold, $hold)}]
+  puts [format "transmit window: %-18s %-2s setup %6.2f ps hold %6.2f ps" $name $vt $setup $hold]
+}
+puts [format "transmit window: %d lanes moved, worst setup %.2f ps, worst hold %.2f ps at SS" $moved $worst_setup $worst_hold]
+
+write_db $level_dir/5_window.odb
