@@ -8,12 +8,12 @@ mtr_peer,core_area_um2,11681.6
 mtr_peer,die_area_um2,12173.4
 mtr_peer,excepted_endpoints,298
 mtr_peer,exceptions,12
-mtr_peer,hold_slack_ns,0.001003
+mtr_peer,hold_slack_ns,0.002064
 mtr_peer,max_delays_ns,0.941
 mtr_peer,multicycles,-1
 mtr_peer,period_ns,0.941
-mtr_peer,power_mw,17.981
-mtr_peer,setup_slack_ns,-0.000375
+mtr_peer,power_mw,17.9804
+mtr_peer,setup_slack_ns,0
 mtr_peer,synth_cells,20809
 mtr_peer,timed_endpoints,22679
 mtr_peer,wire_length_um,138464
