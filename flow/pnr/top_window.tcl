@@ -1,4 +1,4 @@
-# TRANSMIT WINDOW AT THE TOP
+# TRANSMIT WINDOW AND SRAM CLOCKS AT THE TOP
 # The partition sets its own lanes against its tx_fwd (tx_window.tcl). At the top each link's
 # forwarded clock already passes a pair of inverters (clock_rebalance.tcl), and the lanes still
 # differ by their wires from the partition pins to the port buffers. Each lane's port buffer
@@ -34,6 +34,46 @@ source $flow_dir/layer_rc.tcl
 set_propagated_clock [all_clocks]
 sta::set_analysis_type_cmd on_chip_variation
 read_spef $spef
+
+# SRAM CLOCKS
+# Each SRAM's clock buffer draws from the tap that the tree's placement estimate put nearest the
+# macro target, 45 ps ahead of the registers' mean (Specification, SRAM clock offset). Routed,
+# some come out far earlier: on this pass u_bank0/u_sram0 was estimated at 455.8 ps from the
+# root chain, and read 358.3 ps after the ECO against a mean of 553.4 ps, which cost its write
+# data 71.5 ps of setup. A buffer in a slower threshold voltage, the same footprint, moves the
+# clock later without a new wire. Only a macro with less than 10 ps of setup through it takes
+# one, since the later clock costs hold at its inputs, and it keeps it only for a gain.
+set macro_lead 45.0
+set macro_target [expr {[mean_clock_arrival core_clk SS] - $macro_lead}]
+proc macro_worst {macro} {
+  set worst 1e9
+  foreach side {-to -from} {
+    set path [lindex [find_timing_paths -path_delay max {*}$side [get_cells [$macro getName]]] 0]
+    if {$path ne ""} {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+foreach macro [$block getInsts] {
+  if {![string match fakeram* [[$macro getMaster] getName]]} continue
+  set clock_pin [get_pins [$macro getName]/clk]
+  set buffer [[[[$block findITerm [$macro getName]/clk] getNet] getFirstOutput] getInst]
+  set arrival [get_property $clock_pin arrival_max_rise]
+  if {$arrival > $macro_target - 25.0 || ![string match BUF* [[$buffer getMaster] getName]]} continue
+  regsub {_ASAP7_75t_(SL|L|R)$} [[$buffer getMaster] getName] {} base
+  set kept [$buffer getMaster]
+  set before [macro_worst $macro]
+  if {$before >= 10.0} continue
+  $buffer setDoNotTouch 0
+  $buffer swapMaster [$db findMaster ${base}_ASAP7_75t_R]
+  set after [macro_worst $macro]
+  if {$after <= $before} {
+    $buffer swapMaster $kept
+  }
+  puts [format "macro clock: %-34s %.1f ps (target %.1f), %s, worst setup through it %.1f -> %.1f ps" \
+    [$macro getName] $arrival $macro_target [[$buffer getMaster] getName] $before [macro_worst $macro]]
+}
 
 # LANES
 # The first of equal results is kept, so a lane changes only for a gain.

@@ -1,0 +1,221 @@
+Thirteenth pass: start rule near half the range, the partition's TX window, the top's gated branches
+=====================================================================================================
+
+Dies 32,769 or 32,770 epochs apart still never came into line with the start rule of the twelfth
+pass, depending on which of them started its epochs first. The rule's band now reaches 32,770,
+with a longer listen time for the one case in which both dies follow each other (commit 25a577b).
+The change is in the top's ``epoch_sequencer.sv`` alone, so the partition keeps its twelfth
+pass's layout through the ECO, with a new stage after it that closes its TX window, and the top is
+laid out again from synthesis. Runs of this record:
+
+* **Bench runs** of ``test=nearhalf`` on the RTL before and after the change, in Verilator
+  builds with the sign-off's flags, and all twelve runs of the top's list on the current RTL.
+* **Partition, thirteenth pass**: the twelfth pass's ``5_eco.odb`` (RTL of dd70a6f, flow of
+  d50d693) through the new TX window stage and a new finish (``make pnr-peer`` at commit
+  b0e4a9e), then ``signoff run signoff/mtr_peer.toml -j 5 --record`` on a checkout of commit
+  bb0fb5d.
+* **Top trials stopped at placement**: ``make pnr-top`` at 25a577b and at 36840cb, each stopped
+  in global placement when a flow change came in.
+* **Top, thirteenth pass**: ``make pnr-peer pnr-top`` at commit b0e4a9e, restarted at bb0fb5d
+  after its global route to take in the top's TX window stage (below).
+
+The start rule near half the range
+----------------------------------
+
+A die compares a header with its own current epoch, which is one behind the sender's when the
+sender started its epoch first. Two dies ``D`` apart, the lower one starting first, see ``D``
+and ``65,537 - D``; with the higher one first, ``D + 1`` and ``65,536 - D``. With an order that is
+plain from 1 to 32,766 and lets the numbers decide from 32,767 to 32,769, the lower die follows
+when its distance is at most 32,769 and the higher when its distance is at most 32,766, so
+``D`` = 32,769 with the higher die first and ``D`` = 32,770 with the lower die first had no
+winner. The band now ends at 32,770, which leaves no gap with either die first.
+
+When the two dies start within one link latency of each other, both compare the same epoch pair
+and see ``D`` and ``65,536 - D``. At ``D`` = 32,770 both then take the other's header as later
+(the higher one sees 32,766, plainly later), both resync and both listen, and at equal clock rates
+they would time out and meet again the same way every epoch. No order that reads only the
+distance and the numbers avoids both this and the deadlock, since one start order needs the band
+to reach ``65,536 - P`` and the other forbids it. The die whose ``resync`` was set by a header
+numbered below its sweep's epoch therefore listens 696 cycles longer (``L + 1,044``), twice the
+348-cycle link margin, so the other die's next header reaches it while it still listens and it
+follows that header by the LISTEN reference.
+
+``test=nearhalf`` runs the die against four peers in line with each other, which follow the
+bench model's start rule:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 20 30 14 15 15
+
+   * - Case
+     - Die / peers
+     - Apart, lower side, first to start
+     - Follows
+     - RTL of 25a577b
+     - RTL before
+   * - 1
+     - 9,661 / 42,430
+     - 32,769, die, peers 1,030 cycles first
+     - die
+     - in line, sweep 1
+     - out of line
+   * - 2
+     - 11,630 / 44,400
+     - 32,770, die, die 930 first
+     - die
+     - sweep 2
+     - out of line
+   * - 3
+     - 43,033 / 10,264
+     - 32,769, peers, die first
+     - peers
+     - sweep 2
+     - pass (a)
+   * - 4
+     - 41,758 / 8,988
+     - 32,770, peers, peers first
+     - peers
+     - sweep 2
+     - pass (a)
+   * - 5 to 8
+     - 32,766, 32,767, 32,768 and 32,770 apart
+     - either side lower, either first
+     - lower side, or the higher at 32,770 when it started first
+     - sweep 1 or 2
+     - pass
+   * - 9, 10
+     - 14,000 / 46,770 and 47,000 / 14,230
+     - 32,770, starting within 20 cycles
+     - both listen, then one follows
+     - sweep 2
+     - fail: the die never listens (9), in line only at sweep 4 (10)
+   * - 11, 12
+     - 32,765 / 65,533 and 32,767 / 65,535
+     - 32,768, the followers cross 65,535 to 0
+     - die, peers
+     - sweep 1, sweep 3
+     - not run
+
+(a) Cases 3 and 4 have the die as the higher side, which keeps its numbers under either rule, so
+on the bench they exercise the peers' rule. With the old rule in both the RTL and the bench's
+model, all four field cases stay out of line for eight sweeps (scratch build, not kept). Case 12
+shows the one place where the rule takes an epoch more: across the wrap the larger number changes
+sides, and for one epoch neither side takes the other's header as later; the Specification states
+it, and the case allows three sweeps.
+
+Each case must be in line by the die's second sweep with frames (third for case 12), then keep
+``FRAME_MASK`` 0xF with ``FRAMES_LOST`` still for two sweeps. ``nearhalf_listen`` times the two
+listen times to the cycle at ``EPOCH_LENGTH`` 2,401: 4,818 cycles from a sweep to the next after a
+resync on a higher number, 5,514 after one on a lower number (3 against 65,532). It fails on scratch
+RTL with ``LISTEN_YIELD`` 600 or ``LISTEN_MARGIN`` 347 or 848. The bench's frame bookkeeping used
+``epoch - 1`` and looked up frame -1 at the wrap; it now wraps at 65,535.
+
+Every one of the twelve top runs passes. The combined directed run takes about 11 to 13 s (7.2 s
+before ``nearhalf``), and the twelve runs 28 to 45 s of CPU time in all, depending on the load,
+against the 40 s named in the design's bench entry, which sign-off notes without failing.
+
+Partition, thirteenth pass: the TX window
+-----------------------------------------
+
+The twelfth pass's partition missed output setup at SS by 0.4 ps on ``tx_data[30]`` and
+``tx_valid``. Its record said that every hold path at SS kept 25.8 ps, so that a few picoseconds
+more on ``tx_fwd`` would centre the window; that figure was the registers' hold, and the TX pins'
+output hold at SS was +1.0 ps at ``tx_data[16]``. Timed lane by lane on sign-off's own parasitics
+of that pass (an OpenSTA session on its final database and SPEF, with the project's constraints),
+the window is set by the spread between lanes, not by its width:
+
+.. code-block:: text
+
+   lane          setup   hold    (ps, SS)
+   tx_data[30]  -0.375   7.786
+   tx_valid     -0.349   7.857
+   tx_data[29]   0.199   7.163
+   tx_data[16]  11.670   1.003
+   tx_data[15]  11.354   1.496
+
+The lanes at the ends of the select net read up to 12 ps later than those in the middle, and each
+lane alone keeps 7.4 ps or more between its setup and hold. One cell swap on ``tx_fwd`` moves every
+lane by 1.8 ps or more (its port buffer in BUFx3: +1.8 / -1.1 ps; its pin gate in LVT: +3.8 /
+-4.2 ps), so no single change on the forwarded clock fits a window 0.6 ps wide.
+
+The new stage ``5_window`` (flow/pnr/tx_window.tcl) extracts the ECO's database, puts
+``tx_fwd``'s pin gate in LVT and gives each lane's pin gate and port buffer the threshold voltage
+(SLVT, LVT or RVT, same footprint) that leaves the lane the most of the lesser of its setup and
+hold at SS. It moved 19 lanes and reads 1.98 ps of setup and 2.12 ps of hold at SS by the flow's
+extraction. No wire changes, so the finish and the views follow without a new route.
+
+Sign-off (about 30 minutes, with the top's detailed route beside it):
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, lvs, equiv, grid, placement, crossings, macros,
+         parasitics, electrical, slack, corners, constrained, clocks, exceptions, sdc, routing,
+         bench, power, coverage, rtl, ir, drc, gatesim, mutants, goals
+   SIGNOFF PASS mtr_peer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (SS unless named)
+     - Twelfth pass
+     - Thirteenth pass
+   * - TX output setup
+     - -0.4 ps (``tx_data[30]``)
+     - +2.1 ps (``tx_data[25]``)
+   * - TX output hold
+     - +1.0 ps (``tx_data[16]``)
+     - +2.1 ps (``tx_data[6]``)
+   * - TX output setup / hold at TT
+     - 12.5 / 18.1 ps
+     - 14.6 / 19.7 ps
+   * - TX output setup / hold at FF
+     - 18.4 / 27.1 ps
+     - 19.6 / 28.4 ps
+   * - Register hold
+     - +22.8 ps
+     - +22.8 ps
+   * - Power, static drop
+     - 17.98 mW, 0.42%
+     - 17.98 mW, 0.42% VDD, 0.36% VSS
+   * - Coverage, mutants
+     - 99.6 / 99.5%, 90% / 85%
+     - 99.6 / 99.5%, 90% / 85%
+
+The layout is the twelfth pass's cell for cell, so its picture (``mtr_peer_routed_twelfth.png``)
+stands.
+
+Top, thirteenth pass
+--------------------
+
+Gated branches
+~~~~~~~~~~~~~~
+
+On the twelfth pass every leaf of the top's tree came out later than the target (means 512 to
+682 ps after the tree, core_clk mean 611.8 ps against 510 ps), behind 200 of the tree builder's
+delay buffers against 139 on the first trial. The builder matches every branch to its latest clock
+gate's, and one gate over the merge array's 128-bit snapshot register, whose bits the placer puts
+in groups of 16 up to 380 um apart, gave a gated branch 281 um wide:
+
+.. code-block:: text
+
+   twelfth pass, clock gate branches by sink spread (tree builder's log)
+   u_merge/_06023_            128 sinks   280.8 x 42.0 um
+   u_banks/u_bank7/_2611_      32 sinks    54.0 x 69.6 um
+   first trial: widest merge branch u_merge/_06003_, 80 sinks, 173.8 x 25.8 um
+
+Clock gate pins sat at 565.0 ps on average (437.6 ps on the first trial). Trimming the builder's
+chain ahead of the register tree alone (flow/pnr/clock_balance.tcl, commit 36840cb), tried on the
+twelfth pass's placement, took 15 of its 18 buffers off and brought the mean to 519.7 ps, but the
+leaf balance then raised it to 570.8 ps again, since the gated leaves stayed late. The floorplan
+now copies a clock gate over more than 64 registers once for each further 16, in bit order
+(flow/pnr/mtr_top_floorplan.tcl, 87 copies; the snapshot gate becomes eight of 16 bits), so the
+placer puts each copy beside its group. The chain trim stays as a guard.
+
+.. code-block:: text
+
+                                    twelfth pass   thirteenth pass
+   builder's delay buffers          200            124
+   leaf means after the tree        512 - 682 ps   394 - 522 ps
+   core_clk mean after the balance  611.8 ps       500.7 ps (target 510)
+   setup after the tree's repair    -284.6 ps      -52.2 ps (TNS -0.76 ns)
+
