@@ -160,8 +160,9 @@ Open, each with its figure in `signoff/pending`:
 
 Known weaknesses: the `overlap` test reaches a sweep that starts while the previous frame is
 still written only at header offsets of +2,026 to +2,028 cycles, so a change of a few cycles in
-the header or TX path would leave it passing without reaching that case; no half-range case has
-a side pass through 65,535 to 0 while the dies come into line; in `test=nearhalf` the cases with
+the header or TX path would leave it passing without reaching that case; two half-range cases
+have a side pass through 65,535 to 0 while the dies come into line, and in one of them the dies
+take an epoch more (Specification, Start rule); in `test=nearhalf` the cases with
 the die numbered above the peers (the third and fourth field cases among them) leave the die's
 numbers as they are under the old and the new rule, so they exercise the bench's peers, which
 run the start rule of the bench's model, and the RTL's side of those distances is covered by the
