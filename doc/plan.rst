@@ -794,7 +794,9 @@ The mismatch term is mostly the select net's wire: the lanes at its ends see the
 hold at the partition pins. A last layout stage of the partition therefore sets threshold
 voltages on the routed database. tx_fwd's pin gate goes to LVT, about 4 ps later, and each lane's
 pin gate and port buffer take SLVT, LVT or RVT, whichever gives the lane the largest margin on
-its weaker side at SS. The cells keep their size and footprint, so no wire changes.
+its weaker side at SS. The cells keep their size and footprint, so no wire changes. The top's
+last stage does the same for each lane's port buffer, behind the pair of inverters that each
+forwarded clock passes at the top.
 
 The core_clk registers that feed the TX FIFO are clocked about 200 ps later than tx_div, which the
 synchronous crossing absorbs.
@@ -836,6 +838,10 @@ are the levels above the leaf nearest the macro and every other buffered net of 
 driver lies within 60 um. On the top's first pass, with the levels above the nearest leaf alone,
 the far banks' macros came out up to 140 ps late; on the second, all 16 came within 11 ps of the
 target at placement (runs/route_top_second.rst).
+
+After routing, an SRAM whose clock comes out more than 25 ps early and whose paths keep less than
+10 ps of setup takes its clock buffer in RVT in the top's last stage, which moves the clock about
+37 ps later with no new wire.
 
 Peer link pin timing
 --------------------

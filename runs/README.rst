@@ -409,6 +409,39 @@ clocks and placement-estimated parasitics. A dash is a figure that the stage doe
      - 0 (router and sign-off)
      - 12,173 die
      - 20,809 at synthesis
+   * - route_twelfth (not finished)
+     - mtr_top
+     - the four mends at commit 919b847, from synthesis; stopped in its first detailed route when
+       the start rule changed again
+     - -120.1 (global route estimate, SS)
+     - -8.0
+     - -76.9 (estimate)
+     - 0
+     - 38,547 after the first iteration
+     - 86,898 die
+     - -
+   * - route_thirteenth
+     - mtr_peer
+     - the twelfth pass's ECO database through the TX window stage, finish and views, sign-off
+       (SIGNOFF PASS)
+     - 0.000 (sign-off, SS; TX output setup +2.1)
+     - 0
+     - +2.1 (sign-off, SS, TX output hold)
+     - 0
+     - 0 (router and sign-off)
+     - 12,173 die
+     - 20,809 at synthesis
+   * - route_thirteenth
+     - mtr_top
+     - the band to 32,770 and copied wide clock gates, from synthesis to GDS and views, sign-off
+       (SIGNOFF OPEN, 26 checks passing)
+     - -89.4 (sign-off, SS, 7 endpoints)
+     - -0.21
+     - -12.9 (sign-off, FF, 2 endpoints)
+     - 0
+     - 0 (router and sign-off)
+     - 86,898 die
+     - 57,078 at synthesis
 
 Records: bench_first.rst, mutants_first.rst, synth_first.rst, place_first.rst,
 function_second.rst, place_peer_second.rst, place_top_attempt.rst, place_top_local_grant.rst,
@@ -416,6 +449,6 @@ route_peer_first.rst, signoff_peer_first.rst, route_top_first.rst, place_top_epo
 route_peer_second.rst, signoff_peer_second.rst, route_top_second.rst, signoff_top_first.rst,
 route_third.rst, signoff_top_second.rst, route_fourth.rst, route_fifth.rst, route_sixth.rst,
 route_seventh.rst, route_eighth.rst, release_1_0.rst, route_ninth.rst, route_tenth.rst,
-route_eleventh.rst, route_twelfth.rst.
+route_eleventh.rst, route_twelfth.rst, route_thirteenth.rst.
 The function_third row is the bench, coverage and mutant run of the sign-off command on the RTL of
 freeze with the bench's reset guard; its figures are in the README.

@@ -219,3 +219,169 @@ placer puts each copy beside its group. The chain trim stays as a guard.
    core_clk mean after the balance  611.8 ps       500.7 ps (target 510)
    setup after the tree's repair    -284.6 ps      -52.2 ps (TNS -0.76 ns)
 
+Run
+~~~
+
+The thirteenth pass ran from synthesis at commit b0e4a9e, on the partition views of this pass
+(four threads, eight for global placement, twelve for the detailed route and the ECO). After its
+global route the make was stopped to take in the top's TX window stage (bb0fb5d); the stage that
+make then started again held the global route and the clock rebalance in one recipe, so it began
+the global route a second time. That session was stopped, the rebalance session was run by hand
+with the recipe's environment on the first global route's database, and make went on from the
+stage after it. The run ended with the GDS in about three hours.
+
+.. list-table:: Top, thirteenth pass, by stage (SS with 5% OCV, the flow's timer)
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Notes
+   * - After the tree's repair (placement estimates)
+     - -52.2
+     - -0.76
+     - +4.9
+     - ``u_epoch/candidate_number[14]`` behind eight wire repeaters from ``pair_number``
+   * - After the global route's repair
+     - -95.2
+     - -5.97
+     - -65.1
+     - ``u_bank0/u_sram0`` write data; the rebalance moved seven late branches and left 121
+       leaves over 20 ps late, 22 clock pins over 60 ps at SS (worst 152.9 ps)
+   * - Detailed route
+     - -
+     - -
+     - -
+     - 33,904 violations after the first iteration, 0 after the last (39 minutes)
+   * - ECO, before its last route
+     - -71.5
+     - -3.77
+     - -
+     - 72 of the 111 failing endpoints at ``u_bank0/u_sram0``'s write data, whose clock read
+       358.3 ps against a target of 508.4 ps; 163 buffers and 30 resizes for slew at SS
+   * - ECO, after its last route of every net
+     - -164.9
+     - -6.89
+     - -13.1 (FF)
+     - 0 router violations
+   * - Setup swaps
+     - -77.0
+     - -0.30
+     - -13.1 (FF)
+     - 596 cells to SLVT, 8 given back for hold at FF, 27 endpoints failing
+   * - TX window and SRAM clocks
+     - -
+     - -
+     - -
+     - ``u_bank0/u_sram0``'s clock buffer in RVT (-22.1 to +11.5 ps through it); 3 lanes moved,
+       TX setup +1.46 ps and hold +2.76 ps at SS
+
+The final layout (drawn by scripts/layout_picture.py from ``6_final.odb`` of this pass):
+
+.. image:: mtr_top_routed.png
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/mtr_top.toml -j 10 --record`` on a checkout of commit 6ed42bc read SIGNOFF
+FAIL with 25 checks passing: its failures were the misses below, and four pending rows of the
+eleventh pass under which nothing failed any more (output setup, clock-pin slew, and the two
+routing markers). With the pending list keyed to this pass (commit fa71ff9), the same command
+with ``-j 12 --record`` reads:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, equiv, bench, crossings, coverage, lvs, placement,
+         parasitics, power, corners, grid, gatesim, ir, macros, rtl, constrained, exceptions,
+         sdc, mutants, routing, drc, levels, goals
+   OPEN  slack        39 of 42 items passed
+         setup/func/SS: -0.089442 ns, u_banks/u_bank1/result_valid_reg/QN to
+              u_banks/meter_cmd_entry[63]_reg/D; 7 of 23534 endpoints miss, by 0.2104 ns in all
+         hold/func/FF, hold/shift/FF: -0.012888 ns, u_banks/u_bank2/u_write_buffer1/
+              entry_valid[0]_reg/QN to entry_valid[1]_reg/D; 2 endpoints miss
+   OPEN  clocks       12 of 13 items passed
+         port_skew/func/SS/core_clk: 0.048688 ns (at most 0.04705), u_banks/
+              parity_pending_meter[7][9]_reg/CLK at 0.6037, mean 0.555; 1 of 264 port registers
+   OPEN  electrical   1 of 13 items passed
+         slew/*/SS: 21 pins over; worst u_banks/u_bank4/_3519_/A 0.5594 ns (at most 0.32);
+              10 at TT, 5 at FF, in both modes
+         capacitance/*: 1 pin over; u_banks/u_bank4/update_write_reg/QN 47.12 fF at SS
+              (at most 46.08), 47.82 fF at FF
+   SIGNOFF OPEN mtr_top (not signed off): 26 passed; open: slack, clocks, electrical
+
+.. list-table:: The top by sign-off
+   :header-rows: 1
+
+   * - Item
+     - Eleventh pass (RTL before the mends)
+     - Thirteenth pass
+   * - Setup at SS / TT / FF (with the output pins)
+     - -31.9 ps (4 endpoints) / met / met
+     - -89.4 ps (7 endpoints) / +9.2 ps / +11.5 ps
+   * - Hold at SS / FF
+     - met / met
+     - +18.2 ps / -12.9 ps (2 endpoints)
+   * - TX output setup / hold at SS
+     - -5.6 ps / +14.6 ps
+     - +1.5 ps / +2.8 ps
+   * - ``scan_out[7]`` output setup at SS
+     - -19.8 ps
+     - met
+   * - Clock-pin slew at TT
+     - 118.7 ps on 59 pins
+     - 45.6 ps, none over
+   * - Slew over 320 ps at SS
+     - 10 pins
+     - 21 pins
+   * - Routing markers
+     - 2 (M2, M4 at ``u_bank5/u_sram0``)
+     - none
+   * - Static drop VDD / VSS
+     - 1.97% / 1.93% (ninth pass)
+     - 1.96% / 1.93%
+   * - Power (workload, TT)
+     - 160.6 mW (ninth pass)
+     - 158.4 mW
+   * - Cells at synthesis / placed
+     - 56,214 (ninth pass) / -
+     - 57,078 / 71,516
+
+The setup misses have one cause. The launching registers sit under ``clkbuf_5_6_0_core_clock_regs``,
+a subtree that the global route's rebalance moved from the register tree onto a leaf of the macro
+tree, predicting its leaves at 558.0 ps; their clock arrives at 650.8 ps, while the capturing
+register's arrives at 496.6 ps. The hold misses and the slew at ``u_bank4`` come from the ECO's
+last route of every net, which follows its hold buffers and its electrical repair: the flow's
+fast session read the same -13.1 ps after it.
+
+Own checks
+~~~~~~~~~~
+
+.. code-block:: text
+
+   CLOCK INSERTION FAIL: mtr_top SS   core_clk 473.6..645.2 ps (480..580), skew 171.5 ps (100),
+                                      SRAM clocks 372.3..501.7 ps
+   CLOCK INSERTION FAIL: mtr_top FF   skew 131.8 ps
+   CLOCK INSERTION PASS: mtr_peer SS and FF (246.8..287.4 ps from its pin, skew 40.6 ps)
+   LANE REPORT PASS: mtr_top SS and FF   TX -46.9 ps (SS) and -24.1 ps (FF) with credit at each
+                                         tx_select_buffer/Y; RX -66.5 ps, spread 11.1 ps
+   LANE REPORT PASS: mtr_peer SS and FF  TX +29.4 ps (SS), +23.7 ps (FF)
+   FLAT TIMING FAIL: mtr_top SS       core_clk setup -90.3 ps on 6 endpoints, hold +18.2 ps
+   FLAT TIMING FAIL: mtr_top FF       core_clk hold -13.1 ps on 2 endpoints
+   FLAT TIMING PASS: mtr_peer SS and FF
+
+Own layout figures on the placed databases: utilization 55.0% at the partition and 56.7% at the
+top (54% +- 2 points, the top fails), SLVT share 29.8% and 27.3%, channels 10.15 um. The final
+netlists hold 1,842 kit hold buffers at the partition and 4,190 at the top. The hand-off views
+were written from both final databases by ``make -j4 handoff``.
+
+What was not done, and next
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The rebalance's move of ``clkbuf_5_6_0_core_clock_regs`` must be predicted with the load it adds
+  to the macro-tree leaf, or that move left out; the SRAM clock taps should be chosen on the
+  global routes rather than on placement estimates.
+* The slew and hold misses after the ECO's last route need a repair on the routed database with
+  a route of the changed nets that converges, or their fixes ahead of that route.
+* The top has not been built twice from an empty folder, and this pass's top was built with one
+  session run by hand (above).

@@ -14,10 +14,9 @@ PRBS-31 lane checkers.
 
 ![mtr_top, final layout](runs/mtr_top_routed.png)
 
-*mtr_top's final layout, the eleventh pass, on the RTL before the four mends of the twelfth
-pass: the four partitions along the south edge, the bank strip of sixteen SRAMs above them (drawn
-by scripts/layout_picture.py from the final database in runs/route_eleventh.rst; release 1.0's
-layout is the eighth pass's).*
+*mtr_top's final layout, the thirteenth pass, on the current RTL: the four partitions along the
+south edge, the bank strip of sixteen SRAMs above them (drawn by scripts/layout_picture.py from the
+final database in runs/route_thirteenth.rst; release 1.0's layout is the eighth pass's).*
 
 ## Release 1.0
 
@@ -49,14 +48,21 @@ the release's.
   setup misses at SS (-19.8 ps at `scan_out[7]`, -5.6 ps at the TX data pins), slew (10 pins at
   SS), clock-pin slew and the routing markers open; crossings pass, and so does the TX pins'
   shift output hold (runs/route_eleventh.rst). It is not signed off.
-- **The RTL has changed since the eleventh pass.** Four design faults are mended in both levels
-  (listed under RTL freeze below), so both levels are laid out again from synthesis in the
-  twelfth pass (runs/route_twelfth.rst). The partition's twelfth pass reads SIGNOFF FAIL with 27
-  checks passing: its TX pins miss output setup at SS by 0.4 ps on two of 217 pins (`tx_data[30]`,
-  `tx_valid`), now a row of `signoff/pending`, so the partition is not signed off on the current
-  RTL (the eighth pass, on the RTL before the mends, was). The top's layout of the mended RTL had
-  not finished when the last session ended: the top has no layout, and no sign-off, of the
-  current RTL. The top's figures below are the eleventh pass's, on the RTL before the mends.
+- **The RTL has changed since the eleventh pass.** Five design faults are mended (listed under
+  RTL freeze below), and both levels were laid out again for them (runs/route_twelfth.rst,
+  runs/route_thirteenth.rst). On the current RTL:
+  - **`mtr_peer` is signed off**: SIGNOFF PASS, 28 checks, on the thirteenth pass (the twelfth
+    pass's layout with a stage that sets the TX lanes' threshold voltages), recorded at commit
+    bb0fb5d. TX output setup and hold at SS +2.1 ps each, register hold +22.8 ps, 17.98 mW,
+    static drop 0.42%.
+  - **`mtr_top` is not signed off.** Its thirteenth pass reads SIGNOFF OPEN with 26 checks passing; every miss is a row of
+    `signoff/pending`: setup -89.4 ps
+    at SS on 7 endpoints (met at TT and FF), hold -12.9 ps at FF on 2 endpoints, one port
+    register's skew 1.6 ps over its 47.05 ps limit at SS, slew over 320 ps on 21 pins at SS and
+    one pin's capacitance up to 1.7 fF over, all at `u_bank4`'s `update_write` net, which the ECO's
+    last route made longer. The TX pins' output setup and hold (+1.5 and +2.8 ps at SS), clock-pin
+    slew (45.6 ps at TT), routing, DRC, LVS, equivalence, static drop (1.96%), power, levels,
+    mutants and gate-level simulation pass.
 - Every open item is a row of `signoff/pending` with its figure, listed below under What is
   closed and what is open.
 - `make handoff` builds and reads back the hand-off views of both levels from these layouts;
@@ -76,23 +82,23 @@ Figures come from the runs named; "est." marks figures from placement estimates 
 | Flits per forwarded-clock cycle | 1.0 | 1.0 | bench `test=workload` | met |
 | Debit to verdict | at most 7 cycles | 7 | bench, every run | met |
 | Partition cells | about 21,000 (sign-off ceiling 42,000) | 20,809 at synthesis (twelfth pass); 19,459 logic cells by sign-off on the eighth pass | runs/route_twelfth.rst, runs/route_eighth.rst | met |
-| Top's own cells | about 52,000 logic cells since RTL freeze (first estimate 16,000; sign-off ceiling 104,000) | 56,160 at synthesis, 51,679 logic cells | runs/route_fourth.rst | met against the ceiling locked at freeze |
+| Top's own cells | about 52,000 logic cells since RTL freeze (first estimate 16,000; sign-off ceiling 104,000) | 57,078 at synthesis, 52,581 logic cells by sign-off (thirteenth pass; 51,679 at freeze) | runs/route_thirteenth.rst, runs/route_fourth.rst | met against the ceiling locked at freeze |
 | Setup at placement, SS with OCV, core_clk | WNS at least -47 ps | partition +188 ps; top -24.4 ps (est.) on the earlier floorplan, -166 ps (est.) on the routability-driven one | runs/place_top_epoch.rst, runs/route_top_second.rst | met on the earlier floorplan |
-| Setup and hold, partition | no negative slack | twelfth pass in sign-off: output setup -0.4 ps at SS at `tx_data[30]` and `tx_valid` (2 of 217 TX pins), every other item met in both modes at SS, TT and FF (hold +1.0 ps at SS); the eighth pass met every item (setup 0.000 ns) on the RTL before the mends | runs/route_twelfth.rst, runs/route_eighth.rst | open |
-| Setup and hold, top | no negative slack | eleventh pass, by sign-off: func setup -31.9 ps at SS on 4 of 23,412 endpoints (`u_merge/pair_sum_high[67]`), met at TT and FF; func output setup at SS -19.8 ps at `scan_out[7]` and -5.6 ps at the TX data pins; hold met in both modes at every corner, the TX pins' shift output hold included. The ninth pass with setup swaps read -8.3 ps on one endpoint (runs/route_tenth.rst) | sign-off, runs/route_eleventh.rst | open |
-| Routing, partition | no violation | twelfth pass: 0 router violations; sign-off routing, DRC and LVS pass | runs/route_twelfth.rst | met |
-| Routing, top | no violation | ninth pass: 2 M4 spacing markers at `u_banks/u_bank5/u_sram0/u_macro`, left by the ECO's last route; LVS and DRC pass (the ECO rerun of runs/route_ninth.rst had none) | sign-off, runs/route_tenth.rst | open |
-| SLVT share | at most 35% | eighth pass, placed: 30.8% partition, 18.9% top (own layout figures); the top's final netlist with setup swaps: 16.75% of 73,109 cells, counted from the netlist | own layout figures, runs/route_eighth.rst, runs/route_tenth.rst | met |
-| Utilization | 54% | eighth pass, placed: 54.9% partition, 56.2% top (limit 54% +- 2 points); ninth pass, placed: top 56.2% | own layout figures, runs/route_eighth.rst, runs/route_ninth.rst | met at the partition, open at the top |
-| Channels between partitions | at most 12 um | 10.15 um | own layout figures | met |
+| Setup and hold, partition | no negative slack | thirteenth pass in sign-off: met in both modes at SS, TT and FF; TX output setup and hold +2.1 ps at SS, register hold +22.8 ps | runs/route_thirteenth.rst | met |
+| Setup and hold, top | no negative slack | thirteenth pass, by sign-off: func setup -89.4 ps at SS on 7 of 23,534 endpoints (`u_banks/meter_cmd_entry[63]`), met at TT and FF (worst +9.2 and +11.5 ps with the output pins); hold -12.9 ps at FF on 2 endpoints in both modes, met at SS (+18.2 ps) and TT; TX output setup and hold at SS +1.5 and +2.8 ps; shift met | sign-off, runs/route_thirteenth.rst | open |
+| Routing, partition | no violation | twelfth pass's routes (the thirteenth pass changes no wire): 0 router violations; sign-off routing, DRC and LVS pass | runs/route_twelfth.rst, runs/route_thirteenth.rst | met |
+| Routing, top | no violation | thirteenth pass: 0 router violations and no marker in sign-off's routing check; DRC and LVS pass | sign-off, runs/route_thirteenth.rst | met |
+| SLVT share | at most 35% | thirteenth pass, placed: 29.8% partition, 27.3% top (own layout figures) | own layout figures, runs/route_thirteenth.rst | met |
+| Utilization | 54% | thirteenth pass, placed: 55.0% partition, 56.7% top (limit 54% +- 2 points) | own layout figures, runs/route_thirteenth.rst | met at the partition, open at the top |
+| Channels between partitions | at most 12 um | 10.15 um (thirteenth pass) | own layout figures | met |
 | Debit in / verdict out | 420 / 470 ps | no miss at these ports in the top's functional slack check | runs/signoff_top_first.rst | met on a layout with router violations left |
 | AHB-Lite in / out | 900 / 1,000 ps | no miss at these ports in either mode (fifth pass; the third pass's shift-mode output hold of -219 ps is gone with the fabric delay section) | runs/route_fifth.rst | met |
-| core_clk insertion, skew | 480 to 580 ps, 100 ps | flat, eleventh pass (the tenth pass's tree): 523.1 to 654.9 ps, skew 131.8 ps at SS (124.7 ps at FF), SRAM clocks 431.7 to 613.0 ps (ninth pass: 497.2 to 640.6 ps, skew 143.4 ps); part. alone, eighth pass: 243.3 to 282.6 ps from its pin, skew 39.3 ps | own clock insertion, runs/route_eleventh.rst | open at the top |
+| core_clk insertion, skew | 480 to 580 ps, 100 ps | flat, thirteenth pass: 473.6 to 645.2 ps, skew 171.5 ps at SS (131.8 ps at FF), SRAM clocks 372.3 to 501.7 ps; part. alone: 246.8 to 287.4 ps from its pin, skew 40.6 ps | own clock insertion, runs/route_thirteenth.rst | open at the top |
 | RX lane budget, spread, rx_fwd insertion | ±110 ps, 90 ps, 350 ps | all four placements at SS, eleventh pass: -72.5 ps at worst, spread 11.9 ps, rx_fwd 109.4 ps | own lane report, runs/route_eleventh.rst | met |
 | TX window | ±70 ps | all four placements, eleventh pass: -33.9 ps at SS and +24.3 ps at FF with common-path credit at each `tx_select_buffer/Y` (-95.6 ps at SS without), against ±62 ps (70 less 8 ps uncertainty); part. alone: -30.6 and +23.1 ps, and sign-off's TX items pass | own lane report, runs/route_eleventh.rst | met with credit; sign-off at the top judges it without |
-| Static IR drop | 2% top, 1% partition | partition 0.42% (twelfth pass, sign-off; 0.31% on the eighth); top 1.97% on VDD and 1.93% on VSS by sign-off on the ninth pass, whose grid keeps the VSS via stacks under the SRAMs (2.42% VSS on the eighth pass's grid) | sign-off `ir`, runs/route_tenth.rst | met |
-| Mutants caught | 85% all, 70% control | top: 90% (27 of 30), 100% (20 of 20) on the RTL of commit 919b847 with the four directed tests; partition: 90% (27 of 30), 85% (17 of 20) in its twelfth pass's sign-off | runs/route_twelfth.rst | met |
-| Coverage (from RTL freeze) | 90% lines and branches | 98.4% lines, 97.5% branches (commit 919b847) | runs/route_twelfth.rst | met |
+| Static IR drop | 2% top, 1% partition | partition 0.42% VDD, 0.36% VSS; top 1.96% VDD, 1.93% VSS (thirteenth pass, sign-off) | sign-off `ir`, runs/route_thirteenth.rst | met |
+| Mutants caught | 85% all, 70% control | top: 90% (27 of 30), 100% (20 of 20); partition: 90% (27 of 30), 85% (17 of 20); both in the thirteenth pass's sign-off | runs/route_thirteenth.rst | met |
+| Coverage (from RTL freeze) | 90% lines and branches | top 98.4% lines, 97.5% branches; partition 99.6%, 99.5% (thirteenth pass's sign-off) | runs/route_thirteenth.rst | met |
 
 Every miss and every check that cannot run yet is listed with its figure in `signoff/pending`.
 
@@ -104,55 +110,40 @@ specification's size figures and the locked ceiling were set to the corrected 52
 ## What is closed and what is open
 
 Closed: the RTL of every unit at full size (frozen, with the changes since listed below); the
-reference model and the self-checking bench with eleven runs, mutants and coverage above their
+reference model and the self-checking bench with twelve runs, mutants and coverage above their
 bars; both Rumur models; the constraints of both levels and modes; the flow from synthesis to GDS
 for both levels, with an ECO stage that swaps threshold voltages and inserts hold buffers on the
-routed database, and a stage after it that swaps the threshold voltage of cells on the top's
-failing setup paths; the partition's eighth pass, which passes sign-off (SIGNOFF PASS, 28 checks,
-runs/route_eighth.rst); the top's ninth pass with setup swaps, SIGNOFF OPEN with 24 checks
-passing, among them DRC, LVS, equivalence, RTL match, static drop, power, levels, mutants and
-gate-level simulation (runs/route_tenth.rst); our own post-layout scripts at both levels, each seen to fail on a bad
-input; the scan shift simulation through the partition's four chains with their lockup latches
-and the top's 20 chains; the hand-off views of both levels, read back clean (eighth pass), and the read-back seen to fail on each damaged view.
+routed database, a stage after it that swaps the threshold voltage of cells on the top's failing
+setup paths, and a last stage at each level that sets the TX lanes' threshold voltages (and at
+the top those of early SRAM clock buffers); the partition's thirteenth pass, which passes sign-off
+on the current RTL (SIGNOFF PASS, 28 checks, runs/route_thirteenth.rst); the top's thirteenth
+pass, SIGNOFF OPEN with 26 checks passing, among them DRC, LVS, routing, equivalence, RTL match,
+crossings, static drop, power, levels, mutants, gate-level simulation and the TX pins' window
+(runs/route_thirteenth.rst); our own post-layout scripts at both levels, each seen to fail on a
+bad input; the scan shift simulation through the partition's four chains with their lockup
+latches and the top's 20 chains; the hand-off views of both levels, read back clean, and the
+read-back seen to fail on each damaged view.
 
 Open, each with its figure in `signoff/pending`:
 
-- **Partition TX window.** The twelfth pass's partition misses output setup at SS by 0.4 ps on
-  `tx_data[30]` and `tx_valid`, with 25.8 ps of hold or more at SS; a few picoseconds more on
-  `tx_fwd` inside the partition would centre it, which needs both levels laid out again.
-
-- **Top layout of the current RTL.** The twelfth pass's top (RTL of commit 919b847) was in its
-  first detailed route when the last session ended. By estimate at SS it read -284.6 ps after
-  the tree's repair (`u_merge/read_select[2]` to `u_merge/snapshot_data[21]`, a select register
-  whose wires cross the merge array) and -120.1 ps (TNS -8.0 ns) after the global route's
-  repair, and its clock came out late (core_clk mean 605 ps against a 552 ps target, 152 clock
-  pins over 60 ps at SS on the global routes), worse than the first trial on the same flow
-  (runs/route_twelfth.rst). The figures of the items below are the eleventh pass's, on the RTL
-  before the mends.
-- **Top setup.** The eleventh pass reads -31.9 ps at SS on 4 endpoints by sign-off after the
-  setup swaps (the ninth pass -8.3 ps on one); the last paths are SLVT and need sizing, which
-  needs their nets routed again.
-- **Top slew.** 10 pins over 320 ps at SS, 3 at TT, 1 at FF; capacitance met. The worst (567 ps)
-  is a cloned clock gate's scan enable 300 um from its driver: the resizer gave the clone a
-  name with an unescaped divider, and the flow's timer dropped its nets' parasitics, so no
-  repair saw the wire.
-- **Top clock-pin slew.** 118.7 ps at TT against 60 ps on 59 of 10,608 pins, on eight leaf
-  nets (eleventh pass, the tenth pass's tree; the ninth pass 100.7 ps on 52 pins); port skew
-  met. The global router keeps the clock layers for clock
-  nets that drive no register only, so leaf nets run on M2 and M3, and leaves up to 61 um wide
-  are too slow. Flat, the clock reads 523.1 to 654.9 ps with a skew of 131.8 ps at SS.
-- **Top routing.** Spacing markers at `u_banks/u_bank5/u_sram0`'s west edge on the same net
-  after every ECO; blocking a strip along the edge moved them along the edge.
-- **TX pins at the top.** Output setup -5.6 ps at SS at the TX data pins with 14.6 ps of output
-  hold left, judged through the partition's view without credit for the clock path shared
-  inside it; our lane report with credit passes. A pair of SLVT inverters ahead of each
-  forwarded clock's port buffer is predicted to centre it (+4.9 and +2.5 ps); it waits for a
-  route that converges (below).
-- **A repair stage after the ECO.** Routing only the changed nets does not converge at the top:
-  318 to 1,591 violations left in three trials (runs/route_eleventh.rst). The names, the
-  transmit delay, the electrical repair and leaf splits go ahead of the ECO's last route of
-  every signal net next.
-- **Top utilization** at placement 56.2% against 54% +- 2 points.
+- **Top setup and hold.** The thirteenth pass reads -89.4 ps at SS on 7 endpoints and -12.9 ps
+  of hold at FF on 2 endpoints by sign-off. The setup paths are launched by a subtree that the
+  global route's rebalance moved onto a macro-tree leaf, predicted at 558.0 ps, which arrives at
+  650.8 ps; the hold misses come from the ECO's last route of every net, after its hold buffers.
+  Moving that subtree back and a repair after the last route are the next steps.
+- **Top slew and capacitance.** 21 pins over 320 ps at SS (10 at TT, 5 at FF) and one pin
+  1.0 to 1.7 fF over its capacitance limit, all on and near `u_bank4`'s `update_write` net, which
+  the ECO's last route made longer than its electrical repair saw.
+- **Top clock.** One port register 1.6 ps over its skew limit at SS. Flat, the clock reads 473.6
+  to 645.2 ps with a skew of 171.5 ps at SS; the SRAM clocks 372.3 to 501.7 ps, the earliest
+  where the tree's placement estimate chose a tap on the root chain (u_bank0/u_sram0, estimated
+  455.8 ps). The top's window stage put that SRAM's clock buffer in RVT (+37 ps), which took its
+  write data from -22.1 to +11.5 ps of setup by the flow's extraction.
+- **A repair stage after the ECO.** Routing only the changed nets did not converge at the top
+  on the eleventh pass: 318 to 1,591 violations left in three trials (runs/route_eleventh.rst).
+  The slew, capacitance and hold misses above need such a stage, or their fixes ahead of the
+  ECO's last route.
+- **Top utilization** at placement 56.7% against 54% +- 2 points (thirteenth pass).
 - **Repeatability.** The partition's build from an empty folder repeats exactly (seventh pass);
   the top's ECO and setup swaps, run again on the same routed database at a later flow, gave
   byte-identical databases, DEF and netlist (eleventh pass); the top has not been built twice
