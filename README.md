@@ -24,8 +24,8 @@ final database in runs/route_thirteenth.rst; release 1.0's layout is the eighth 
 are those of the eighth pass, built by `make pnr-peer pnr-top` from the flow of commit c7b711a on
 a clean checkout; at the release commit no file that a layout stage or the sign-off reads had
 changed since c7b711a, so `make signoff` on that commit rebuilds them (runs/route_eighth.rst).
-The flow has changed since the release (the ninth to eleventh passes, runs/route_ninth.rst,
-runs/route_tenth.rst and runs/route_eleventh.rst): `make signoff` on a later commit builds that
+The flow has changed since the release (the ninth to thirteenth passes, runs/route_ninth.rst to
+runs/route_thirteenth.rst): `make signoff` on a later commit builds that
 commit's layouts, and the figures under Targets and measured results are the latest ones, not
 the release's.
 
