@@ -55,12 +55,12 @@ the release's.
     pass's layout with a stage that sets the TX lanes' threshold voltages), recorded at commit
     bb0fb5d. TX output setup and hold at SS +2.1 ps each, register hold +22.8 ps, 17.98 mW,
     static drop 0.42%.
-  - **`mtr_top` is not signed off.** Its thirteenth pass reads SIGNOFF OPEN with 26 checks passing; every miss is a row of
-    `signoff/pending`: setup -89.4 ps
-    at SS on 7 endpoints (met at TT and FF), hold -12.9 ps at FF on 2 endpoints, one port
-    register's skew 1.6 ps over its 47.05 ps limit at SS, slew over 320 ps on 21 pins at SS and
-    one pin's capacitance up to 1.7 fF over, all at `u_bank4`'s `update_write` net, which the ECO's
-    last route made longer. The TX pins' output setup and hold (+1.5 and +2.8 ps at SS), clock-pin
+  - **`mtr_top` is not signed off.** Its thirteenth pass reads SIGNOFF OPEN with 26 checks
+    passing, and every miss is a row of `signoff/pending`: setup -89.4 ps at SS on 7 endpoints
+    (met at TT and FF), hold -12.9 ps at FF on 2 endpoints, and one port register's skew 1.6 ps
+    over its 47.05 ps limit at SS. Slew over 320 ps on 21 pins at SS and one pin's capacitance,
+    up to 1.7 fF over, sit on and near `u_bank4`'s `update_write` net, which the ECO's last
+    route made longer. The TX pins' output setup and hold (+1.5 and +2.8 ps at SS), clock-pin
     slew (45.6 ps at TT), routing, DRC, LVS, equivalence, static drop (1.96%), power, levels,
     mutants and gate-level simulation pass.
 - Every open item is a row of `signoff/pending` with its figure, listed below under What is
@@ -166,8 +166,10 @@ which sign-off reports as a note; a
 single lost frame under steady load leaves the mirrors apart until a bucket
 reaches its cap (review table, row 12; doc/integration.rst states the exposure and what the host
 can do); the TX lanes are unknown for about 7 cycles after core reset ends, because their output
-flops take reset only on tx_clock edges; three of 30 mutants survive: the TX framer's item
-compare and a constant of the RX ready synchronizer, which have no test yet, and the merge array's
+flops take reset only on tx_clock edges; three of 30 mutants survive: a constant of the RX ready
+synchronizer, which had no test (see below), the TX framer's item compare, whose change also
+matches the CRC flit and so updates the CRC state only in the cycle after it, which the next
+frame's idle flit resets before any use (read from the RTL, not proved), and the merge array's
 `merge_op_step[4]`, which changes no output; the ECO repairs hold at the fast corner and guards
 setup at the slow corner, but sizes that guard for a hold buffer by an estimate (2.5 times the
 hold it adds), not by timing the buffer at SS; the bank pipeline model does not model the local
