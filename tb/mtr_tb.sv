@@ -1988,6 +1988,40 @@ module mtr_tb;
     fail($sformatf("link %0d never reports rx_ready", n));
   endtask
 
+  // A link disabled while its rx_fwd stands keeps its RX reset when it is enabled again. rx_ready
+  // must then stay low until rx_fwd runs.
+  task automatic check_rx_ready_held();
+    logic [31:0] status;
+    for (int n = 0; n < 4; n++) begin
+      rx_stopped[n] = 1'b1;
+      link_disturbed_ps[n] = now_ps();
+    end
+    wait_cycles(4);
+    for (int n = 0; n < 4; n++) begin
+      set_link(n, 2'b00);
+      set_link(n, 2'b01);
+    end
+
+    for (int pass = 0; pass < 2; pass++) begin
+      wait_cycles(pass == 0 ? 8 : 200);
+      for (int n = 0; n < 4; n++) begin
+        reg_read(peer_reg(n, LINK_STATUS), status);
+        if (status[0]) begin
+          fail($sformatf("link %0d reports rx_ready with the link enabled and rx_fwd stopped, LINK_STATUS 0x%08h",
+                         n, status));
+        end
+      end
+    end
+
+    for (int n = 0; n < 4; n++) begin
+      rx_stopped[n] = 1'b0;
+      link_disturbed_ps[n] = now_ps();
+    end
+    for (int n = 0; n < 4; n++) begin
+      wait_rx_ready(n);
+    end
+  endtask
+
   task automatic wait_peer_frame(int n, int past_flit);
     for (int i = 0; i < 6000; i++) begin
       if (tx_current[n] != null && tx_index[n] > past_flit) begin
@@ -2539,6 +2573,9 @@ module mtr_tb;
 
     wait_sweeps(2, 6000);
     finish_checks(12, 1'b0);
+
+    // every link enabled again with rx_fwd stopped
+    check_rx_ready_held();
   endtask
 
   task automatic test_review();
