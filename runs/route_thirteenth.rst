@@ -375,6 +375,28 @@ top (54% +- 2 points, the top fails), SLVT share 29.8% and 27.3%, channels 10.15
 netlists hold 1,842 kit hold buffers at the partition and 4,190 at the top. The hand-off views
 were written from both final databases by ``make -j4 handoff``.
 
+A surviving mutant
+~~~~~~~~~~~~~~~~~~
+
+The top's mutation run kept three survivors. One holds the RX ready synchronizer's second stage
+in ``u_peer1``: from the all-ones start that the mutation runs use, ``rx_released`` stays high
+and ``rx_ready`` follows ``reset_n && link_enable`` alone, and the bench checked ``rx_ready``
+with ``rx_fwd`` stopped on link 2 only. ``test=frames`` now ends with that check on every link
+(about 700 cycles). With the mutant confined to ``u_peer1`` (scratch RTL, ones start) the old
+bench passes all twelve runs and the new one fails ``test=frames`` alone:
+
+.. code-block:: text
+
+   ERROR at 48592300 ps (core cycle 51639): link 1 reports rx_ready with the link enabled and
+         rx_fwd stopped, LINK_STATUS 0x00000001
+
+``signoff run signoff/mtr_top.toml --only lock,design,bench,coverage,mutants`` at commit 19eb8ef
+then catches 28 of 30 (93.3%, control 20 of 20); the mutant is caught by ``test=frames,seed=4``.
+The two left are the TX framer's item compare, which also matches the CRC flit and so changes
+the CRC state only in the cycle after it, before the next frame's idle flit resets it, and the
+merge array's ``merge_op_step[4]`` while no op is valid; both read as changing no output, which
+is not proved. The top's sign-off above ran on the bench before this check.
+
 What was not done, and next
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -97,7 +97,7 @@ Figures come from the runs named; "est." marks figures from placement estimates 
 | RX lane budget, spread, rx_fwd insertion | ±110 ps, 90 ps, 350 ps | all four placements at SS, eleventh pass: -72.5 ps at worst, spread 11.9 ps, rx_fwd 109.4 ps | own lane report, runs/route_eleventh.rst | met |
 | TX window | ±70 ps | all four placements, eleventh pass: -33.9 ps at SS and +24.3 ps at FF with common-path credit at each `tx_select_buffer/Y` (-95.6 ps at SS without), against ±62 ps (70 less 8 ps uncertainty); part. alone: -30.6 and +23.1 ps, and sign-off's TX items pass | own lane report, runs/route_eleventh.rst | met with credit; sign-off at the top judges it without |
 | Static IR drop | 2% top, 1% partition | partition 0.42% VDD, 0.36% VSS; top 1.96% VDD, 1.93% VSS (thirteenth pass, sign-off) | sign-off `ir`, runs/route_thirteenth.rst | met |
-| Mutants caught | 85% all, 70% control | top: 90% (27 of 30), 100% (20 of 20); partition: 90% (27 of 30), 85% (17 of 20); both in the thirteenth pass's sign-off | runs/route_thirteenth.rst | met |
+| Mutants caught | 85% all, 70% control | top: 93.3% (28 of 30), 100% (20 of 20) at commit 19eb8ef, whose bench catches the RX ready synchronizer's mutant (90%, 27 of 30, in the thirteenth pass's sign-off before it); partition: 90% (27 of 30), 85% (17 of 20) in its sign-off | runs/route_thirteenth.rst | met |
 | Coverage (from RTL freeze) | 90% lines and branches | top 98.4% lines, 97.5% branches; partition 99.6%, 99.5% (thirteenth pass's sign-off) | runs/route_thirteenth.rst | met |
 
 Every miss and every check that cannot run yet is listed with its figure in `signoff/pending`.
@@ -166,8 +166,7 @@ which sign-off reports as a note; a
 single lost frame under steady load leaves the mirrors apart until a bucket
 reaches its cap (review table, row 12; doc/integration.rst states the exposure and what the host
 can do); the TX lanes are unknown for about 7 cycles after core reset ends, because their output
-flops take reset only on tx_clock edges; three of 30 mutants survive: a constant of the RX ready
-synchronizer, which had no test (see below), the TX framer's item compare, whose change also
+flops take reset only on tx_clock edges; two of 30 mutants survive: the TX framer's item compare, whose change also
 matches the CRC flit and so updates the CRC state only in the cycle after it, which the next
 frame's idle flit resets before any use (read from the RTL, not proved), and the merge array's
 `merge_op_step[4]`, which changes no output; the ECO repairs hold at the fast corner and guards
