@@ -380,14 +380,46 @@ proc late_root {inst} {
   return $inst
 }
 
+# A net that feeds a macro's or a partition's clock pin takes no branch: its other loads are
+# the SRAM clocks, which the tree stage set apart.
+proc feeds_block {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc root_output {inst} {
+  [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet
+}
+
+# The clock arrival at each load of a net but one, by pin name.
+proc load_arrivals {net skip} {
+  set arrivals [dict create]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || $iterm eq $skip} continue
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    dict set arrivals $name [mid_arrival [get_pins $name]]
+  }
+  return $arrivals
+}
+
+# A move is predicted from the target net's arrival before it, so within a round no branch
+# goes onto a net below a branch moved in that round, no moved branch holds an earlier
+# move's target, and each target net takes one branch. The moves are returned for the
+# check on the routes after them.
 proc retap_late {leaves} {
   global block target balance_tolerance retap_reach clock_wire_delay leaf_means
-  set candidates [tree_candidates]
+  set candidates [lmap net [tree_candidates] {expr {[feeds_block $net] ? [continue] : $net}}]
   set leaf_means [dict create]
   foreach leaf $leaves {
     dict set leaf_means [lindex $leaf 0] [lindex $leaf 2]
   }
-  set moved 0
+  set moves {}
+  set moved_roots {}
+  set targets {}
   set done {}
   foreach leaf [lreverse $leaves] {
     lassign $leaf name registers mean
@@ -403,13 +435,27 @@ proc retap_late {leaves} {
     lappend done $root
     set input [$root findITerm [expr {[string match ICG* [[$root getMaster] getName]] ? "CLK" : "A"}]]
     if {![ungated [$input getNet]]} continue
+    set holds_target 0
+    foreach net $targets {
+      if {[above $net $root]} {
+        set holds_target 1
+      }
+    }
+    if {$holds_target} continue
     set input_pin [get_pins [$root getName]/[[$input getMTerm] getName]]
     set branch_delay [expr {$mean - [mid_arrival $input_pin]}]
     lassign [$input getAvgXY] found x y
     set best ""
     set best_error inf
     foreach net $candidates {
-      if {$net eq [$input getNet] || [above $net $root]} continue
+      if {$net eq [$input getNet] || [above $net $root] || $net in $targets} continue
+      set below_moved 0
+      foreach moved $moved_roots {
+        if {[above $net $moved]} {
+          set below_moved 1
+        }
+      }
+      if {$below_moved} continue
       set driver [$net getFirstOutput]
       lassign [$driver getAvgXY] found driver_x driver_y
       set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
@@ -426,18 +472,65 @@ proc retap_late {leaves} {
     lassign $best net predicted
     puts [format "rebalance: %s moves from %s to %s, leaf %s %.1f ps, predicted %.1f ps" [$root getName] \
       [[$input getNet] getName] [$net getName] $name $mean $predicted]
+    lappend moves [dict create root [$root getName] pin [[$input getMTerm] getName] from [[$input getNet] getName] \
+      to [$net getName] before $mean predicted $predicted loads [load_arrivals $net NULL]]
     $input disconnect
     $input connect $net
-    incr moved
+    lappend moved_roots $root
+    lappend targets $net
   }
-  return $moved
+  return $moves
+}
+
+# The check on the routes after the moves: a branch stays moved only where its leaves now
+# arrive at least half the tolerance earlier than before and no other load of its new net
+# arrives more than load_shift later. On the thirteenth pass a branch predicted at 558.0 ps
+# arrived at 650.8 ps, from 587.5 ps before it moved, once eleven more leaves had gone onto
+# its own output net in the same round (runs/route_thirteenth.rst).
+set load_shift 10.0
+proc check_moves {moves} {
+  global block leaf_means balance_tolerance load_shift
+  set leaf_means [dict create]
+  foreach leaf [balance_leaves] {
+    dict set leaf_means [lindex $leaf 0] [lindex $leaf 2]
+  }
+  set undone 0
+  foreach move $moves {
+    set root [$block findInst [dict get $move root]]
+    set means [leaves_below [root_output $root]]
+    if {[llength $means] == 0} {
+      error "rebalance: no leaves below the moved branch [dict get $move root]"
+    }
+    set after [expr {[tcl::mathop::+ {*}$means] / [llength $means]}]
+    set input [$root findITerm [dict get $move pin]]
+    set shift 0.0
+    dict for {name arrival} [load_arrivals [$input getNet] $input] {
+      if {[dict exists $move loads $name]} {
+        set shift [expr {max($shift, [mid_arrival [get_pins $name]] - [dict get $move loads $name])}]
+      }
+    }
+    set keep [expr {$after <= [dict get $move before] - $balance_tolerance / 2 && $shift <= $load_shift}]
+    puts [format "rebalance: %s on %s, leaves %.1f ps before, predicted %.1f, routed %.1f, other loads %+.1f ps: %s" \
+      [dict get $move root] [dict get $move to] [dict get $move before] [dict get $move predicted] $after $shift \
+      [expr {$keep ? "kept" : "moved back"}]]
+    if {!$keep} {
+      $input disconnect
+      $input connect [$block findNet [dict get $move from]]
+      incr undone
+    }
+  }
+  return $undone
 }
 
 for {set round 1} {$round <= 2} {incr round} {
-  set moved [retap_late [balance_leaves]]
-  if {$moved == 0} break
+  set moves [retap_late [balance_leaves]]
+  if {[llength $moves] == 0} break
   settle
-  report_clock [format "late branches, round %d, %d moved" $round $moved]
+  set undone [check_moves $moves]
+  if {$undone > 0} {
+    settle
+  }
+  report_clock [format "late branches, round %d, %d moved, %d moved back" $round [llength $moves] $undone]
 }
 
 # LEAF SPLITS

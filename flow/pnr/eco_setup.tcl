@@ -1,13 +1,13 @@
 # SETUP BY THRESHOLD SWAPS ON THE ROUTED DATABASE
-# The ECO's last route leaves setup misses at SS that no buffer or resize can take without
-# routing again. An RVT or LVT cell becomes the SLVT cell of the same size, whose footprint
+# The ECO's last route and the electrical mend after it leave setup misses at SS that no
+# buffer or resize can take without routing again. An RVT or LVT cell becomes the SLVT cell of the same size, whose footprint
 # and pins are the same, so every wire stays as routed and the ECO's extraction still holds.
 # The slow session swaps the data-path cells of each failing path at SS; the three sessions
 # after it undo every swap that leaves hold below the ECO's margin, at FF in functional and
 # shift mode and at SS in shift mode, one corner and mode a session as sign-off reads them.
 set steps {
-  extract {corner SS mode func from 5_eco.odb}
-  slow {corner SS mode func from 5_eco.odb to 5_setup_1.odb}
+  extract {corner SS mode func from 5_mend.odb}
+  slow {corner SS mode func from 5_mend.odb to 5_setup_1.odb}
   fast {corner FF mode func from 5_setup_1.odb to 5_setup_2.odb}
   fast_shift {corner FF mode shift from 5_setup_2.odb to 5_setup_3.odb}
   slow_shift {corner SS mode shift from 5_setup_3.odb to 5_setup.odb}

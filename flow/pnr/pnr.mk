@@ -51,7 +51,7 @@ pnr-top: $(PNR_TOP_DIR)/6_final.gds
 # the stages and checks that start from it.
 .PRECIOUS: build/%/2_floorplan.odb build/%/2_pdn.odb build/%/3_scan.odb build/%/3_gpl.odb \
 	build/%/3_dpl.odb build/%/4_1_tree.odb build/%/4_2_stitch.odb build/%/4_cts.odb build/%/5_1_route.odb \
-	build/%/5_grt.odb build/%/5_route.odb build/%/5_eco.odb build/%/5_window.odb build/%/5_setup.odb \
+	build/%/5_grt.odb build/%/5_route.odb build/%/5_eco.odb build/%/5_mend.odb build/%/5_window.odb build/%/5_setup.odb \
 	build/%/6_final.odb
 
 PNR_SDC_mtr_peer = $(PNR_PEER_SDC)
@@ -159,11 +159,18 @@ $(PNR_TOP_DIR)/5_window.odb: $(PNR_TOP_DIR)/5_setup.odb $(call stage_inputs,mtr_
 	$(call pnr_session,mtr_top,top_window,5_window_extract,PNR_WINDOW_STEP=extract)
 	$(call pnr_session,mtr_top,top_window,5_window,PNR_WINDOW_STEP=trim)
 
+# ELECTRICAL MEND
+# The top's nets over the slew and capacitance limits at SS on the extraction of the ECO's
+# routed database are repaired, and only the nets that the repair changed are routed again.
+$(PNR_TOP_DIR)/5_mend.odb: $(PNR_TOP_DIR)/5_eco.odb $(call stage_inputs,mtr_top,mend,top_mend,flow/pnr/repair_scope.tcl constraints/mtr_top_func.sdc)
+	$(call pnr_session,mtr_top,top_mend,5_mend_extract,PNR_MEND_STEP=extract)
+	$(call pnr_session,mtr_top,top_mend,5_mend,PNR_MEND_STEP=repair,$(PNR_DETAIL_THREADS_mtr_top))
+
 # SETUP SWAPS
 # At SS the top's data-path cells on failing paths become SLVT cells of the same footprint,
-# on the ECO's routed wires, and three sessions undo the swaps that cost hold at FF in
+# on the mended routed wires, and three sessions undo the swaps that cost hold at FF in
 # functional and shift mode and at SS in shift mode.
-$(PNR_TOP_DIR)/5_setup.odb: $(PNR_TOP_DIR)/5_eco.odb $(call stage_inputs,mtr_top,setup,eco_setup,flow/pnr/repair_scope.tcl constraints/mtr_top_func.sdc constraints/mtr_top_shift.sdc)
+$(PNR_TOP_DIR)/5_setup.odb: $(PNR_TOP_DIR)/5_mend.odb $(call stage_inputs,mtr_top,setup,eco_setup,flow/pnr/repair_scope.tcl constraints/mtr_top_func.sdc constraints/mtr_top_shift.sdc)
 	$(call pnr_session,mtr_top,eco_setup,5_setup_extract,PNR_SETUP_STEP=extract)
 	$(call pnr_session,mtr_top,eco_setup,5_setup_slow,PNR_SETUP_STEP=slow)
 	$(call pnr_session,mtr_top,eco_setup,5_setup_fast,PNR_SETUP_STEP=fast)
