@@ -51,6 +51,17 @@ unset_case_analysis $case_ports
 puts "mend: slew and capacitance at SS on the routed extraction"
 report_check_types -max_slew -max_capacitance -violators
 
+proc centre_of {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  list [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]
+}
+
 # REPAIR
 # The margin of 5% under the limits covers sign-off's own extraction; the wires that the
 # repair adds are short. A resized cell keeps its threshold voltage, as in the ECO.
@@ -60,6 +71,92 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
+
+# REMAINING SLEW
+# The repair leaves a load over the limit where it judges the new wires by its own estimate:
+# on the thirteenth pass's routed top it left four (u_regs/_1703_/A at 366 ps, behind a
+# BUFx2 repeater, and three repeaters behind an AO21x1 and two scan flops, 324 to 335 ps).
+# Each such load, within 5% of the limit, gets a larger driver of the same function and
+# threshold voltage where its driver is a combinational cell (one at least half as strong
+# again), or else a buffer midway between its driver and it.
+proc drive_size {text} {
+  expr {[string map {p .} $text]}
+}
+proc larger_master {master} {
+  global dont_use_cells
+  if {![regexp {^([A-Za-z0-9]+?)x(\d+(?:p\d+)?)f?_ASAP7_75t_(R|L|SL)$} [$master getName] -> base size threshold]} {
+    return NULL
+  }
+  set best NULL
+  set best_size inf
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp "^${base}x(\\d+(?:p\\d+)?)f?_ASAP7_75t_${threshold}\$" $name -> other]} continue
+      set skip 0
+      foreach pattern $dont_use_cells {
+        if {[string match $pattern $name]} {
+          set skip 1
+        }
+      }
+      if {$skip} continue
+      set other_size [drive_size $other]
+      if {$other_size >= 1.5 * [drive_size $size] && $other_size < $best_size} {
+        set best $candidate
+        set best_size $other_size
+      }
+    }
+  }
+  return $best
+}
+set slew_limit 320.0
+set_max_transition [expr {0.95 * $slew_limit}] [current_design]
+with_output_to_variable slew_report {report_check_types -max_slew -violators -digits 2}
+set_max_transition $slew_limit [current_design]
+set loads [dict create]
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> name limit slew slack]} continue
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq "" || [get_property $pin direction] ne "input" || [get_property $pin is_clock]} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  dict lappend loads [[$iterm getNet] getName] $iterm
+}
+set upsized 0
+set split 0
+dict for {net_name iterms} $loads {
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [$net isDoNotTouch]} {
+    puts "mend: slew on $net_name left, no driver that may change"
+    continue
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  set sequential [expr {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]}]
+  set larger [expr {$sequential || [$inst isDoNotTouch] ? "NULL" : [larger_master $master]}]
+  if {$larger ne "NULL"} {
+    puts "mend: [$inst getName] [$master getName] to [$larger getName] for [llength $iterms] loads of $net_name"
+    $inst swapMaster $larger
+    incr upsized
+    continue
+  }
+  # A buffer of the driver's threshold voltage (SLVT for a macro or partition pin).
+  set threshold SL
+  regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> threshold
+  lassign [$driver getAvgXY] found driver_x driver_y
+  if {!$found} {
+    lassign [$inst getLocation] driver_x driver_y
+  }
+  lassign [centre_of $iterms] load_x load_y
+  set x [ord::dbu_to_microns [expr {($driver_x + $load_x) / 2}]]
+  set y [ord::dbu_to_microns [expr {($driver_y + $load_y) / 2}]]
+  set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  incr split
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_$threshold -load_pins $pins -location [list $x $y] \
+    -buffer_name mend_slew_${split}_ -net_name mend_slew_net_${split}_
+  puts "mend: [llength $iterms] loads of $net_name behind a BUFx4_ASAP7_75t_$threshold at ($x, $y)"
+}
+puts "mend: $upsized drivers upsized, $split buffers for the loads left over the slew limit"
 set_case_analysis 0 $case_ports
 set resized 0
 set nets {}
