@@ -77,8 +77,10 @@ repair_design -slew_margin 5 -cap_margin 5
 # on the thirteenth pass's routed top it left four (u_regs/_1703_/A at 366 ps, behind a
 # BUFx2 repeater, and three repeaters behind an AO21x1 and two scan flops, 324 to 335 ps).
 # Each such load, within 5% of the limit, gets a larger driver of the same function and
-# threshold voltage where its driver is a combinational cell (one at least half as strong
-# again), or else a buffer midway between its driver and it.
+# threshold voltage where its driver is a combinational cell and its slew is at most 10% over
+# that margin (a cell at least twice as strong), or else a buffer midway between its driver
+# and it: on that database a BUFx3 in place of the BUFx2 took the first load from 366 to
+# 335 ps only, since its slew comes from the wire.
 proc drive_size {text} {
   expr {[string map {p .} $text]}
 }
@@ -101,7 +103,7 @@ proc larger_master {master} {
       }
       if {$skip} continue
       set other_size [drive_size $other]
-      if {$other_size >= 1.5 * [drive_size $size] && $other_size < $best_size} {
+      if {$other_size >= 2 * [drive_size $size] && $other_size < $best_size} {
         set best $candidate
         set best_size $other_size
       }
@@ -114,12 +116,17 @@ set_max_transition [expr {0.95 * $slew_limit}] [current_design]
 with_output_to_variable slew_report {report_check_types -max_slew -violators -digits 2}
 set_max_transition $slew_limit [current_design]
 set loads [dict create]
+set worst_slew [dict create]
 foreach line [split $slew_report "\n"] {
   if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> name limit slew slack]} continue
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
   if {$pin eq "" || [get_property $pin direction] ne "input" || [get_property $pin is_clock]} continue
   set iterm [sta::sta_to_db_pin $pin]
-  dict lappend loads [[$iterm getNet] getName] $iterm
+  set net_name [[$iterm getNet] getName]
+  dict lappend loads $net_name $iterm
+  if {![dict exists $worst_slew $net_name] || $slew > [dict get $worst_slew $net_name]} {
+    dict set worst_slew $net_name $slew
+  }
 }
 set upsized 0
 set split 0
@@ -133,7 +140,8 @@ dict for {net_name iterms} $loads {
   set inst [$driver getInst]
   set master [$inst getMaster]
   set sequential [expr {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]}]
-  set larger [expr {$sequential || [$inst isDoNotTouch] ? "NULL" : [larger_master $master]}]
+  set near [expr {[dict get $worst_slew $net_name] <= 1.1 * 0.95 * $slew_limit}]
+  set larger [expr {$sequential || !$near || [$inst isDoNotTouch] ? "NULL" : [larger_master $master]}]
   if {$larger ne "NULL"} {
     puts "mend: [$inst getName] [$master getName] to [$larger getName] for [llength $iterms] loads of $net_name"
     $inst swapMaster $larger
