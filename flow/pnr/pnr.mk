@@ -159,12 +159,14 @@ $(PNR_TOP_DIR)/5_window.odb: $(PNR_TOP_DIR)/5_setup.odb $(call stage_inputs,mtr_
 	$(call pnr_session,mtr_top,top_window,5_window_extract,PNR_WINDOW_STEP=extract)
 	$(call pnr_session,mtr_top,top_window,5_window,PNR_WINDOW_STEP=trim)
 
-# ELECTRICAL MEND
-# The top's nets over the slew and capacitance limits at SS on the extraction of the ECO's
-# routed database are repaired, and only the nets that the repair changed are routed again.
+# MEND
+# On the extraction of the ECO's routed database, the top's nets over the slew and
+# capacitance limits at SS are repaired, hold buffers go in where hold misses at FF, and only
+# the nets that the two sessions changed are routed again.
 $(PNR_TOP_DIR)/5_mend.odb: $(PNR_TOP_DIR)/5_eco.odb $(call stage_inputs,mtr_top,mend,top_mend,flow/pnr/repair_scope.tcl constraints/mtr_top_func.sdc)
 	$(call pnr_session,mtr_top,top_mend,5_mend_extract,PNR_MEND_STEP=extract)
-	$(call pnr_session,mtr_top,top_mend,5_mend,PNR_MEND_STEP=repair,$(PNR_DETAIL_THREADS_mtr_top))
+	$(call pnr_session,mtr_top,top_mend,5_mend_slow,PNR_MEND_STEP=repair)
+	$(call pnr_session,mtr_top,top_mend,5_mend,PNR_MEND_STEP=hold,$(PNR_DETAIL_THREADS_mtr_top))
 
 # SETUP SWAPS
 # At SS the top's data-path cells on failing paths become SLVT cells of the same footprint,
