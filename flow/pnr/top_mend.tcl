@@ -133,9 +133,24 @@ if {$step eq "repair"} {
       dict set worst_slew $net_name $slew
     }
   }
+  # A net that the repair has just changed still reads its old extraction: it is left.
+  set repaired [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set repaired [[$iterm getNet] getName] 1
+      }
+    }
+  }
   set upsized 0
   set split 0
   dict for {net_name iterms} $loads {
+    if {[dict exists $repaired $net_name]} {
+      puts "mend: slew on $net_name left to the repair that changed it"
+      continue
+    }
     set net [$block findNet $net_name]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [$net isDoNotTouch]} {
