@@ -291,8 +291,10 @@ if {$step eq "repair"} {
 # 104.0 ps of setup at SS, since their capture branch arrives 111.7 ps after the launch
 # branch there (runs/route_fourteenth.rst). Here a buffer goes in where the setup at SS covers
 # setup_guard and twice the hold that it adds; the setup swaps that follow this stage are
-# guarded by hold at FF.
-set hold_margin 10.0
+# guarded by hold at FF. The aim is 3 ps, since this extraction read hold within 0.2 ps of
+# sign-off's on the thirteenth pass: at the ECO's 10 ps the session put 126 buffers on that
+# pass's routed top, whose worst endpoint read -13.1 ps, for 269 nets to route.
+set hold_margin 3.0
 set setup_guard 10.0
 set setup_scale 2.0
 proc hold_buffer_cell {need} {
