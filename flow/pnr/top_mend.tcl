@@ -152,6 +152,13 @@ if {$step eq "repair"} {
       continue
     }
     set net [$block findNet $net_name]
+    # Clock nets stay as the tree stages left them: a buffer in the partition trunk on this
+    # pass's first mend put every partition's clock later and 229 endpoints below the hold
+    # aim at FF (runs/route_fourteenth.rst).
+    if {[$net getSigType] eq "CLOCK"} {
+      puts "mend: slew on the clock net $net_name left"
+      continue
+    }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [$net isDoNotTouch]} {
       puts "mend: slew on $net_name left, no driver that may change"
@@ -420,8 +427,58 @@ if {[llength $nets] == 0} {
 }
 
 # ROUTE OF THE CHANGED NETS
+# The router can stop on a pin of an untouched cell that has lost its access point
+# (DRT-1231), as in the ECO: the signal nets of every cell within a micron of that pin are
+# routed again too, three times at most.
+proc route_changed {} {
+  global block level_dir end_iteration
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    if {![catch {detailed_route -output_drc $level_dir/reports/5_mend_drc.rpt \
+                   -droute_end_iter $end_iteration -verbose 1} message]} {
+      return
+    }
+    set log $level_dir/logs/5_mend.log
+    set pins {}
+    if {[string match *DRT-1231* $message] && [file readable $log]} {
+      set channel [open $log]
+      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+      close $channel
+    }
+    if {$pins eq ""} {
+      error $message
+    }
+    set pin_name [lindex $pins end]
+    set inst [$block findInst [file dirname $pin_name]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [file dirname $pin_name]]]
+    }
+    if {$inst eq "NULL"} {
+      error "mend: DRT-1231 on $pin_name, whose cell is not found"
+    }
+    set box [$inst getBBox]
+    set margin [ord::microns_to_dbu 1.0]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    set cleared 0
+    foreach neighbour [$block getInsts] {
+      set other [$neighbour getBBox]
+      if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
+      foreach iterm [$neighbour getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+    }
+    puts "mend: DRT-1231 on $pin_name, $cleared nets around it to route again"
+  }
+  error "mend: detailed route stopped at DRT-1231 three times"
+}
 set start [clock seconds]
-detailed_route -output_drc $level_dir/reports/5_mend_drc.rpt -droute_end_iter $end_iteration -verbose 1
+route_changed
 puts "mend: detailed route [expr {[clock seconds] - $start}] s"
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
