@@ -161,8 +161,8 @@ $(PNR_TOP_DIR)/5_window.odb: $(PNR_TOP_DIR)/5_setup.odb $(call stage_inputs,mtr_
 
 # MEND
 # On the extraction of the ECO's routed database, the top's nets over the slew and
-# capacitance limits at SS are repaired, hold buffers go in where hold misses at FF, and only
-# the nets that the two sessions changed are routed again.
+# capacitance limits at SS are repaired, hold buffers go in where hold misses at FF, and every
+# signal net is routed again.
 $(PNR_TOP_DIR)/5_mend.odb: $(PNR_TOP_DIR)/5_eco.odb $(call stage_inputs,mtr_top,mend,top_mend,flow/pnr/repair_scope.tcl constraints/mtr_top_func.sdc)
 	$(call pnr_session,mtr_top,top_mend,5_mend_extract,PNR_MEND_STEP=extract)
 	$(call pnr_session,mtr_top,top_mend,5_mend_slow,PNR_MEND_STEP=repair)

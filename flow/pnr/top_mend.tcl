@@ -1,16 +1,21 @@
-# ELECTRICAL MEND ON THE ROUTED DATABASE (top)
+# MEND ON THE ROUTED DATABASE (top)
 # The ECO repairs slew and capacitance on the extraction ahead of its first buffer round, and
 # its last round then routes every signal net again. On the thirteenth pass that route made
 # the net of u_banks/u_bank4/update_write_reg/QN 47.1 fF, where the repair had read it under
 # 41.5 fF, and left 21 pins over the slew limit at SS by sign-off (runs/route_thirteenth.rst).
 # This stage reads the routed result: it extracts the ECO's database, repairs the nets over
 # the limits at SS on that extraction, then puts hold buffers at the endpoints that miss hold
-# at FF on it, and routes only the nets that the two sessions changed.
+# at FF on it, and routes every signal net again along the global routes, which change only
+# for the nets that the two sessions changed.
 #
-# Routing only the changed nets did not converge at the top with 300 to 1,100 changed nets
-# (runs/route_eleventh.rst), since the router moves no wire that it was not asked to route.
-# Here the changed nets are few, their new cells keep a site free on either side, and the
-# session stops with an error if the router leaves a violation.
+# A route of the changed nets alone did not converge at the top: with 300 to 1,100 changed
+# nets on the eleventh pass (runs/route_eleventh.rst), and on this pass with 26, after the
+# router had stopped at a pin of an untouched scan flop that existing wires left without an
+# access point (DRT-1231) and the 59 nets around it were cleared: 417 violations stayed from
+# the fourth iteration to the last, between new wires and untouched ones
+# (runs/route_fourteenth.rst). The router moves no wire that it was not asked to route. The
+# route of every signal net converged at the top on every pass; the clock nets keep their
+# wires, as in the ECO.
 set steps {
   extract {corner SS from 5_eco.odb}
   repair {corner SS from 5_eco.odb to 5_mend_1.odb}
@@ -298,10 +303,8 @@ if {$step eq "repair"} {
 # 104.0 ps of setup at SS, since their capture branch arrives 111.7 ps after the launch
 # branch there (runs/route_fourteenth.rst). Here a buffer goes in where the setup at SS covers
 # setup_guard and twice the hold that it adds; the setup swaps that follow this stage are
-# guarded by hold at FF. The aim is 3 ps, since this extraction read hold within 0.2 ps of
-# sign-off's on the thirteenth pass: at the ECO's 10 ps the session put 126 buffers on that
-# pass's routed top, whose worst endpoint read -13.1 ps, for 269 nets to route.
-set hold_margin 3.0
+# guarded by hold at FF. The aim is the ECO's 10 ps, since a route of every net follows.
+set hold_margin 10.0
 set setup_guard 10.0
 set setup_scale 2.0
 proc hold_buffer_cell {need} {
@@ -411,22 +414,25 @@ foreach inst [$block getInsts] {
   }
 }
 set nets [lsort -unique $nets]
-foreach name $nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
+puts "mend: [llength $nets] nets changed: $nets"
+if {[llength $nets] == 0} {
+  global_route -end_incremental -allow_congestion
+  write_db $level_dir/[dict get $plan to]
+  exit
+}
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  incr routed
 }
 global_route -end_incremental -allow_congestion
-puts "mend: [llength $nets] nets routed again: $nets"
-if {[llength $nets] == 0} {
-  write_db $level_dir/[dict get $plan to]
-  exit
-}
+puts "mend: $routed signal nets routed again"
 
-# ROUTE OF THE CHANGED NETS
+# ROUTE
 # The router can stop on a pin of an untouched cell that has lost its access point
 # (DRT-1231), as in the ECO: the signal nets of every cell within a micron of that pin are
 # routed again too, three times at most.
@@ -489,8 +495,8 @@ set channel [open $level_dir/reports/5_mend_drc.rpt]
 set markers [regexp -all {violation type:} [read $channel]]
 close $channel
 if {$markers > 0} {
-  error "mend: the route of the changed nets left $markers violations ($level_dir/reports/5_mend_drc.rpt)"
+  error "mend: the route left $markers violations ($level_dir/reports/5_mend_drc.rpt)"
 }
-puts "mend: the changed nets routed with no violation"
+puts "mend: the route left no violation"
 report_design_area
 write_db $level_dir/[dict get $plan to]
