@@ -42,19 +42,24 @@ read_spef $spef
 # root chain, and read 358.3 ps after the ECO against a mean of 553.4 ps, which cost its write
 # data 71.5 ps of setup. A buffer in a slower threshold voltage, the same footprint, moves the
 # clock later without a new wire. Only a macro with less than 10 ps of setup through it takes
-# one, since the later clock costs hold at its inputs, and it keeps it only for a gain.
+# one, since the later clock costs hold at its inputs, and it keeps it only for a gain. A macro
+# whose outputs miss hold at SS takes one too, kept where that hold gains and neither the setup
+# through it nor the hold at its inputs falls below the lesser of its former value and the aim:
+# on the fourteenth pass u_bank3/u_sram0, clocked at 368.4 ps from the root chain, launched
+# update_data[15] 13.1 ps too early for its capture at 659.0 ps (runs/route_fourteenth.rst).
 set macro_lead 45.0
 set macro_target [expr {[mean_clock_arrival core_clk SS] - $macro_lead}]
-proc macro_worst {macro} {
+proc macro_worst {macro {delay max} {sides {-to -from}}} {
   set worst 1e9
-  foreach side {-to -from} {
-    set path [lindex [find_timing_paths -path_delay max {*}$side [get_cells [$macro getName]]] 0]
+  foreach side $sides {
+    set path [lindex [find_timing_paths -path_delay $delay {*}$side [get_cells [$macro getName]]] 0]
     if {$path ne ""} {
       set worst [expr {min($worst, [get_property $path slack])}]
     }
   }
   return $worst
 }
+set macro_hold_aim 5.0
 foreach macro [$block getInsts] {
   if {![string match fakeram* [[$macro getMaster] getName]]} continue
   set clock_pin [get_pins [$macro getName]/clk]
@@ -64,15 +69,26 @@ foreach macro [$block getInsts] {
   regsub {_ASAP7_75t_(SL|L|R)$} [[$buffer getMaster] getName] {} base
   set kept [$buffer getMaster]
   set before [macro_worst $macro]
-  if {$before >= 10.0} continue
+  set hold_out [macro_worst $macro min -from]
+  set hold_in [macro_worst $macro min -to]
+  if {$before >= 10.0 && $hold_out >= $macro_hold_aim} continue
   $buffer setDoNotTouch 0
   $buffer swapMaster [$db findMaster ${base}_ASAP7_75t_R]
   set after [macro_worst $macro]
-  if {$after <= $before} {
+  set after_hold_out [macro_worst $macro min -from]
+  set after_hold_in [macro_worst $macro min -to]
+  if {$before < 10.0} {
+    set keep [expr {$after > $before}]
+  } else {
+    set keep [expr {$after_hold_out > $hold_out && $after >= min($before, 10.0)
+                    && $after_hold_in >= min($hold_in, $macro_hold_aim)}]
+  }
+  if {!$keep} {
     $buffer swapMaster $kept
   }
-  puts [format "macro clock: %-34s %.1f ps (target %.1f), %s, worst setup through it %.1f -> %.1f ps" \
-    [$macro getName] $arrival $macro_target [[$buffer getMaster] getName] $before [macro_worst $macro]]
+  puts [format "macro clock: %-34s %.1f ps (target %.1f), %s, worst setup through it %.1f -> %.1f ps, hold from it %.1f -> %.1f ps, hold into it %.1f -> %.1f ps" \
+    [$macro getName] $arrival $macro_target [[$buffer getMaster] getName] $before [macro_worst $macro] \
+    $hold_out [macro_worst $macro min -from] $hold_in [macro_worst $macro min -to]]
 }
 
 # LANES
