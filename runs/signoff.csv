@@ -21,17 +21,17 @@ mtr_top,bench_debits_per_cycle,2
 mtr_top,bench_epoch_cycles,2398
 mtr_top,bench_flits_per_fwd_cycle,1
 mtr_top,bench_merge_cycles,2048
-mtr_top,cell_area_um2,10873.9
+mtr_top,cell_area_um2,10859.3
 mtr_top,core_area_um2,85574.6
 mtr_top,die_area_um2,86897.7
 mtr_top,excepted_endpoints,448
 mtr_top,exceptions,17
-mtr_top,hold_slack_ns,-0.012888
+mtr_top,hold_slack_ns,-0.003405
 mtr_top,max_delays_ns,12.941
 mtr_top,multicycles,-1
 mtr_top,period_ns,0.941
-mtr_top,power_mw,158.427
-mtr_top,setup_slack_ns,-0.089442
+mtr_top,power_mw,158.393
+mtr_top,setup_slack_ns,-0.059732
 mtr_top,synth_cells,57078
 mtr_top,timed_endpoints,47364
-mtr_top,wire_length_um,886098
+mtr_top,wire_length_um,876142
