@@ -442,6 +442,17 @@ clocks and placement-estimated parasitics. A dash is a figure that the stage doe
      - 0 (router and sign-off)
      - 86,898 die
      - 57,078 at synthesis
+   * - route_fourteenth
+     - mtr_top
+     - the rebalance's moves timed on the routes, a mend stage after the ECO, from the global route
+       to GDS and views, sign-off (SIGNOFF OPEN, 26 checks passing)
+     - -59.7 (sign-off, SS, 11 endpoints)
+     - -0.12
+     - -3.4 (sign-off, FF, shift, 1 endpoint)
+     - 0
+     - 0 (router and sign-off)
+     - 86,898 die
+     - 57,078 at synthesis
 
 Records: bench_first.rst, mutants_first.rst, synth_first.rst, place_first.rst,
 function_second.rst, place_peer_second.rst, place_top_attempt.rst, place_top_local_grant.rst,
@@ -449,6 +460,6 @@ route_peer_first.rst, signoff_peer_first.rst, route_top_first.rst, place_top_epo
 route_peer_second.rst, signoff_peer_second.rst, route_top_second.rst, signoff_top_first.rst,
 route_third.rst, signoff_top_second.rst, route_fourth.rst, route_fifth.rst, route_sixth.rst,
 route_seventh.rst, route_eighth.rst, release_1_0.rst, route_ninth.rst, route_tenth.rst,
-route_eleventh.rst, route_twelfth.rst, route_thirteenth.rst.
+route_eleventh.rst, route_twelfth.rst, route_thirteenth.rst, route_fourteenth.rst.
 The function_third row is the bench, coverage and mutant run of the sign-off command on the RTL of
 freeze with the bench's reset guard; its figures are in the README.

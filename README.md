@@ -14,9 +14,9 @@ PRBS-31 lane checkers.
 
 ![mtr_top, final layout](runs/mtr_top_routed.png)
 
-*mtr_top's final layout, the thirteenth pass, on the current RTL: the four partitions along the
+*mtr_top's final layout, the fourteenth pass, on the current RTL: the four partitions along the
 south edge, the bank strip of sixteen SRAMs above them (drawn by scripts/layout_picture.py from the
-final database in runs/route_thirteenth.rst; release 1.0's layout is the eighth pass's).*
+final database in runs/route_fourteenth.rst; release 1.0's layout is the eighth pass's).*
 
 ## Release 1.0
 
@@ -24,8 +24,8 @@ final database in runs/route_thirteenth.rst; release 1.0's layout is the eighth 
 are those of the eighth pass, built by `make pnr-peer pnr-top` from the flow of commit c7b711a on
 a clean checkout; at the release commit no file that a layout stage or the sign-off reads had
 changed since c7b711a, so `make signoff` on that commit rebuilds them (runs/route_eighth.rst).
-The flow has changed since the release (the ninth to thirteenth passes, runs/route_ninth.rst to
-runs/route_thirteenth.rst): `make signoff` on a later commit builds that
+The flow has changed since the release (the ninth to fourteenth passes, runs/route_ninth.rst to
+runs/route_fourteenth.rst): `make signoff` on a later commit builds that
 commit's layouts, and the figures under Targets and measured results are the latest ones, not
 the release's.
 
@@ -49,20 +49,22 @@ the release's.
   SS), clock-pin slew and the routing markers open; crossings pass, and so does the TX pins'
   shift output hold (runs/route_eleventh.rst). It is not signed off.
 - **The RTL has changed since the eleventh pass.** Five design faults are mended (listed under
-  RTL freeze below), and both levels were laid out again for them (runs/route_twelfth.rst,
-  runs/route_thirteenth.rst). On the current RTL:
+  RTL freeze below), and both levels were laid out again for them (runs/route_twelfth.rst to
+  runs/route_fourteenth.rst). On the current RTL:
   - **`mtr_peer` is signed off**: SIGNOFF PASS, 28 checks, on the thirteenth pass (the twelfth
     pass's layout with a stage that sets the TX lanes' threshold voltages), recorded at commit
     bb0fb5d. TX output setup and hold at SS +2.1 ps each, register hold +22.8 ps, 17.98 mW,
     static drop 0.42%.
-  - **`mtr_top` is not signed off.** Its thirteenth pass reads SIGNOFF OPEN with 26 checks
-    passing, and every miss is a row of `signoff/pending`: setup -89.4 ps at SS on 7 endpoints
-    (met at TT and FF), hold -12.9 ps at FF on 2 endpoints, and one port register's skew 1.6 ps
-    over its 47.05 ps limit at SS. Slew over 320 ps on 21 pins at SS and one pin's capacitance,
-    up to 1.7 fF over, sit on and near `u_bank4`'s `update_write` net, which the ECO's last
-    route made longer. The TX pins' output setup and hold (+1.5 and +2.8 ps at SS), clock-pin
-    slew (45.6 ps at TT), routing, DRC, LVS, equivalence, static drop (1.96%), power, levels,
-    mutants and gate-level simulation pass.
+  - **`mtr_top` is not signed off.** Its fourteenth pass reads SIGNOFF OPEN with 26 checks
+    passing, recorded at commit 526b11f, and every miss is a row of `signoff/pending`: setup
+    -59.7 ps at SS on 11 endpoints (met at TT and FF), shift-mode hold -3.4 ps at FF on one input
+    path, one port register's skew 1.85 ps over its 47.05 ps limit at SS, and one pin of the
+    partition clock trunk 10.5 ps over the slew limit at SS. Functional hold at every corner,
+    capacitance, the TX pins' output setup and hold (+1.5 and +2.8 ps at SS), clock-pin slew
+    (51.4 ps at TT), routing, DRC, LVS, equivalence, static drop (1.96%), power, levels, mutants
+    and gate-level simulation pass. Against the eleventh pass (the RTL before the mends) setup,
+    shift hold and port skew are still worse, and slew and clock skew better
+    (runs/route_fourteenth.rst).
 - Every open item is a row of `signoff/pending` with its figure, listed below under What is
   closed and what is open.
 - `make handoff` builds and reads back the hand-off views of both levels from these layouts;
@@ -82,23 +84,23 @@ Figures come from the runs named; "est." marks figures from placement estimates 
 | Flits per forwarded-clock cycle | 1.0 | 1.0 | bench `test=workload` | met |
 | Debit to verdict | at most 7 cycles | 7 | bench, every run | met |
 | Partition cells | about 21,000 (sign-off ceiling 42,000) | 20,809 at synthesis (twelfth pass); 19,459 logic cells by sign-off on the eighth pass | runs/route_twelfth.rst, runs/route_eighth.rst | met |
-| Top's own cells | about 52,000 logic cells since RTL freeze (first estimate 16,000; sign-off ceiling 104,000) | 57,078 at synthesis, 52,581 logic cells by sign-off (thirteenth pass; 51,679 at freeze) | runs/route_thirteenth.rst, runs/route_fourth.rst | met against the ceiling locked at freeze |
+| Top's own cells | about 52,000 logic cells since RTL freeze (first estimate 16,000; sign-off ceiling 104,000) | 57,078 at synthesis, 52,581 logic cells by sign-off (fourteenth pass; 51,679 at freeze) | runs/route_fourteenth.rst, runs/route_fourth.rst | met against the ceiling locked at freeze |
 | Setup at placement, SS with OCV, core_clk | WNS at least -47 ps | partition +188 ps; top -24.4 ps (est.) on the earlier floorplan, -166 ps (est.) on the routability-driven one | runs/place_top_epoch.rst, runs/route_top_second.rst | met on the earlier floorplan |
 | Setup and hold, partition | no negative slack | thirteenth pass in sign-off: met in both modes at SS, TT and FF; TX output setup and hold +2.1 ps at SS, register hold +22.8 ps | runs/route_thirteenth.rst | met |
-| Setup and hold, top | no negative slack | thirteenth pass, by sign-off: func setup -89.4 ps at SS on 7 of 23,534 endpoints (`u_banks/meter_cmd_entry[63]`), met at TT and FF (worst +9.2 and +11.5 ps with the output pins); hold -12.9 ps at FF on 2 endpoints in both modes, met at SS (+18.2 ps) and TT; TX output setup and hold at SS +1.5 and +2.8 ps; shift met | sign-off, runs/route_thirteenth.rst | open |
+| Setup and hold, top | no negative slack | fourteenth pass, by sign-off: func setup -59.7 ps at SS on 11 of 23,534 endpoints (`u_merge/pair_sum_high[44]`), met at TT and FF (+9.1 and +11.5 ps with the output pins); func hold met at SS (+3.2 ps), TT and FF (+9.0 ps); shift hold -3.4 ps at FF on 1 endpoint (`debit0_valid` to `u_ingress0/debit_ready`); TX output setup and hold at SS +1.5 and +2.8 ps | sign-off, runs/route_fourteenth.rst | open |
 | Routing, partition | no violation | twelfth pass's routes (the thirteenth pass changes no wire): 0 router violations; sign-off routing, DRC and LVS pass | runs/route_twelfth.rst, runs/route_thirteenth.rst | met |
-| Routing, top | no violation | thirteenth pass: 0 router violations and no marker in sign-off's routing check; DRC and LVS pass | sign-off, runs/route_thirteenth.rst | met |
+| Routing, top | no violation | fourteenth pass: 0 router violations and no marker in sign-off's routing check; DRC and LVS pass | sign-off, runs/route_fourteenth.rst | met |
 | SLVT share | at most 35% | thirteenth pass, placed: 29.8% partition, 27.3% top (own layout figures) | own layout figures, runs/route_thirteenth.rst | met |
-| Utilization | 54% | thirteenth pass, placed: 55.0% partition, 56.7% top (limit 54% +- 2 points) | own layout figures, runs/route_thirteenth.rst | met at the partition, open at the top |
+| Utilization | 54% | thirteenth pass, placed (the fourteenth pass keeps its placement): 55.0% partition, 56.7% top (limit 54% +- 2 points) | own layout figures, runs/route_thirteenth.rst | met at the partition, open at the top |
 | Channels between partitions | at most 12 um | 10.15 um (thirteenth pass) | own layout figures | met |
 | Debit in / verdict out | 420 / 470 ps | no miss at these ports in the top's functional slack check | runs/signoff_top_first.rst | met on a layout with router violations left |
 | AHB-Lite in / out | 900 / 1,000 ps | no miss at these ports in either mode (fifth pass; the third pass's shift-mode output hold of -219 ps is gone with the fabric delay section) | runs/route_fifth.rst | met |
-| core_clk insertion, skew | 480 to 580 ps, 100 ps | flat, thirteenth pass: 473.6 to 645.2 ps, skew 171.5 ps at SS (131.8 ps at FF), SRAM clocks 372.3 to 501.7 ps; part. alone: 246.8 to 287.4 ps from its pin, skew 40.6 ps | own clock insertion, runs/route_thirteenth.rst | open at the top |
-| RX lane budget, spread, rx_fwd insertion | ±110 ps, 90 ps, 350 ps | all four placements at SS, eleventh pass: -72.5 ps at worst, spread 11.9 ps, rx_fwd 109.4 ps | own lane report, runs/route_eleventh.rst | met |
-| TX window | ±70 ps | all four placements, eleventh pass: -33.9 ps at SS and +24.3 ps at FF with common-path credit at each `tx_select_buffer/Y` (-95.6 ps at SS without), against ±62 ps (70 less 8 ps uncertainty); part. alone: -30.6 and +23.1 ps, and sign-off's TX items pass | own lane report, runs/route_eleventh.rst | met with credit; sign-off at the top judges it without |
-| Static IR drop | 2% top, 1% partition | partition 0.42% VDD, 0.36% VSS; top 1.96% VDD, 1.93% VSS (thirteenth pass, sign-off) | sign-off `ir`, runs/route_thirteenth.rst | met |
-| Mutants caught | 85% all, 70% control | top: 93.3% (28 of 30), 100% (20 of 20) at commit 19eb8ef, whose bench catches the RX ready synchronizer's mutant (90%, 27 of 30, in the thirteenth pass's sign-off before it); partition: 90% (27 of 30), 85% (17 of 20) in its sign-off | runs/route_thirteenth.rst | met |
-| Coverage (from RTL freeze) | 90% lines and branches | top 98.4% lines, 97.5% branches; partition 99.6%, 99.5% (thirteenth pass's sign-off) | runs/route_thirteenth.rst | met |
+| core_clk insertion, skew | 480 to 580 ps, 100 ps | flat, fourteenth pass: 518.2 to 635.3 ps, skew 117.1 ps at SS (117.7 ps at FF), SRAM clocks 370.1 to 591.8 ps; part. alone: 246.8 to 287.4 ps from its pin, skew 40.6 ps | own clock insertion, runs/route_fourteenth.rst | open at the top |
+| RX lane budget, spread, rx_fwd insertion | ±110 ps, 90 ps, 350 ps | all four placements at SS, fourteenth pass: -66.5 ps at worst, spread 11.0 ps, rx_fwd 104.0 ps | own lane report, runs/route_fourteenth.rst | met |
+| TX window | ±70 ps | all four placements, fourteenth pass: -46.8 ps at SS and -24.1 ps at FF with common-path credit at each `tx_select_buffer/Y` (-122.1 ps at SS without), against ±62 ps (70 less 8 ps uncertainty); part. alone: +29.4 and +23.7 ps (thirteenth pass); sign-off's TX items pass at both levels | own lane report, runs/route_fourteenth.rst | met |
+| Static IR drop | 2% top, 1% partition | partition 0.42% VDD, 0.36% VSS (thirteenth pass); top 1.96% VDD, 1.93% VSS (fourteenth pass, sign-off) | sign-off `ir`, runs/route_fourteenth.rst | met |
+| Mutants caught | 85% all, 70% control | top: 93.3% (28 of 30), 100% (20 of 20) in the fourteenth pass's sign-off; partition: 90% (27 of 30), 85% (17 of 20) in its sign-off | runs/route_fourteenth.rst, runs/route_thirteenth.rst | met |
+| Coverage (from RTL freeze) | 90% lines and branches | top 98.4% lines, 97.5% branches (fourteenth pass's sign-off); partition 99.6%, 99.5% (thirteenth pass's sign-off) | runs/route_fourteenth.rst, runs/route_thirteenth.rst | met |
 
 Every miss and every check that cannot run yet is listed with its figure in `signoff/pending`.
 
@@ -113,41 +115,47 @@ Closed: the RTL of every unit at full size (frozen, with the changes since liste
 reference model and the self-checking bench with twelve runs, mutants and coverage above their
 bars; both Rumur models; the constraints of both levels and modes; the flow from synthesis to GDS
 for both levels, with an ECO stage that swaps threshold voltages and inserts hold buffers on the
-routed database, a stage after it that swaps the threshold voltage of cells on the top's failing
-setup paths, and a last stage at each level that sets the TX lanes' threshold voltages (and at
-the top those of early SRAM clock buffers); the partition's thirteenth pass, which passes sign-off
-on the current RTL (SIGNOFF PASS, 28 checks, runs/route_thirteenth.rst); the top's thirteenth
-pass, SIGNOFF OPEN with 26 checks passing, among them DRC, LVS, routing, equivalence, RTL match,
-crossings, static drop, power, levels, mutants, gate-level simulation and the TX pins' window
-(runs/route_thirteenth.rst); our own post-layout scripts at both levels, each seen to fail on a
-bad input; the scan shift simulation through the partition's four chains with their lockup
-latches and the top's 20 chains; the hand-off views of both levels, read back clean, and the
-read-back seen to fail on each damaged view.
+routed database, at the top a mend stage after it that repairs slew and capacitance and buffers
+hold on the routed extraction and routes every signal net again, then a stage that swaps the
+threshold voltage of cells on the top's failing setup paths, and a last stage at each level that
+sets the TX lanes' threshold voltages (and at the top those of early SRAM clock buffers); the
+partition's thirteenth pass, which passes sign-off on the current RTL (SIGNOFF PASS, 28 checks,
+runs/route_thirteenth.rst); the top's fourteenth pass, SIGNOFF OPEN with 26 checks passing, among
+them DRC, LVS, routing, equivalence, RTL match, crossings, static drop, power, levels, mutants,
+gate-level simulation and the TX pins' window (runs/route_fourteenth.rst); our own post-layout
+scripts at both levels, each seen to fail on a bad input; the scan shift simulation through the
+partition's four chains with their lockup latches and the top's 20 chains; the hand-off views of
+both levels, read back clean, and the read-back seen to fail on each damaged view.
 
 Open, each with its figure in `signoff/pending`:
 
-- **Top setup and hold.** The thirteenth pass reads -89.4 ps at SS on 7 endpoints and -12.9 ps
-  of hold at FF on 2 endpoints by sign-off. The setup paths are launched by a subtree that the
-  global route's rebalance moved onto a macro-tree leaf, predicted at 558.0 ps, which arrives at
-  650.8 ps; the hold misses come from the ECO's last route of every net, after its hold buffers.
-  Moving that subtree back and a repair after the last route are the next steps.
-- **Top slew and capacitance.** 21 pins over 320 ps at SS (10 at TT, 5 at FF) and one pin
-  1.0 to 1.7 fF over its capacitance limit, all on and near `u_bank4`'s `update_write` net, which
-  the ECO's last route made longer than its electrical repair saw.
-- **Top clock.** One port register 1.6 ps over its skew limit at SS. Flat, the clock reads 473.6
-  to 645.2 ps with a skew of 171.5 ps at SS; the SRAM clocks 372.3 to 501.7 ps, the earliest
-  where the tree's placement estimate chose a tap on the root chain (u_bank0/u_sram0, estimated
-  455.8 ps). The top's window stage put that SRAM's clock buffer in RVT (+37 ps), which took its
-  write data from -22.1 to +11.5 ps of setup by the flow's extraction.
-- **A repair stage after the ECO.** Routing only the changed nets did not converge at the top
-  on the eleventh pass: 318 to 1,591 violations left in three trials (runs/route_eleventh.rst).
-  The slew, capacitance and hold misses above need such a stage, or their fixes ahead of the
-  ECO's last route.
-- **Top utilization** at placement 56.7% against 54% +- 2 points (thirteenth pass).
+- **Top setup.** The fourteenth pass reads -59.7 ps at SS on 11 endpoints by sign-off (-89.4 ps
+  on the thirteenth pass, -31.9 ps on the eleventh). The worst path is launched by a register
+  under a branch that the global route's rebalance moved and kept, at 610.7 ps, and captured at
+  509.2 ps; no cell on the failing paths is left to swap. The rebalance now times every move on
+  the routes after it and moves back those that gain less than 10 ps or put their new net's other
+  loads more than 10 ps later (10 of 19 on this pass), but it cannot move the late branches that
+  leave 92 leaves more than 20 ps late on the global routes.
+- **Top hold in shift mode.** -3.4 ps at FF on one input path (`debit0_valid` to
+  `u_ingress0/debit_ready`), whose functional setup at SS is +2.2 ps, so no hold buffer fits.
+  Functional hold is met at every corner.
+- **Top clock.** One port register 1.85 ps over its skew limit at SS, and one pin of the partition
+  clock trunk (`partition_trunk_east_1/A`) 10.5 ps over the slew limit at SS, 1.5 ps at FF; the
+  tree stages build that trunk, and the mend leaves clock nets alone. Flat, the clock reads 518.2
+  to 635.3 ps with a skew of 117.1 ps at SS (117.7 ps at FF); the SRAM clocks 370.1 to 591.8 ps.
+  Two early SRAM clocks (`u_bank0/u_sram0`, `u_bank3/u_sram0`) take an RVT buffer in the window
+  stage, for setup into the first and for hold out of the second.
+- **A route of only the changed nets.** It did not converge at the top on the eleventh pass (318
+  to 1,591 violations left in three trials) nor on the fourteenth (417, after the router cleared
+  the nets around an untouched pin without access): the router moves no wire that it was not
+  asked to route. The mend stage routes every signal net instead (runs/route_fourteenth.rst).
+- **Top utilization** at placement 56.7% against 54% +- 2 points (thirteenth pass's placement,
+  which the fourteenth keeps; 56.2% on the eleventh pass).
 - **Repeatability.** The partition's build from an empty folder repeats exactly (seventh pass);
   the top's ECO and setup swaps, run again on the same routed database at a later flow, gave
   byte-identical databases, DEF and netlist (eleventh pass); the top has not been built twice
-  from an empty folder.
+  from an empty folder, and its fourteenth pass was built by four runs of make as the mend and
+  window stages changed (runs/route_fourteenth.rst).
 
 Known weaknesses: the `overlap` test reaches a sweep that starts while the previous frame is
 still written only at header offsets of +2,026 to +2,028 cycles, so a change of a few cycles in
@@ -169,16 +177,17 @@ can do); the TX lanes are unknown for about 7 cycles after core reset ends, beca
 flops take reset only on tx_clock edges; two of 30 mutants survive: the TX framer's item compare, whose change also
 matches the CRC flit and so updates the CRC state only in the cycle after it, which the next
 frame's idle flit resets before any use (read from the RTL, not proved), and the merge array's
-`merge_op_step[4]`, which changes no output; the ECO repairs hold at the fast corner and guards
-setup at the slow corner, but sizes that guard for a hold buffer by an estimate (2.5 times the
-hold it adds), not by timing the buffer at SS; the bank pipeline model does not model the local
+`merge_op_step[4]`, which changes no output; the ECO and the mend repair hold at the fast corner and guard
+setup at the slow corner, but size that guard for a hold buffer by an estimate (2.5 and 2 times
+the hold it adds), not by timing the buffer at SS; no stage repairs hold at SS, which sign-off
+reads (+3.2 ps on the fourteenth pass); the bank pipeline model does not model the local
 grant; the TX window is judged by our lane report with common-path credit at the last pin shared
 with tx_fwd, while the partition's sign-off, which gives no credit where the clock is the data,
 judges it without and passes with 1.9 ps to spare; our flat timing at SS times, in functional
 mode, the top's scan inputs into the first scan flop of a partition's core_clk chain (-44.4 ps at
 `u_peer0/u_tx_fifo/memory[3][34]_reg/SI` on the ninth pass with setup swaps), a path that carries
 scan data only, which sign-off does not report (the entry latches' D pins are excepted, with a
-proof checked on every run); on the eleventh pass the same flat timing reads core_clk hold -1.7 ps at FF on 17 endpoints, where sign-off, which times the partitions by their views, meets hold; sign-off's rtl check on an unchanged final netlist failed once, on
+proof checked on every run); on the fourteenth pass the same flat timing reads core_clk hold -1.0 ps at FF on 5 endpoints (-1.7 ps on 17 on the eleventh), where sign-off, which times the partitions by their views, meets functional hold; sign-off's rtl check on an unchanged final netlist failed once, on
 four registers it could not match, in a run on a loaded machine, and passed when run again on
 its own (runs/route_tenth.rst).
 
@@ -310,9 +319,12 @@ then shift mode, each followed by a session at SS that undoes the swaps that cos
 there; then slew repair (at FF in the partition, at SS in the top) and hold buffers at FF in
 both modes, each guarded by the endpoints' setup at SS; a detailed route of the whole level
 again, and a last session at SS that undoes the swaps that the buffers and routing have since
-loaded), at the top setup swaps (the cells of paths that miss setup at SS, and the drivers of
-pins near the slew limit, become SLVT cells of the same footprint, and swaps that cost hold at FF
-or in shift mode go back), fill and extraction, GDS, and the partition's views.
+loaded), at the top a mend (on the extraction of the ECO's routed database: slew and capacitance
+repair at SS, a larger driver or a buffer for each load still near the slew limit, hold buffers at
+FF guarded by the setup at SS, and a route of every signal net again) and setup swaps (the cells
+of paths that miss setup at SS, and the drivers of pins near the slew limit, become SLVT cells of
+the same footprint, and swaps that cost hold at FF or in shift mode go back), at each level a TX
+window stage, fill and extraction, GDS, and the partition's views.
 
 `build/` is where every result goes; every target rebuilds from committed files, and a stage
 reruns when the content of its inputs changes.
